@@ -1,0 +1,21 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = $(SYNTH) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+PNR := laypnr
+PNR_CMD = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+
+# SIMULATOR
+SIM := poppy
+SIM_CMD = $(SIM) sim
+
+# EQUIVALENCE
+# The job generator and the checker refuse paths through the build link, so
+# they are given the real folder.
+EQUIV := eqcheck
+EQUIV_JOB_CMD = tclsh tools/equiv_job.tcl
+EQUIV_CMD = $(EQUIV) --config
+EQUIV_REF_CMD = $(SYNTH) ref
+EQUIV_WALL_S ?= 1800
