@@ -1,0 +1,3 @@
+source flow/settings.tcl
+
+set routing_layers Metal2-TopMetal1
