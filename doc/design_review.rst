@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who had
+no part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults they could show. The
+first review gave DR-1 to DR-12, the second R2-1 to R2-6. Each finding is
+covered by a testbench run (named by its plusargs), an assertion in the RTL
+or a layout run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 34 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Engines that read rows in order stall on the bank that the writer
+       holds for a whole burst-written line. About 38 reads per line remain,
+       which is 0.79 patches per line against a goal of one.
+     - Even and odd row cursors per engine, each reading the topmost unread
+       row of a free parity. Beats go to fixed places in the patch slot. A
+       row is complete when its 32nd beat is in all three planes. Plane skew
+       is bounded to 8 cycles.
+     - ``test=workload`` and ``test=burst`` with burst-written lines and
+       8-cycle skew, held by the goals on ``bench_patches_per_kline`` and
+       ``bench_burst_late_drops``; RTL assertion that no read hits a slot
+       after its rewrite began.
+   * - DR-2
+     - serious
+     - With ``rec_ready`` and the port register both registered, two
+       records are in flight. At 30 entries with no pop the third record
+       finds no entry and is lost without a count.
+     - ``rec_ready`` for the next cycle requires entries + port register +
+       acceptance - pop to be at most 31.
+     - ``test=queue_full`` with ``rec_valid`` high every cycle; counter
+       balance at rest in every run; RTL assertion against an insert into
+       a full queue.
+   * - DR-3
+     - serious
+     - Clipping the window to row 0 gave every early record the same
+       eligibility and late lines, so a burst right after reset dropped
+       records, and a time-window reading read unwritten slots.
+     - The window always ends at the bottom row. Rows before line 0 exist
+       only while the line counter has not wrapped, and are sent as zero
+       beats without a read.
+     - ``test=early_rows`` with bottom rows 0 to 15 right after reset;
+       ``test=burst`` starts at reset.
+   * - DR-4
+     - serious
+     - Per-plane line counters slip for good after a lost sol, or when the
+       core reset ends inside the plane skew.
+     - One line counter for all planes, with an 8-cycle join window.
+     - ``test=framing`` (lost sol, short and long lines, reset release
+       inside the skew), the scoreboard checking every plane's rows.
+   * - DR-5
+     - serious
+     - After a link reset alone the core's committed count still stood, so
+       the link re-sent patches and later read stale beats.
+     - The core aborts every patch not yet sent, counts each as lost and
+       returns its counts to zero. The link reads no count until the core
+       has answered its realign request.
+     - ``test=link_reset`` in mid-packet and mid-crop; the stream checker
+       requires whole, correct and unduplicated packets.
+   * - DR-6
+     - serious
+     - The asynchronous core reset cleared the Gray committed count and the
+       enables of FIFO port A near a clock edge.
+     - Neither is cleared by the asynchronous reset. Port A's enables drop
+       on a synchronously asserted copy of the core reset. Committed patches
+       are sent whole.
+     - ``test=core_reset`` at several offsets with the stream checker;
+       sign-off crossings.
+   * - DR-7
+     - serious
+     - After a core reset alone the detector's rows no longer match our
+       line count, and records far ahead of the newest line fill the queue.
+     - A record ahead of the newest line is dropped and counted as invalid.
+       The line-0 marker of R2-3 replaces the requirement on the neighbor.
+     - ``test=core_reset`` with the detector model restarting on
+       ``rec_line0``; ``test=early_rows`` with a record ahead of the newest
+       line.
+   * - DR-8
+     - serious
+     - A register for port A placed in the FIFO channel would make the
+       first row reach the FIFO at cycle 11.
+     - Port A is driven from the engine's beat register through the
+       packer's select, with no register between.
+     - RTL assertion of the 10-cycle bound, exercised by ``test=windows``;
+       a fault patch that adds one stage must fail the testbench; the placed
+       path's slack in ``runs/``.
+   * - DR-9
+     - minor
+     - Copy-and-clear of a counter loses an event that falls in the capture
+       cycle.
+     - No longer applies: the counters are cumulative since core reset and
+       a capture copies them without clearing (R2-4).
+     - ``test=ring`` captures during traffic and checks the counter
+       balance.
+   * - DR-10
+     - minor
+     - Choosing ``NUM_ENGINES`` by cell count alone could pick one engine
+       that misses the rate.
+     - The value nearest 30,000 cells among those that meet both throughput
+       goals.
+     - First-synthesis record in ``runs/`` with counts and figures for each
+       value tried.
+   * - DR-11
+     - minor
+     - The queue did not fit the strip under the line buffers.
+     - Records, queue and dispatch take the south strip from x = 0 to the
+       pass-through corridor.
+     - Floorplan check script and the placed density picture.
+   * - DR-12
+     - minor
+     - The block uses the whole 3% IR budget while the chip's TopMetal2 also
+       drops.
+     - None in the block. 3% is the specification's limit for this level.
+       The integration notes state the assumed feed pitch and leave the
+       chip's own drop to the chip.
+     - Sign-off ``ir`` with sources at the stated feed points.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 36 22
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - A core reset asserted mid-cycle clears the engine's beat and address
+       registers, which drive port A with no register between, while MEN
+       and WEN are still high. The next edge writes zeros over a committed
+       patch.
+     - Every register that drives port A's address, data and enables, the
+       packer's select and the commit count is reset synchronously by the
+       sampled copy of the core reset, never asynchronously.
+     - ``test=core_reset`` at many offsets within the cycle, with the
+       stream checker.
+   * - R2-2
+     - A 33rd beat or an early eol opened a new line and shifted every later
+       line number by one until the next reset.
+     - A new line number is issued only 64 or more cycles after the last
+       one. A plane that would open a line sooner drops its beats until its
+       next sol or eol and counts one framing error.
+     - ``test=framing`` with an extra beat and an early eol; the scoreboard
+       checks the rows of the following lines.
+   * - R2-3
+     - After a core reset in traffic, the block and the detector could
+       number different lines as line 0, and one plane's row 0 could stay
+       unwritten.
+     - Line 0 opens only at the first sol that follows 8 quiet cycles out of
+       reset, and the new output ``rec_line0`` marks it. The detector
+       restarts its row count from that marker.
+     - ``test=core_reset`` and ``test=framing`` with reset release inside
+       the plane skew.
+   * - R2-4
+     - A snapshot answered late, after a core reset, overwrote the segment
+       while the ring master was already shifting other data through it.
+     - The segment loads a snapshot only if ``ring_shift`` has not been
+       asserted since the capture, and flags it in a snapshot-valid bit.
+       Counters are cumulative, so a discarded snapshot loses no event.
+     - ``test=ring`` with a capture during a core reset followed by a shift.
+   * - R2-5
+     - A core reset alone cleared the core's copy of the configuration, and
+       nothing sent it again.
+     - After a core reset the core side requests the configuration through
+       the crossing, and ``rec_ready`` stays low until it has arrived.
+     - ``test=core_reset`` checks the tap identifier in the headers after
+       the reset without reprogramming the ring.
+   * - R2-6
+     - One missing beat left the head record waiting for a row that could
+       never complete, and the records behind it went late.
+     - The head is dropped and counted as invalid as soon as its bottom row
+       can no longer complete, once the join window of the next line has
+       closed.
+     - ``test=damaged_row``: only the record on the damaged row is lost.
