@@ -1,0 +1,77 @@
+# PATHS
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set build_dir [setting_from_env BUILD_DIR build/dpc]
+set kit_dir [setting_from_env KIT_DIR build/kit]
+set report_dir $build_dir/reports
+set flow_sdc [setting_from_env FLOW_SDC constraints/dpc_flow.sdc]
+set netlist [setting_from_env NETLIST $build_dir/synth.v]
+set top_module dpc
+file mkdir $build_dir $report_dir
+
+source $kit_dir/kit.tcl
+
+# RUN
+set threads [setting_from_env THREADS 4]
+set_thread_count $threads
+
+# FLOORPLAN
+set core_utilization 0.52            ;# cells and macros over the core
+set core_aspect 1.4                  ;# width over height
+set core_margin 10.0                 ;# die edge to core, rounded up to sites and rows
+set site_name $kit_site
+
+set lb_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set lb_planes {test ref diff}        ;# north to south
+# Both banks' data pins share the channel. At 60 um global routing overflowed
+# Metal3 at the east mouths, so the channel is 70 um.
+set lb_channel 70.0
+set lb_pair_gap 40.0
+
+set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set fifo_channel 60.0
+set fifo_pair_gap 200.0              ;# stream output stage between the pairs
+set fifo_east_gap 40.0               ;# routing column between the FIFO macros and the east edge
+
+set macro_halo 40.0
+set mouth_depth 40.0                 ;# soft blockage at each channel's open mouth
+
+set corridor_x 1200.0
+set corridor_width 80.0
+set through_region_height 200.0      ;# each pass-through stage, a quarter of the height from its edge
+
+set pin_layers_hor {Metal3 Metal5}
+set pin_layers_ver {Metal2 Metal4}
+set pin_pitch_tracks 2
+
+# SCAN
+set scan_twins $kit_scan_twins
+set scan_enable_port scan_en
+set scan_chains 8
+set scan_balance 0.05
+set lockup_latch $kit_lockup_latch
+set scan_column_width 100.0          ;# chains are ordered in columns of this width
+
+# POWER GRID
+set rail_width 0.44
+set strap5_width 2.2
+set strap5_pitch 37.8
+set macro_strap5_width 2.2
+set macro_strap5_pitch 22.68
+set top1_width 6.0
+set top1_pitch 75.6
+set top1_offset 20.0
+
+# GLOBAL PLACEMENT
+set place_density 0.55
+set routing_layers Metal2-Metal5
+
+# PLACEMENT
+set derate_early 0.95
+set derate_late 1.05
+set picture_width 800
