@@ -51,7 +51,7 @@ First review
      - The window always ends at the bottom row. Rows before line 0 exist
        only while the line counter has not wrapped, and are sent as zero
        beats without a read.
-     - ``test=early_rows`` with bottom rows 0 to 15 right after reset;
+     - ``test=records`` with bottom rows 0 to 15 right after reset;
        ``test=burst`` starts at reset.
    * - DR-4
      - serious
@@ -83,9 +83,10 @@ First review
      - After a core reset alone the detector's rows no longer match our
        line count, and records far ahead of the newest line fill the queue.
      - A record ahead of the newest line is dropped and counted as invalid.
-       The line-0 marker of R2-3 replaces the requirement on the neighbor.
+       The detector must restart its row count with us, now from the
+       ``rec_line0`` marker of R2-3, as ``doc/interface.rst`` requires.
      - ``test=core_reset`` with the detector model restarting on
-       ``rec_line0``; ``test=early_rows`` with a record ahead of the newest
+       ``rec_line0``; ``test=records`` with a record ahead of the newest
        line.
    * - DR-8
      - serious
@@ -93,7 +94,7 @@ First review
        first row reach the FIFO at cycle 11.
      - Port A is driven from the engine's beat register through the
        packer's select, with no register between.
-     - RTL assertion of the 10-cycle bound, exercised by ``test=windows``;
+     - RTL assertion of the 10-cycle bound, exercised by ``test=records``;
        a fault patch that adds one stage must fail the testbench; the placed
        path's slack in ``runs/``.
    * - DR-9

@@ -1,0 +1,686 @@
+bellingham-dpc interface
+========================
+
+This is what the block shows at its ports and in its ring registers. The
+design behind it and the derivation of its margins are in ``doc/spec.rst``.
+
+Cycles below are counted on the clock of the port concerned, and "at the
+pins in cycle n" means the value sampled by the rising edge that ends
+cycle n.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 10 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 115 MHz (8.695 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, asynchronous, active low
+   * - ``link_clk``
+     - in
+     - 1
+     -
+     - link clock, 100 MHz, asynchronous to the others
+   * - ``link_rst_n``
+     - in
+     - 1
+     -
+     - link reset, asynchronous, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 20 MHz, asynchronous to the others
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - ring reset, asynchronous, active low
+   * - ``pix_test_valid``
+     - in
+     - 1
+     - core
+     - test plane beat valid
+   * - ``pix_test_sol``
+     - in
+     - 1
+     - core
+     - first beat of a line, read only with valid
+   * - ``pix_test_eol``
+     - in
+     - 1
+     - core
+     - last beat of a line, read only with valid
+   * - ``pix_test_data``
+     - in
+     - 64
+     - core
+     - eight pixels, pixel k in bits 8k+7:8k
+   * - ``pix_ref_valid``, ``pix_ref_sol``, ``pix_ref_eol``
+     - in
+     - 1 each
+     - core
+     - reference plane, as for the test plane
+   * - ``pix_ref_data``
+     - in
+     - 64
+     - core
+     - reference plane pixels
+   * - ``pix_diff_valid``, ``pix_diff_sol``, ``pix_diff_eol``
+     - in
+     - 1 each
+     - core
+     - difference plane, as for the test plane
+   * - ``pix_diff_data``
+     - in
+     - 64
+     - core
+     - difference plane pixels
+   * - ``rec_valid``
+     - in
+     - 1
+     - core
+     - record valid
+   * - ``rec_data``
+     - in
+     - 48
+     - core
+     - blob record, see `Records`_
+   * - ``rec_ready``
+     - out
+     - 1
+     - core
+     - registered, the block takes a record in a cycle with
+       ``rec_valid`` and ``rec_ready`` high
+   * - ``rec_line0``
+     - out
+     - 1
+     - core
+     - registered one-cycle pulse marking line 0 after a core reset
+   * - ``pt_in_valid``
+     - in
+     - 1
+     - core
+     - neighbour tap bus valid, south edge
+   * - ``pt_in_data``
+     - in
+     - 136
+     - core
+     - neighbour tap bus data, south edge
+   * - ``pt_out_valid``
+     - out
+     - 1
+     - core
+     - ``pt_in_valid`` two cycles later, north edge
+   * - ``pt_out_data``
+     - out
+     - 136
+     - core
+     - ``pt_in_data`` two cycles later, north edge
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - link
+     - patch beat
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - link
+     - beat valid
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - link
+     - last beat of a packet (beat 48)
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - link
+     - link block ready
+   * - ``ring_din``
+     - in
+     - 1
+     - ring
+     - serial data into segment bit 0
+   * - ``ring_shift``
+     - in
+     - 1
+     - ring
+     - shift the segment by one bit
+   * - ``ring_capture``
+     - in
+     - 1
+     - ring
+     - request a counter snapshot
+   * - ``ring_update``
+     - in
+     - 1
+     - ring
+     - load the configuration from the segment
+   * - ``ring_dout``
+     - out
+     - 1
+     - ring
+     - segment bit 127, a register
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in mission mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the three reset synchronizers, 0 in mission mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs, joined in the layout
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, tied to 0 in the RTL and joined to the chain
+       ends in the layout
+
+The block has the parameter ``NUM_ENGINES`` (1 to 3). It changes no port.
+
+Pixel streams
+-------------
+
+Each plane has its own stream of beats, one beat per cycle at most with no
+backpressure. A beat is a cycle with ``pix_<plane>_valid`` high, and sol and
+eol are ignored without it. A line is 32 beats of 8 pixels, pixel k of a beat
+in bits 8k+7:8k and beat b holding columns 8b to 8b+7. Lines start at least
+64 cycles apart, and the sol of the three planes of one line must lie within
+8 cycles of each other.
+
+Line numbers
+~~~~~~~~~~~~
+
+The three planes share one line counter. A plane tries to open a line:
+
+- on a beat with sol
+- on its first beat after a beat with eol
+- on its first beat after its 32nd beat of the current line
+
+A plane that tries to open a line in cycle t succeeds in one of three ways.
+It joins the newest line when that line's number was issued in one of cycles
+t-8 to t. It takes the next number when the last number was issued in cycle
+t-64 or earlier. It takes number 0 when no line has opened since the core
+reset and the rules for line 0 below are met. Otherwise the attempt fails,
+and the plane drops its beats until its next sol, or until its next eol after
+which the following beat tries again.
+
+Numbers count from 0 and wrap at 2^16. Row r of a plane is the line numbered
+r, and its slot (r mod 32) is rewritten when line r+32 opens.
+
+Line 0 and ``rec_line0``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset every plane ignores its beats until line 0 opens. Line 0
+opens at the first sol, in any plane, that follows at least 8 consecutive
+cycles with no sol in any plane. The 8 cycles count from the first cycle
+after the internal reset is released, which is the second rising edge of
+``core_clk`` after ``core_rst_n`` rises (the first edge when ``test_mode`` is
+1). Other planes join line 0 by the join rule above.
+
+``rec_line0`` is high for exactly one cycle, two cycles after the cycle in
+which the sol that opens line 0 is at the pins. It pulses once per core
+reset.
+
+The detector must restart its row count on ``rec_line0``, numbering as row 0
+the line whose sol was at the pins two cycles before the pulse, and must
+number the following lines as the block does. Records with rows from before
+the reset would otherwise be read against the wrong lines. A record taken
+two or more cycles before the cycle in which ``rec_line0`` is high is counted
+as invalid, because no line has opened when it is checked.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+Each of these counts a framing error for its plane:
+
+- an attempt to open a line that fails, once a line has opened since reset
+- a sol on a beat while the plane is in the middle of a line
+- an eol on a beat other than the 32nd of the line
+
+A plane counts at most one framing error per line number. Beats past the
+32nd of a line are dropped, because the attempt to open a new line with them
+fails. A line cut short by a sol or an early eol leaves its row incomplete in
+that plane.
+
+Row completion
+~~~~~~~~~~~~~~
+
+Row n is complete when its 32nd beat has been written in all three planes.
+A plane's 32nd beat of row n counts only if it arrives before the join window
+of line n+1 closes, that is within 8 cycles after line n+1 has its number.
+After that the row's status is final, and a row that is not complete then
+never becomes complete. Upstream must therefore deliver the 32nd beat of each
+line in every plane no later than 8 cycles after the opening beat of the next
+line in the first plane.
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Bits of ``rec_data``
+     - Field
+     - Meaning
+   * - 47:32
+     - bottom row
+     - line number of the blob's lowest row, as numbered from ``rec_line0``
+   * - 31:24
+     - center column
+     - pixel column of the blob's centre, 0 to 255
+   * - 23:0
+     - tag
+     - copied into the patch header
+
+The block takes a record at each rising edge of ``core_clk`` at which
+``rec_valid`` and ``rec_ready`` are both high. It places no rule on
+``rec_valid`` or ``rec_data`` while ``rec_ready`` is low. Records should
+arrive within 4 lines of their bottom row (the newest line at most
+bottom row + 4).
+
+``rec_ready`` is a register. It is low during a core reset, and after the
+reset until the configuration has arrived from the ring. Otherwise it is high
+in cycle n+1 exactly when, in cycle n, the entries in the queue, plus the
+record in the port register, plus the record being taken, minus the record
+leaving the queue, come to at most 31. With the queue full it stays low, and
+no record is ever lost without being counted.
+
+Validity and order
+~~~~~~~~~~~~~~~~~~
+
+In the cycle after it is taken, a record is checked against the newest line
+number. It is invalid, counted as such and dropped, when:
+
+- no line has opened since the core reset, or
+- its bottom row is ahead of the newest line (newest - bottom, as a 16-bit
+  signed number, is negative), or
+- the line counter has not wrapped since reset and the bottom row is above
+  the newest line as an unsigned number
+
+Valid records wait in the queue, oldest bottom row first, compared by the
+sign of the 16-bit difference. Records with equal bottom rows keep their
+arrival order. Patches are therefore sent in order of bottom row at the time
+of dispatch, not in arrival order.
+
+The record at the head leaves the queue in one of three ways, checked in
+this order:
+
+- late, counted as a late drop, when newest - bottom (modulo 2^16) is 15 or
+  more
+- dispatched, when its bottom row is complete, a crop engine and a FIFO slot
+  are free and the FIFO is not realigning after a link reset
+- invalid, counted as an invalid drop, when its bottom row is not complete
+  and its status is final (newest - bottom is 2 or more, or 1 with the join
+  window of the newest line closed)
+
+A head whose row is not yet final waits, and the records behind it wait
+with it.
+
+When capture is disabled in the ring's configuration, ``rec_ready`` behaves
+as above, and every record taken is discarded without being counted.
+
+Window
+~~~~~~
+
+The patch covers rows r0 = bottom - 15 to bottom (modulo 2^16) and columns
+c0 to c0 + 15, with c0 = column - 8 clamped to 0 to 240. While the line
+counter has not wrapped since reset, a bottom row below 15 has 15 - bottom
+rows before line 0. These rows are sent as zero beats.
+
+Patch packets
+-------------
+
+Each dispatched patch leaves as one packet of 49 beats of 128 bits. Beat 0 is
+the header. Beat 1 + 3i + p holds row i of the window (row r0 + i, i = 0 to
+15) of plane p (0 test, 1 reference, 2 difference). In a row beat, pixel k
+(column c0 + k, k = 0 to 15) is in bits 8k+7:8k. Rows before line 0 are beats
+of zeros in all planes. ``m_axis_tlast`` is high on beat 48 and on no other
+beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Header bits
+     - Field
+     - Meaning
+   * - 23:0
+     - tag
+     - from the record
+   * - 39:24
+     - bottom row
+     - from the record
+   * - 47:40
+     - center column
+     - from the record
+   * - 55:48
+     - c0
+     - first column of the window
+   * - 71:56
+     - r0
+     - first row of the window, bottom - 15 modulo 2^16
+   * - 76:72
+     - zero rows
+     - number of rows before line 0, 0 to 15
+   * - 79:77
+     -
+     - 0
+   * - 83:80
+     - tap identifier
+     - from the configuration in force at dispatch
+   * - 95:84
+     -
+     - 0
+   * - 111:96
+     - sequence number
+     - counts dispatched patches from 0 after core reset, wraps at 2^16
+   * - 127:112
+     -
+     - 0
+
+The sequence number counts every dispatch, so patches lost to a link reset
+leave a gap in it. Packets are sent in dispatch order, each whole. Patches
+dropped as late or invalid take no sequence number.
+
+AXI4-Stream
+~~~~~~~~~~~
+
+A beat is transferred at each rising edge of ``link_clk`` at which
+``m_axis_tvalid`` and ``m_axis_tready`` are both high. Once
+``m_axis_tvalid`` is high, it stays high and ``m_axis_tdata`` and
+``m_axis_tlast`` hold until the beat is transferred. A packet starts only
+when all 49 beats are in the FIFO, so ``m_axis_tvalid`` stays high from the
+header to TLAST while ``m_axis_tready`` is high. Between packets it may be
+low for any number of cycles. There is no TKEEP, TSTRB, TID, TDEST or TUSER,
+and every byte of every beat is valid.
+
+``m_axis_tready`` may stay low for any time. The FIFO then fills, dispatch
+stops, and queued records are dropped as late once they pass their limit.
+
+Register ring
+-------------
+
+The ring segment is 128 bits on ``ring_clk``. In each cycle:
+
+- with ``ring_shift`` high, the segment shifts toward bit 127 and
+  ``ring_din`` enters bit 0. ``ring_dout`` is bit 127 of the segment, so the
+  bit shifted out first is bit 127, and after 128 shifts the first bit
+  shifted in is in bit 127.
+- with ``ring_update`` high, the configuration register loads capture
+  enable from bit 0 and the tap identifier from bits 7:4 of the segment as
+  it was before this cycle's shift.
+- with ``ring_capture`` high, bit 8 (snapshot valid) is cleared and a counter
+  snapshot is requested from the core domain.
+
+When the snapshot arrives, the segment loads bits 127:24 with the counters
+and sets bit 8, but only if neither ``ring_shift`` nor ``ring_capture`` has
+been high since the capture that requested it, the arrival cycle included.
+Otherwise the snapshot is discarded and the segment is not touched. Bits
+23:9 and 7:0 are never written by a snapshot.
+
+The ring master must wait at least 8 ``ring_clk`` cycles after the cycle with
+``ring_capture`` before it raises ``ring_shift``, and then read bit 8 in the
+word it shifts out. With the core out of reset the snapshot arrives at the
+third rising edge after the capture, or the fifth when the previous snapshot
+handshake was still closing. A capture in the first 4 cycles after a ring
+reset is served once that reset has settled, and still arrives within 8
+cycles. A capture during a core reset, or in the first 16 core cycles after
+it, is answered only after that, and bit 8 then tells whether it arrived
+before the shift.
+
+Counters are cumulative since the core reset and wrap. A capture copies them
+and clears nothing. They are copied in the core cycle in which the core
+first sees the request, before that cycle's events, so an event in that
+cycle is in the next snapshot. At rest (nothing queued or in flight),
+accepted = sent + late + invalid + lost. Patches committed before a core
+reset and sent after it count as sent, so sent can exceed that balance by
+up to 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 10 12 42
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 127:112
+     - records accepted
+     - snapshot
+     - 0
+     - records taken at the port while capture was enabled
+   * - 111:96
+     - patches sent
+     - snapshot
+     - 0
+     - packets whose TLAST the link has taken
+   * - 95:80
+     - late drops
+     - snapshot
+     - 0
+     - head records dropped as late
+   * - 79:64
+     - invalid drops
+     - snapshot
+     - 0
+     - records dropped as invalid at the port, and heads whose bottom row
+       could not complete
+   * - 63:48
+     - patches lost
+     - snapshot
+     - 0
+     - patches aborted by a link reset, committed or not
+   * - 47:40
+     - framing errors test
+     - snapshot
+     - 0
+     - framing errors of the test plane
+   * - 39:32
+     - framing errors reference
+     - snapshot
+     - 0
+     - framing errors of the reference plane
+   * - 31:24
+     - framing errors difference
+     - snapshot
+     - 0
+     - framing errors of the difference plane
+   * - 23:9
+     -
+     - shift
+     - 0
+     - unused, shift only
+   * - 8
+     - snapshot valid
+     - shift, capture
+     - 0
+     - cleared by ``ring_capture``, set when its snapshot is loaded
+   * - 7:4
+     - tap identifier
+     - shift, update
+     - 0
+     - loaded into the configuration by ``ring_update``, sent in every
+       header
+   * - 3:1
+     -
+     - shift
+     - 0
+     - unused, shift only
+   * - 0
+     - capture enable
+     - shift, update
+     - 0
+     - loaded into the configuration by ``ring_update``, 1 takes records,
+       0 discards them
+
+The reset column gives the segment after a ring reset (all zeros, so
+``ring_dout`` is low), and the counters' value after a core reset. The
+configuration register itself resets to capture enabled and tap identifier
+0, and an update straight after a ring reset loads zeros from the segment.
+
+The core uses a new configuration from at most 4 ``core_clk`` cycles after
+the ``ring_clk`` edge at which ``ring_update`` was taken. Capture enable
+applies to records taken from then on, and the tap identifier to patches
+dispatched from then on.
+
+Pass-through
+------------
+
+``pt_out_valid`` and ``pt_out_data`` in cycle n + 2 equal ``pt_in_valid``
+and ``pt_in_data`` at the pins in cycle n. When ``pt_in_valid`` is low,
+``pt_out_data`` holds the data of the last valid transfer, two cycles later.
+The bus has no other function in the block. A core reset clears both valid
+stages at once, so ``pt_out_valid`` is low from the assertion of
+``core_rst_n``.
+
+Scan and test
+-------------
+
+With ``scan_en`` high, every flop of the block takes its scan input, and the
+eight chains run from ``scan_in[i]`` to ``scan_out[i]``. With ``test_mode``
+high, each reset port reaches its registers directly, without the
+synchronizer. In mission mode both must be 0. Scan shift runs all three
+clocks from one tester clock of 25 MHz.
+
+Resets
+------
+
+Each reset is asynchronous and active low, asserted together at power-on and
+allowed alone at any time. The logic behind a reset sees its release at the
+second rising edge of its own clock after the port rises (at once when
+``test_mode`` is 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - During the reset
+     - From its release
+   * - core
+     - ``rec_ready`` and ``rec_line0`` low, pixel beats and
+       ``pt_in_valid`` ignored, ``pt_out_valid`` low. Queued records and
+       patches being cropped are abandoned without a count. Committed
+       patches are still sent whole on the stream. The ring keeps its
+       configuration.
+     - Pixel beats are ignored until line 0 opens and ``rec_line0``
+       pulses. ``rec_ready`` rises once the configuration has arrived,
+       within a few ring cycles. The first ``pt_in`` transfer passed on is
+       the one at the pins in the cycle after the internal release.
+       Counters and the sequence number start from 0. Nothing is
+       dispatched for 8 cycles.
+   * - link
+     - ``m_axis_tvalid`` low, ``m_axis_tready`` ignored, the packet in
+       progress is abandoned. Records are still taken and queued.
+     - The core aborts every patch not yet sent, counts each as lost, and
+       restarts the FIFO from slot 0. ``m_axis_tvalid`` stays low until
+       that realignment has finished and a new patch is committed. Queued
+       records are then dispatched, or dropped as late if the reset lasted
+       too long.
+   * - ring
+     - ``ring_dout`` low, ``ring_din``, ``ring_shift``, ``ring_capture``
+       and ``ring_update`` ignored. Counters keep counting.
+     - The segment is all zeros and the configuration returns to capture
+       enabled, tap identifier 0, which the core takes within a few
+       cycles. Ring inputs act from the first edge after the internal
+       release.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - writer and engine read on one bank
+     - The writer wins. A read of the even or odd banks is not granted in
+       any cycle in which any plane writes that parity, and waits. A bank
+       never sees a read and a write in one cycle.
+   * - engine read of row r and its rewrite by line r+32
+     - A read is granted only before line r+32 has a number, which the
+       dispatch rules guarantee (the late-limit proof in ``doc/spec.rst``).
+       The read then returns the old row.
+   * - engines on the read slot
+     - One read per cycle in total. Among engines whose parity is free, the
+       engine granted last has the lowest priority, and after a core reset
+       engine 0 comes first.
+   * - dispatch with several engines free
+     - The lowest-numbered free engine takes the record.
+   * - engines on FIFO port A
+     - One write per cycle. Row beats go before header and zero beats, and
+       within each kind the engine served last has the lowest priority.
+       Engines write distinct slots, so the order of their writes is free.
+   * - commits of two engines
+     - Patches are committed in dispatch order, one per cycle. A patch
+       finished before an earlier one waits for it.
+   * - FIFO port A write and port B read
+     - Never on one address. A slot is written only after its previous
+       packet has been sent and the read count has crossed to the core.
+   * - insert and pop in the queue in one cycle
+     - Both take effect. The head leaves, and the new record takes its
+       place by bottom row among the remaining entries. It is the next head
+       if its row is not after any of them.
+   * - record taken with the queue nearly full
+     - Settled by the ``rec_ready`` rule, so an insert never finds the
+       queue full.
+   * - invalid record at the port and invalid drop of the head in one cycle
+     - Both are counted. The head's drop waits one cycle.
+   * - late and incomplete head
+     - Counted as late.
+   * - dispatch and realignment after a link reset
+     - The realignment wins. Nothing is dispatched while it lasts, and the
+       record stays at the head.
+   * - counter event in the capture cycle
+     - The snapshot holds the counts from before the cycle in which the
+       core first sees the request. The event is counted and appears in the
+       next snapshot.
+   * - ``ring_shift`` and ``ring_capture`` in one cycle
+     - The segment shifts, then bit 8 is cleared. The shift does not cancel
+       this capture's snapshot. The ring master should not rely on this.
+   * - ``ring_update`` with ``ring_shift`` or ``ring_capture``
+     - The configuration loads from the segment as it was before the cycle,
+       and the shift or capture also takes place.
+   * - snapshot arrival with ``ring_shift`` or ``ring_capture``
+     - The shift or capture wins and the snapshot is discarded.
+   * - second ``ring_capture`` before the first is answered
+     - The first answer is discarded, and the second capture is served
+       after the first handshake has closed.
+   * - ``ring_capture`` during a core reset, then ``ring_shift``
+     - The core answers only after its reset and 16 more cycles. If the
+       shift comes first, the answer is discarded and bit 8 reads 0.
+   * - ``ring_update`` and the core's request for the configuration after
+       a core reset in one cycle
+     - One toggle of the crossing, and the core loads the new
+       configuration.
+   * - core reset during a link realignment
+     - The realignment finishes after the core reset, from the start.
+   * - any input in the first cycles after its domain's reset
+     - Ignored at the first two rising edges after the port rises, taken
+       from the third, as in the table above.

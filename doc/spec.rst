@@ -1,0 +1,912 @@
+bellingham-dpc specification
+============================
+
+The defect patch capture buffer keeps the last 32 lines of the test,
+reference and difference images of one sensor tap. For every blob that the
+detector reports, it crops a 16 x 16 pixel patch of all three planes around
+the blob and sends it to the link block on a 128-bit AXI4-Stream. The chip
+holds four copies, one per tap. The block is built flat in IHP SG13G2 with
+ten SRAM macros of the kit and about 30,000 standard cells (estimate), and
+closes core_clk at 115 MHz at the slow corner.
+
+Port and register behaviour is specified in ``doc/interface.rst``, and the
+notes for chip integration are in ``doc/integration.rst``.
+
+Design
+------
+
+Pixels of the three planes enter on the west edge and are written into six
+single-port line buffer banks. Records enter beside them and wait in a sorted
+retirement queue until their bottom row is complete. A dispatcher hands the
+oldest record to a free crop engine, which reads its window out of the banks,
+aligns each row of each plane into one 128-bit beat and writes the beats into
+a slot of the patch FIFO. The FIFO crosses into link_clk, where the stream
+output sends each patch as one packet. A register ring on its own clock holds
+the configuration and reads the event counters. A 136-bit bus of the
+neighbouring tap passes through the block from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 10 44
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - line writer (x3)
+     - ``dpc_line_writer``
+     - core
+     - port registers, line framing, bank write address
+   * - line numbers
+     - ``dpc_line_numbers``
+     - core
+     - one line counter for all planes, join window, row completion
+   * - line buffer banks (x6)
+     - ``dpc_sram_sp512x64``
+     - core
+     - RM_IHPSG13_1P_512x64_c2_bm_bist, even and odd bank of each plane
+   * - bank arbiter
+     - ``dpc_bank_arbiter``
+     - core
+     - writers first, then one engine read per cycle in rotating priority
+   * - read path
+     - ``dpc_read_path``
+     - core
+     - bank input registers, a register at each bank output, even/odd
+       select onto three 64-bit plane buses
+   * - retirement queue
+     - ``dpc_retire_queue``
+     - core
+     - 32 entries of 48 bits, sorted by bottom row, one-cycle insert
+   * - dispatcher
+     - ``dpc_dispatch``
+     - core
+     - record port, validity, late and incomplete drops, slot
+       reservation, engine choice, ``rec_ready``
+   * - crop engine (x ``NUM_ENGINES``)
+     - ``dpc_crop_engine``
+     - core
+     - window, even and odd row cursors, three row slots of three beats
+   * - alignment shifter
+     - ``dpc_align_shifter``
+     - core
+     - one 64-bit word of a plane into the byte lanes of its beat
+   * - packer
+     - ``dpc_packer``
+     - core
+     - port A select, commits in dispatch order
+   * - patch FIFO
+     - ``dpc_patch_fifo``
+     - core, link
+     - four RM_IHPSG13_2P_512x32_c2_bm_bist, Gray counts, realignment,
+       link-side read
+   * - stream output
+     - ``dpc_axis_out``
+     - link
+     - read register, two-entry output buffer, TLAST
+   * - counters
+     - ``dpc_counters``
+     - core
+     - cumulative event counters, snapshot
+   * - register ring
+     - ``dpc_ring``, ``dpc_ring_config``
+     - ring, core
+     - 128-bit segment, configuration and its crossing, snapshot handshake
+   * - pass-through
+     - ``dpc_passthrough``
+     - core
+     - two register stages for 136 bits and valid
+   * - wrappers
+     - ``dpc_sram_*``, ``dpc_clock_gate``, ``dpc_sync``,
+       ``dpc_reset_sync``
+     -
+     - kit macros, sg13g2_slgcp_1, two-flop synchronizer, reset
+       synchronizer
+
+``dpc_line_buffer`` groups the writers, line numbers, banks, arbiter and read
+path. ``dpc_crop`` groups the engines and the packer. Both are plain wrappers
+and keep no logic of their own.
+
+Line buffers
+~~~~~~~~~~~~
+
+A line is 256 pixels of 8 bits in 32 beats of 64 bits. Row r of a plane is
+stored in bank r[0] (even or odd) at address {r[4:1], beat}. Each bank holds
+16 rows, so a plane keeps 32 lines and the slot of row r is rewritten by line
+r+32.
+
+The three planes share one line counter. The first plane to open a line
+takes the next number and the others join it when they open within 8 cycles.
+A new number is issued only 64 or more cycles after the previous one, which
+is the shortest line period, so an extra beat or an early eol cannot open a
+line and shift every later number. After a core reset, line 0 opens only at
+the first sol that follows 8 quiet cycles, and ``rec_line0`` marks it for the
+detector, which numbers its rows from there. The framing rules are given
+exactly in ``doc/interface.rst``.
+
+A row is complete when its 32nd beat has been written in all three planes.
+Completion of row n becomes final when the join window of line n+1 closes,
+and the slot flag is cleared when line n+32 takes the slot.
+
+The writers always win their banks. Engines read the three planes in
+lockstep at one word address, so one read occupies the even or the odd bank
+of every plane, and a read of parity q waits in any cycle in which any plane
+writes parity q. There is exactly one read per cycle in total because FIFO
+port A takes one beat per cycle and one read yields one beat on average.
+
+Each bank output is registered next to the macro, and the even/odd select of
+each plane follows that register. A word granted in cycle g is on the plane
+bus in cycle g+3.
+
+Records and the retirement queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record is {bottom row, center column, tag} in 48 bits. It is registered at
+the port and inserted in the next cycle. The queue holds up to 32 records
+sorted by bottom row, compared by the sign of the 16-bit difference so that
+the wrap at 2^16 is harmless, and equal rows keep their arrival order. The
+head is entry 0. An insert and a pop can happen in the same cycle, so each
+entry selects among hold, shift toward the head, shift toward the tail and
+the new record. The new record and the shift enables fan out to all 32
+entries, which is the widest broadcast in the block.
+
+To keep the pop off that broadcast, a pop takes effect at once on the head
+that the dispatcher sees, and the entries move toward the head one cycle
+later from a register. The queue therefore supports a pop in every cycle.
+
+A record is invalid, and counted but not inserted, when no line has opened
+since the core reset or when its bottom row lies ahead of the newest line.
+Before the line counter first wraps, a bottom row above the newest line is
+invalid as well. This keeps a wrong row from holding an entry for thousands
+of lines.
+
+The head record is taken from the queue in one of three ways:
+
+- dispatched, when its bottom row is complete, an engine is free, the FIFO
+  has a free slot and the FIFO is not realigning
+- dropped as late, when the newest line is 15 or more lines past its bottom
+  row (any plane has started line bottom+15)
+- dropped as invalid, when its bottom row is not complete and can no longer
+  complete, because the join window of line bottom+1 has closed
+
+The window covers rows r0 = bottom-15 to bottom and columns c0 to c0+15,
+with c0 = clamp(column-8, 0, 240). Rows before line 0 exist only while the
+line counter has not wrapped since reset (bottom row below 15). They are sent
+as zero beats and never read.
+
+Crop engines and the packet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An engine reads words w0 = c0/8 to w0+2 of each row (w0 and w0+1 when c0 is a
+multiple of 8), so a patch takes at most 16 x 3 = 48 read cycles. It keeps one
+row cursor for the even and one for the odd rows of the window, and asks for
+the topmost unread row. When its last request of a parity was refused, it
+turns to the other parity, so a writer burst that holds one parity leaves the
+read slot to the other. When both were refused, it alternates.
+
+Read credits come from three row slots per engine, each holding the three
+beats of one row. A row is requested only into a free slot, and a slot is
+free again when its third beat has been written into the FIFO. Each plane has
+an alignment shifter that places the bytes of a word into the lanes of its
+beat from offset c0 mod 8, so every row of every plane becomes one beat,
+written to its fixed place in the patch slot (beat 1 + 3 x row + plane). Rows
+may therefore be read and written in any order.
+
+The packer gives port A one beat per cycle. Row beats go first, because their
+row slots hold back reads, and header and zero beats fill the free cycles.
+Among engines the choice rotates. Port A is driven from the engine's beat
+register through the packer's select, with no register in between, so the
+FIFO channels hold only port B's registers and the crossing logic.
+
+An engine is free again when all 49 beats of its patch are written. The
+packer commits patches in dispatch order, one per cycle at most. A packet is
+the header beat and 48 row beats, the header carrying the tag, bottom row,
+column, window origin, number of zero rows, tap identifier and a 16-bit
+sequence number that counts dispatched patches from 0 after core reset.
+
+Patch FIFO and stream
+~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO is 512 x 128 bits, macro k holding bits 32k+31:32k, with port A
+written on core_clk and port B read on link_clk. It is divided into 10 slots
+of 49 beats (slot s at beats 49s to 49s+48). Three 4-bit counts modulo 16
+keep track of them:
+
+- reserved, on the core side, advanced at dispatch
+- committed, on the core side, advanced at each commit and sent to the link
+  in Gray code
+- read, on the link side, advanced when the link has taken the last beat of
+  a packet, and sent to the core in Gray code
+
+A slot is free when reserved minus read is below 10. Each Gray count changes
+by at most one per source cycle. The link starts a packet only when it has
+been committed whole, so ``m_axis_tvalid`` stays high from header to TLAST
+while ``m_axis_tready`` is high. The stream output keeps four read credits,
+which cover the loop from the read decision to the output register, and a
+two-entry output buffer.
+
+Register ring and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 128-bit ring segment runs on ring_clk between ``ring_din`` and
+``ring_dout``. It holds the configuration (capture enable and tap identifier)
+and, after a capture, a snapshot of the counters and a snapshot-valid bit.
+The counters (records accepted, patches sent, late drops, invalid drops,
+patches lost to a link reset, framing errors per plane) live in the core
+domain, count from core reset and wrap. A capture copies them and clears
+nothing, so a snapshot that is discarded costs no event.
+
+The configuration reaches the core as a qualified crossing. The ring side
+flips a toggle with every load of its configuration register, and the core
+loads the configuration when its synchronized copy of the toggle changes.
+After a core reset the core asks for the configuration again, and
+``rec_ready`` stays low until it has arrived.
+
+Pass-through
+~~~~~~~~~~~~
+
+``pt_in_valid`` and ``pt_in_data[135:0]`` are registered twice on core_clk and
+leave as ``pt_out_*`` exactly two cycles later. The data registers are clock
+gated by their valid and hold otherwise. Core reset clears both valid
+stages.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 16 46
+
+   * - Clock
+     - Port edge
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Domain
+   * - core_clk
+     - west
+     - 8.695
+     - 0.261
+     - writers, banks, queue, engines, packer, FIFO port A, counters,
+       pass-through, configuration copy
+   * - link_clk
+     - east
+     - 10.0
+     - 0.300
+     - FIFO port B, stream output
+   * - ring_clk
+     - west
+     - 50.0
+     - 1.500
+     - ring segment and configuration register
+
+Setup uncertainty is 3% of each period. Hold uncertainty is 0.05 ns
+everywhere, and 5% OCV applies to cells and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 30 44
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Pins
+   * - ``func``
+     - ``constraints/dpc_func.sdc``
+     - the three clocks above, asynchronous to each other
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``constraints/dpc_shift.sdc``
+     - all three at 40 ns (25 MHz) from one tester clock, timed together
+     - ``scan_en`` = 1, ``test_mode`` = 1, a quarter of the period on every
+       port
+
+The layout flow reads ``constraints/dpc_flow.sdc``, which leaves
+``scan_en`` and ``test_mode`` free so that repair sees the shift paths and the
+reset bypass together with the mission paths. ``constraints/dpc_mission.sdc``
+holds what ``func`` and the flow share, and ``constraints/dpc_common.sdc``
+the derates, drivers and loads.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Every signal that changes domain goes through ``dpc_sync`` or is qualified by
+one that does. Crossing paths are bounded by ``set_max_delay`` without clock
+latency, to one core_clk period, or one link_clk period on paths from
+link_clk, and have no hold check in ``func``. The bound keeps the skew between
+the bits of a Gray count under one step, and keeps qualified words ahead of
+their qualifier. In ``shift`` the three clocks are one, and the layout flow
+keeps hold at zero on these paths so that repair fixes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - committed count
+     - core to link
+     - 4-bit Gray count, two flops
+   * - read count
+     - link to core
+     - 4-bit Gray count, two flops
+   * - realign request and acknowledge
+     - link to core, core to link
+     - four-phase level handshake
+   * - snapshot request and acknowledge
+     - ring to core, core to ring
+     - four-phase level handshake
+   * - snapshot words
+     - core to ring
+     - held by the core until the request drops, loaded on the synchronized
+       acknowledge
+   * - configuration toggle
+     - ring to core
+     - toggle, two flops
+   * - configuration words
+     - ring to core
+     - held in the ring from one toggle flip to the next, loaded when the
+       synchronized toggle changes
+   * - configuration request
+     - core to ring
+     - level, two flops
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The SRAMs read in 6.6 ns of the 8.695 ns period at the slow corner and need
+up to 1.05 ns of hold on their inputs (kit Liberty). Their clock pins are
+therefore taken off the tree 0.3 to 0.6 ns ahead of the register leaves. This
+lends the read path time and shortens the hold fix on the inputs, whose setup
+has over 5 ns to spare.
+
+Clock gates are sg13g2_slgcp_1 behind ``dpc_clock_gate``, with SCE on
+``scan_en``. They gate each queue entry, the engines' record, word and row
+slot registers, the pass-through data stages and the ring segment.
+
+Scan
+~~~~
+
+Every flop becomes a scan flop after the floorplan, keeping its name. After
+the first global placement the flops are stitched by location into eight
+chains of equal length (within 5%), from ``scan_in[i]`` to ``scan_out[i]``. A
+chain that changes clock domain passes a lockup latch (sg13g2_dllrq_1), and
+the first stage of a synchronizer is chained straight into its second, so
+that no chain ends on it. ``test_mode`` bypasses the reset synchronizers so
+that the reset ports control the registers directly.
+
+Resets
+~~~~~~
+
+Each domain has an asynchronous active-low reset port, released through
+``dpc_reset_sync`` (two flops, asynchronous assertion, synchronous release).
+Logic behind a reset sees it released after the second rising edge of its
+own clock following the port's release. The core domain also has
+``core_rst_hold_n``, a flop without reset that samples the synchronized core
+reset in every cycle.
+
+The registers that drive FIFO port A (the engines' beat, address and valid
+registers, the packer's select and commit registers) and the FIFO's
+reservation and commit counts are reset synchronously by ``core_rst_hold_n``
+and never asynchronously. An asynchronous clear of these registers near an
+A_CLK edge could write zeros over a committed patch or land a write at a
+mixed address. The committed Gray count is not cleared by the core reset at
+all, because a clear could be caught half way by the link. It returns to zero
+only through a realignment.
+
+All three resets are asserted together at power-on. What a reset of one
+domain alone does is given under special cases below.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers. Every input
+is driven by sg13g2_buf_4 and every output sees 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 10 22 22
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - pixels, ``pix_*``
+     - west
+     - core
+     - 3.5
+     -
+   * - records, ``rec_valid``, ``rec_data`` / ``rec_ready``,
+       ``rec_line0``
+     - west
+     - core
+     - 3.9
+     - 3.9
+   * - pass-through, ``pt_in_*`` / ``pt_out_*``
+     - south / north
+     - core
+     - 4.3
+     - 4.3
+   * - stream, ``m_axis_tready`` / ``m_axis_tdata``, ``tvalid``, ``tlast``
+     - east
+     - link
+     - 5.0
+     - 5.0
+   * - ring, ``ring_din``, ``ring_shift``, ``ring_capture``,
+       ``ring_update`` / ``ring_dout``
+     - west
+     - ring
+     - 20
+     - 20
+   * - test, ``scan_en``, ``test_mode``, ``scan_in`` / ``scan_out``
+     - west
+     -
+     - 25% of the period
+     - 25% of the period
+
+Every output leaves from a register (``rec_ready``, ``rec_line0``,
+``pt_out_*``, ``m_axis_*``, ``ring_dout``), so the record budget also gives
+the detector a registered ready. Inputs reach their first register through at
+most a gate or a clock-gate enable (valid qualifiers, the record load enable,
+the ring segment gate, ``m_axis_tready`` into the output buffer).
+
+Floorplan
+---------
+
+The block is arranged by function, as in the layout by functional block
+described in "CMOS 8-bit Single-Chip Microcomputer Family", section 3.2: each
+unit is a rectangle on the path of the data, from pixels in the west to the
+stream in the east.
+
+Outline
+~~~~~~~
+
+The die is 1.4:1 with the long side east-west, sized at a starting
+utilization of 52% with the macros counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 20 22
+
+   * - Item
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 6
+     - 784.48 x 191.34
+     - 900,614
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 4
+     - 685.49 x 219.77
+     - 602,601
+   * - standard cells (estimate)
+     -
+     -
+     - 620,000
+   * - total
+     -
+     -
+     - 2,123,215
+
+At 52% the core is 2,123,215 / 0.52 = 4.08 mm2, and at 1.4:1 it is
+sqrt(4.08 / 1.4) = 1.708 mm high and 2.391 mm wide, so near
+2,390 x 1,710 um. The die adds 10 um on each side, rounded up to whole sites
+and rows. The cell area is an estimate made before synthesis.
+``flow/floorplan.tcl`` sizes the outline from the synthesized netlist, and
+the outline stays fixed from the first synthesis on.
+
+Placement
+~~~~~~~~~
+
+::
+
+   north edge: pt_out at x = 1,200
+   +----------------------------+----+-------------------------------+
+   | test even   (R0)           |    |                               |
+   |==== test channel ====   E  | c  |  packer    +--------------+   |
+   | test odd    (MX)        N  | o  |            | FIFO 0 (R0)  |   |
+   | ref even    (R0)        G  | r  |            |=== ch A =====|   |
+   |==== ref channel =====   I  | r  |            | FIFO 1 (MX)  |   |  east:
+   | ref odd     (MX)        N  | i  |            +--------------+   |  m_axis_*
+   | diff even   (R0)        E  | d  |              stream output    |  link
+   |==== diff channel ====   S  | o  |            +--------------+   |
+   | diff odd    (MX)           | r  |            | FIFO 2 (R0)  |   |
+   +----------------------------+    |            |=== ch B =====|   |
+   | records, queue, dispatch        |            | FIFO 3 (MX)  |   |
+   +----------------------------+----+------------+--------------+---+
+   west: pixels at each channel, records, ring, clocks and test to the south
+   south edge: pt_in at x = 1,200
+
+- The line buffer stack sits against the west edge, test at the top. Each
+  plane's even bank (R0) and odd bank (MX) face a common 70 um channel that
+  holds the read registers of both banks and the even/odd select bit by bit.
+  The writer's input registers sit at the channel's west mouth, next to that
+  plane's pins, and the plane bus leaves at its east mouth. The first
+  floorplan had 60 um, but global routing overflowed Metal3 at the east
+  mouths, where the data pins of both banks leave. A pair is
+  2 x 191.34 + 70 = 452.7 um high, and three pairs with 40 um between them
+  make 1,438 um, placed down from the north edge.
+- Records, queue and dispatch take the south strip below the stack, from
+  x = 0 to the corridor. With the estimated outline the strip is about
+  1,150 x 230 um clear of the lowest bank's halo, about 0.26 mm2 for a queue
+  of about 0.20 mm2 with growth (estimate). The stack keeps its height when
+  the outline changes, so a smaller outline from synthesis shrinks only this
+  strip, and its density is watched by the floorplan check.
+- Engines and shifters sit just east of the line buffers, between the bank
+  halos and the corridor, where the three plane buses arrive.
+- The FIFO macros sit 40 um inside the east edge, which leaves a routing
+  column for the east pins, in two pairs, each pair facing a common 60 um
+  channel that holds port B's read registers and the crossing logic. The
+  stack is 4 x 219.77 + 2 x 60 + 200 = 1,199 um, centred vertically. The
+  stream output stage sits in the 200 um between the pairs, next to the east
+  pins. The packer sits west of the FIFO channels, where the engines' beats
+  arrive on the Metal3 and Metal5 tracks that cross the corridor.
+- Macros are placed by script on the manufacturing grid, in R0 or MX only,
+  with 40 um halos outside their pin channels. Channel mouths carry 40 um
+  soft blockages so that the read registers stay inside and the buses keep
+  room to leave. The scripts find the macros by master name.
+
+Pass-through corridor
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4, and Metal5 is horizontal, so no vertical
+route crosses a macro. The pass-through therefore runs in an 80 um
+macro-free corridor centred on x = 1,200 um, on Metal2 and Metal4. Its
+137 pins sit at the same x on the south and north edges, one site (0.48 um)
+apart and alternating between Metal2 and Metal4, so that stacked taps abut.
+Stage 1 is held in a 200 um region a quarter of the height from the south
+edge and stage 2 in one a quarter from the north edge. This leaves about
+0.43 mm of wire between each pin and its register, inside the 4.3 ns port
+budget, and about 0.85 mm between the stages, inside one period.
+
+The plane buses and the FIFO write data cross the corridor on Metal3 and
+Metal5, and their vertical runs stay on their own side.
+
+Pins
+~~~~
+
+- West edge, at each plane's channel: ``pix_<plane>_*`` (67 pins per plane).
+- West edge, south of the stack: ``rec_*``, ``ring_*``, ``core_clk``,
+  ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``, ``test_mode``.
+- East edge, between the FIFO pairs: ``m_axis_*``, ``link_clk``,
+  ``link_rst_n``.
+- South and north edges, in the corridor: ``pt_in_*`` and ``pt_out_*``.
+
+Pins use Metal3 and Metal5 on the east and west edges and Metal2 and Metal4
+on the north and south edges, two tracks apart.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5
+straps over the rails (2.2 um every 37.8 um, which is ten rows, so VDD and
+VSS straps take turns over their own rails), and vertical TopMetal1 straps
+(6 um, each net every 75.6 um), which are the block's supply pins. The Metal5
+straps join the rails only through TopMetal1, so no via rows block Metal2 to
+Metal4 along them. Over the SRAMs, whose supplies run upright on Metal4,
+Metal5 straps every 22.68 um connect to Metal4 and to TopMetal1. TopMetal2
+belongs to the chip.
+
+Static IR drop is at most 3% on VDD and on VSS, measured from the points
+where the chip's TopMetal2 straps cross our TopMetal1 pins. The feed pitch
+that we assume is stated in ``doc/integration.rst``. Every grid segment and
+via stays within the kit's DC current density.
+
+Normal operation
+----------------
+
+Record to first row
+~~~~~~~~~~~~~~~~~~~
+
+From an accepted record to the first row beat written into the FIFO takes
+exactly 10 cycles when nothing contends, which is the bound of the
+requirements. No unit may add a stage to this path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - ``rec_valid`` and ``rec_ready`` high, record register at the port
+   * - 1
+     - validity check and sorted insert
+   * - 2
+     - head checks, dispatch and slot reservation, engine loads the record
+   * - 3
+     - first read request, grant, bank address register
+   * - 4
+     - SRAM samples the address
+   * - 5
+     - SRAM access (6.6 ns at slow), register at DOUT
+   * - 6 to 8
+     - words 0 to 2 over the plane bus into the engine's word register
+   * - 9
+     - shifted bytes into the row slot, packer select
+   * - 10
+     - FIFO port A samples the first row beat
+
+The header is written at cycle 4 when port A is free. An assertion in
+``rtl/dpc.sv`` checks the bound whenever a record is accepted with the
+dispatcher idle, every engine free, a slot free, the bottom row complete, no
+zero rows and no write in the banks during the window. A
+fault patch (``tests/faults/extra_record_stage.patch``) adds one stage and
+must fail the testbench.
+
+Throughput
+~~~~~~~~~~
+
+The figures below assume what the throughput runs use: every line takes 64
+cycles and arrives as 32 consecutive beats, the planes are up to 8 cycles
+apart, and ``m_axis_tready`` is high.
+
+- One engine crops a patch in 48 read cycles on free banks, plus about 10
+  cycles from dispatch to the first beat. A burst-written line holds one
+  parity for up to 32 + 8 = 40 cycles, and an engine whose remaining rows
+  are all of that parity waits, so one engine alone can miss one patch per
+  line. With two engines one can read while the other waits, and the read
+  slot stays busy in both halves of the line.
+- The FIFO write port then sets the limit. It takes 64 beats per 64-cycle
+  line, and a patch is 49 beats, so it writes 64 / 49 = 1.31 patches per
+  line.
+- The link drains 49 beats in 490 ns against a line of at least
+  64 x 8.695 = 556.5 ns, so it sustains 556.5 / 490 = 1.13 patches per line,
+  above the goal of one.
+- Three patches offered in two lines need 3 x 49 = 147 write cycles against
+  2 x 64 = 128, so the third of a burst finishes 19 cycles into the third
+  line. Over the 16 lines of a burst this delay grows to
+  8 x 19 = 152 cycles, or 2.4 lines.
+- A record arrives at most 4 lines after its bottom row, and its late limit
+  is bottom row + 15, so it can wait 11 lines. The 2.4 lines of a burst
+  stay well inside that margin.
+
+The workload run offers three records per two lines and prints
+``FIGURE patches_per_kline``, the patches delivered per 1,000 lines in steady
+state, with a goal of at least 1,000. The link limits it near 1,130. The
+burst run offers three records per two lines for 16 lines and then none for
+8, each record 4 lines after its bottom row, and prints
+``FIGURE burst_late_drops``, with a goal of 0.
+
+Late limit
+~~~~~~~~~~
+
+We show that a dispatched patch reads each row before its slot is rewritten.
+The testbench and an assertion in ``rtl/dpc_line_buffer.sv`` check the same
+thing: no read of row r is granted once line r+32 has a number.
+
+A grant in cycle g puts the address at the macro at the end of cycle g+1,
+while the first beat of a newly numbered line reaches the macro at the end of
+the second cycle after its number was issued, and reads of its parity are
+held from the cycle after the number is issued. A read granted before line
+r+32 has a number is therefore always served from the old row.
+
+Row i of the window (i = 0 at the top, row r0+i) is rewritten by line
+r0+32+i. A record is dispatched only while the newest line is at most
+bottom+14 = r0+29, so three more numbers must be issued before row 0 is
+rewritten, and numbers are at least 64 cycles apart. In the worst case the
+newest line r0+29 was numbered 63 cycles before dispatch (cycle 0 here):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Cycles
+     - Line
+     - Effect on the banks
+   * - from 1 to 40
+     - r0+30
+     - writers hold the parity of row 0 (32 beats and 8 cycles of skew)
+   * - from 65 to 104
+     - r0+31
+     - writers hold the parity of row 1
+   * - from 129
+     - r0+32
+     - slot of row 0 is rewritten, reads of row 0 must be granted before
+   * - from 193
+     - r0+33
+     - slot of row 1 is rewritten
+
+The top row is the one at risk. Later rows of the same parity have their
+deadlines 128 cycles apart, while an engine needs at most 6N cycles per row
+with N engines sharing port A and the read slot (18 for three), so once row 0
+is read the rest follow well inside their deadlines.
+
+Row 0 can be held from cycle 1 to 40. The engine then reads rows of the
+other parity, and keeps doing so while that parity is granted. It turns back
+to row 0 no later than the first refusal of the other parity, which comes at
+the latest when line r0+31 takes that parity at cycle 65, or earlier when the
+other parity runs out of rows or another engine wins the read slot. From
+then on, with ``NUM_ENGINES`` = N:
+
+- one of the engine's three row slots frees within 3N + 2 cycles, because
+  port A serves engines with row beats in rotation and a slot is three beats
+- the three reads of row 0 are granted within 3N cycles, because the read
+  slot rotates among the engines whose parity is free
+- two more cycles cover the refusal and the switch of parity
+
+Row 0 is thus granted by cycle 65 + 6N + 4, which is 87 for three engines and
+81 for two, against the rewrite at cycle 129. The margin is at least 42
+cycles. When lines are further apart than 64 cycles, the refusal at line
+r0+31 and the rewrite at line r0+32 move apart by the same amount, so the
+margin does not shrink.
+
+FIFO sizing
+~~~~~~~~~~~
+
+The FIFO holds floor(512 / 49) = 10 slots of 49 beats, using 490 of the 512
+beats. Ten slots fit the 4-bit counts, since reserved minus read never
+exceeds 10 of 16.
+
+In the burst run, 16 lines at 1.5 records per line offer 24 records. The
+link drains 16 x 1.13 = 18 patches in the same lines, so about 6 patches
+wait at the end of the burst, and with up to ``NUM_ENGINES`` patches being
+written at most about 8 of the 10 slots are in use. The FIFO therefore never
+holds back a dispatch in the burst run. The 8 idle lines drain 9 patches,
+which empties it before the next burst.
+
+In the workload run the offered rate is above the link rate, so the FIFO and
+then the queue fill, and records beyond the link rate are dropped as late.
+That run measures the delivered rate, not the drops.
+
+Special cases
+-------------
+
+Framing errors
+~~~~~~~~~~~~~~
+
+The framing rules in ``doc/interface.rst`` are built so that no framing fault
+moves the line numbers. A plane with a lost sol opens its next line on its
+first beat, a plane with too many beats or an early eol is held off by the
+64-cycle spacing of numbers, and a plane out of step drops its beats until
+its next sol or eol. The cost of a fault is its row. A row that one plane did
+not finish is never complete, so the records on it are dropped as invalid
+once its status is final, and only those.
+
+Queue full and capture disabled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Because ``rec_ready`` is registered, a record may sit in the port register
+while another is being accepted. The ``rec_ready`` rule in
+``doc/interface.rst`` counts both against the 32 entries, so an insert never
+finds the queue full and no record is lost without a count. With capture
+disabled, records are still taken so that the detector is never stalled, and
+are discarded at the port.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+- The core domain clears. ``rec_ready`` is low during the reset and stays
+  low after it until the configuration has arrived again from the ring.
+- Pixel beats are ignored until line 0 opens, at the first sol after 8 quiet
+  cycles, and ``rec_line0`` marks that line for the detector.
+- Queued records and the patches being cropped are abandoned, and their
+  reservations return to the committed count. They are not counted, because
+  the counters clear with the reset.
+- Committed patches stay in the FIFO and are sent whole.
+- The FIFO dispatches nothing for the first 8 cycles after the reset, while
+  its synchronizers settle.
+- The pass-through valid stages clear.
+- The counters restart from zero, and the core answers no snapshot request
+  for 16 cycles.
+
+Link reset alone
+~~~~~~~~~~~~~~~~
+
+- The stream output clears and the packet in progress is abandoned, since
+  the AXI4-Stream reset acts on both ends.
+- When the link reset ends, the link side raises a realign request and reads
+  no count until the core has answered.
+- The core aborts every patch not yet sent, committed or not, counts each as
+  lost, and sets its reservation and commit counts to zero. It then
+  acknowledges, and the link clears its read count and its view of the
+  committed count, drops the request, and starts again from slot 0.
+- Queued records stay queued and are dispatched after the realignment, or
+  dropped as late if it lasts too long.
+
+The read count is deliberately kept through the link reset, because the core
+counts the lost patches from it.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+The segment clears and the configuration returns to its defaults (capture
+enabled, tap identifier 0). The toggle flips once after the reset, so the
+core takes the defaults through the crossing. Counters keep counting. A
+capture in the first 4 cycles after the reset waits until the ring's
+snapshot handshake has settled.
+
+Snapshots across resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A snapshot is loaded into the segment only if ``ring_shift`` has not been
+asserted since the capture that requested it, and the snapshot-valid bit
+says whether it was. A capture during a core reset is answered only after
+that reset has ended and 16 more core cycles have passed. If the ring master
+shifts first, the late answer is discarded and the segment is left as the
+master shifted it.
+
+Engine count and size
+---------------------
+
+Area follows the number of crop engines, ``NUM_ENGINES``, from 1 to 3 with 2
+planned. It is set once, at the first synthesis, to the value whose cell
+count comes nearest 30,000 among those that meet both throughput goals
+(``bench_patches_per_kline`` of at least 1,000 and ``bench_burst_late_drops``
+of 0). Cell count alone could pick one engine, which misses the rate.
+
+The chosen value, and the cell count and throughput figures of each value
+tried, are taken from the first synthesis record in ``runs/`` and will be
+entered here from it.
+
+Verification
+------------
+
+The testbench (``tb/dpc_tb.sv``) is written from this specification and
+``doc/interface.rst``, and checks the block against the reference model in
+``model/dpc_model_pkg.sv``. Its runs are selected by plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Contents
+   * - ``+test=workload``
+     - three records per two lines, burst-written lines with 8 cycles of
+       skew, prints ``FIGURE patches_per_kline`` and gives the activity for
+       power
+   * - ``+test=burst``
+     - three records per two lines for 16 lines, then none for 8, from
+       reset, prints ``FIGURE burst_late_drops``
+   * - ``+test=random +seed=1``
+     - random lines, records, ``m_axis_tready`` and captures
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic and mid-packet, a record in the first
+       cycle after it, the detector restarting on ``rec_line0``
+   * - ``+test=link_reset``
+     - link reset alone in mid-packet and mid-crop at several offsets, one
+       long enough for records to go late
+   * - ``+test=ring_reset``
+     - ring reset alone, idle and in the middle of a shift
+   * - ``+test=framing``
+     - lost sol, short and long lines, extra beat, early eol, core reset
+       released inside the plane skew
+   * - ``+test=queue_full``
+     - queue held full with ``rec_valid`` high every cycle
+   * - ``+test=records``
+     - records before any line, bottom rows 0 to 15 right after reset,
+       invalid, late and edge rows in traffic, window edges with and without
+       traffic, which also exercises the 10-cycle bound
+   * - ``+test=ring``
+     - captures during traffic, capture disabled, a capture during a core
+       reset followed by a shift, the configuration kept across a core
+       reset
+   * - ``+test=damaged_row``
+     - one missing beat, only the record on the damaged row is lost
+
+Every run checks whole, correct and unduplicated packets against the model,
+the counter balance at rest (accepted = sent + late + invalid + lost, with
+nothing queued), the pass-through latency, and ``rec_line0``.
+
+The block is one level, ``dpc``, placed flat. ``signoff/dpc.toml`` includes the
+locked ``signoff/dpc.limits.toml``, and sign-off's timing is already flat, so
+no separate flat-timing script is needed. Modes are ``func`` and ``shift``,
+corners the kit's slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. What
+sign-off does not measure is left to the project's own scripts in
+``scripts/``: utilization and outline, pin sides, macro orientation and
+keep-outs, scan chain lengths and a shift simulation, the four-state reset
+check, clock skew and SRAM clock offsets, DC current density, the RC fit and
+the stage guard bands.
+
+Background reading
+------------------
+
+- "16-bit DMAC HD68450", section 3.6, on round-robin order among channels of
+  equal priority, which the bank arbiter and the packer follow among
+  engines.
+- "CMOS 8-bit Single-Chip Microcomputer Family", section 3.2, on layout by
+  functional block, and section 3.3, on pipeline control, which the
+  record-to-row pipeline follows with one stage per cycle.
