@@ -11,6 +11,10 @@ PNR_CMD = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 SIM := poppy
 SIM_CMD = $(SIM) sim
 
+# Gate-level runs: cell models without specify blocks, the SRAMs' functional
+# view, threads pinned.
+SIM_GATE_FLAGS = -nospecify -DFUNCTIONAL --threads 4
+
 # EQUIVALENCE
 # The job generator and the checker refuse paths through the build link, so
 # they are given the real folder.
