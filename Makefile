@@ -16,6 +16,7 @@ LOGS := $(OUT)/logs
 VIEWS := $(BUILD)/views
 
 include tools/tools.mk
+include mk/checks.mk
 
 export DESIGN NUM_ENGINES THREADS KIT_DIR EQUIV_WALL_S
 export BUILD_DIR := $(OUT)

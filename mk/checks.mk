@@ -1,0 +1,129 @@
+# PROJECT CHECKS
+# What sign-off does not measure: scan shift, the four-state reset, SRAM clock
+# offsets, DC current density of the grid, the RC fit and the stage guard
+# bands. Each check also runs on its bad inputs in tests/cases.
+
+CHECKS := $(OUT)/checks
+SHIFT_STAGE ?= gplace
+RESET_STAGES ?= synth gplace
+CLOCK_STAGE ?= cts
+RC_STAGE ?= final
+IR_DIR := $(BUILD)/signoff/$(DESIGN)/ir
+OPENROAD_CMD = openroad -no_init -no_splash -exit -threads $(THREADS)
+KIT_TECH_LEF = $(shell sed -n 's/^set kit_tech_lef //p' $(KIT_DIR)/kit.tcl)
+GATE_SIM = $(SIM_CMD) $(SIM_GATE_FLAGS)
+
+.PHONY: project-checks scan-shift reset-check clock-offsets current-density rc-compare rc-fit rc-check guard-bands check-bad-inputs
+
+netlist_of = $(if $(filter synth,$(1)),$(OUT)/synth.v,$(OUT)/netlists/$(1).v)
+
+$(OUT)/netlists/%.v: $(OUT)/%.odb flow/netlist.tcl
+	mkdir -p $(dir $@) $(LOGS)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(PNR_CMD) flow/netlist.tcl 2>&1 | tee $(LOGS)/netlist_$*.log
+	test -s $@
+
+# SCAN AND RESET
+scan-shift: $(call netlist_of,$(SHIFT_STAGE)) $(KIT_DIR)/kit.tcl
+	python3 scripts/scan_shift.py --netlist $< --simulator "$(GATE_SIM)" --kit $(KIT_DIR)/kit.tcl \
+	  --out $(CHECKS)/scan_shift_$(SHIFT_STAGE) 2>&1 | tee $(LOGS)/scan_shift_$(SHIFT_STAGE).log
+
+reset-check: $(foreach stage,$(RESET_STAGES),$(call netlist_of,$(stage))) $(KIT_DIR)/kit.tcl
+	failed=0; \
+	for stage in $(RESET_STAGES); do \
+	  netlist=$$(if [ $$stage = synth ]; then echo $(OUT)/synth.v; else echo $(OUT)/netlists/$$stage.v; fi); \
+	  python3 scripts/reset_x.py --netlist $$netlist --simulator "$(GATE_SIM)" --kit $(KIT_DIR)/kit.tcl \
+	    --out $(CHECKS)/reset_$$stage 2>&1 | tee $(LOGS)/reset_$$stage.log || failed=1; \
+	done; \
+	exit $$failed
+
+# CLOCK TREE
+# The offset window holds at the slow corner, where it lends the read path
+# its time. At the fast corner every offset shrinks with the buffer delays.
+# The clock stage is timed with placement estimates, the final one extracted.
+clock-offsets: $(OUT)/$(CLOCK_STAGE).odb
+	CHECK_DB=$< CHECK_CORNER=slow CHECK_PARASITICS=$(if $(filter final route,$(CLOCK_STAGE)),extracted,placement) \
+	  $(PNR_CMD) scripts/clock_offsets.tcl 2>&1 | tee $(LOGS)/clock_offsets_$(CLOCK_STAGE).log
+
+# POWER GRID
+# The currents come from sign-off's IR analysis of a whole run.
+$(CHECKS)/grid_shapes.tsv: $(OUT)/final.odb scripts/grid_shapes.tcl
+	CHECK_DB=$< GRID_SHAPES=$@ $(PNR_CMD) scripts/grid_shapes.tcl 2>&1 | tee $(LOGS)/grid_shapes.log
+
+current-density: $(CHECKS)/grid_shapes.tsv
+	python3 scripts/current_density.py --lef $(KIT_TECH_LEF) --shapes $< $(wildcard $(IR_DIR)/*.current.csv) \
+	  2>&1 | tee $(LOGS)/current_density.log
+
+# RC FIT
+# OpenRCX on the routed layout is the reference, read as DEF by OpenROAD.
+$(CHECKS)/rc/openrcx.spef: $(OUT)/$(RC_STAGE).odb
+	CHECK_DEF=$(OUT)/$(RC_STAGE).def RC_SPEF=$@ $(OPENROAD_CMD) scripts/rc_openrcx.tcl 2>&1 | tee $(LOGS)/rc_openrcx.log
+	test -s $@
+
+rc-compare: $(CHECKS)/rc/openrcx.spef
+	CHECK_DB=$(OUT)/$(RC_STAGE).odb RC_DIR=$(CHECKS)/rc $(PNR_CMD) scripts/rc_compare.tcl 2>&1 | tee $(LOGS)/rc_compare.log
+	CHECK_DB=$(OUT)/$(RC_STAGE).odb RC_DIR=$(CHECKS)/rc $(PNR_CMD) scripts/rc_probe.tcl 2>&1 | tee $(LOGS)/rc_probe.log
+
+rc-fit: rc-compare
+	python3 scripts/rc_fit.py --dir $(CHECKS)/rc --rc flow/rc.tcl --out $(CHECKS)/rc/rc_fit.tcl 2>&1 | tee $(LOGS)/rc_fit.log
+
+rc-check: rc-compare
+	python3 scripts/rc_check.py --dir $(CHECKS)/rc 2>&1 | tee $(LOGS)/rc_check.log
+
+# GUARD BANDS
+# Placement and clock tree slacks only feed the proposal; the global route
+# band is judged against the extracted final layout.
+$(CHECKS)/slacks_place.tsv: $(OUT)/place.odb
+	CHECK_DB=$< SLACK_CLOCKS=ideal SLACK_PARASITICS=placement SLACK_OUT=$@ $(PNR_CMD) scripts/endpoint_slacks.tcl
+
+$(CHECKS)/slacks_cts.tsv: $(OUT)/cts.odb
+	CHECK_DB=$< SLACK_PARASITICS=placement SLACK_OUT=$@ $(PNR_CMD) scripts/endpoint_slacks.tcl
+
+$(CHECKS)/slacks_groute.tsv: $(OUT)/groute.odb
+	CHECK_DB=$< SLACK_PARASITICS=global_routing SLACK_OUT=$@ $(PNR_CMD) scripts/endpoint_slacks.tcl
+
+$(CHECKS)/slacks_final.tsv: $(OUT)/$(RC_STAGE).odb $(CHECKS)/rc/openrcx.spef
+	CHECK_DB=$< SLACK_PARASITICS=$(CHECKS)/rc/openrcx.spef SLACK_OUT=$@ $(PNR_CMD) scripts/endpoint_slacks.tcl
+
+guard-bands: $(foreach stage,place cts groute final,$(CHECKS)/slacks_$(stage).tsv)
+	python3 scripts/guard_bands.py --final $(CHECKS)/slacks_final.tsv --margins flow/margins.tcl \
+	  $(foreach stage,place cts groute,--stage $(stage)=$(CHECKS)/slacks_$(stage).tsv) 2>&1 | tee $(LOGS)/guard_bands.log
+
+project-checks: scan-shift reset-check clock-offsets current-density rc-check guard-bands
+
+# BAD INPUTS
+CASES_OUT := $(CHECKS)/cases
+
+check-bad-inputs: $(KIT_DIR)/kit.tcl
+	mkdir -p $(CASES_OUT)
+	wrong=0; \
+	for case in tests/cases/scan_shift_*.v; do \
+	  scripts/expect_case.sh $$case python3 scripts/scan_shift.py --netlist $$case --simulator "$(GATE_SIM)" \
+	    --kit $(KIT_DIR)/kit.tcl --out $(CASES_OUT)/$$(basename $$case .v) || wrong=$$((wrong + 1)); \
+	done; \
+	for case in tests/cases/reset_x_*.v; do \
+	  scripts/expect_case.sh $$case python3 scripts/reset_x.py --netlist $$case --simulator "$(GATE_SIM)" \
+	    --kit $(KIT_DIR)/kit.tcl --out $(CASES_OUT)/$$(basename $$case .v) || wrong=$$((wrong + 1)); \
+	done; \
+	for case in tests/cases/clock_offsets_*.def; do \
+	  CHECK_DEF=$$case CHECK_SDC=tests/cases/clock_offsets.sdc BUILD_DIR=$(CASES_OUT) \
+	    scripts/expect_case.sh $$case $(PNR_CMD) scripts/clock_offsets.tcl || wrong=$$((wrong + 1)); \
+	done; \
+	CHECK_DEF=tests/cases/current_density_grid.def GRID_SHAPES=$(CASES_OUT)/grid_shapes.tsv BUILD_DIR=$(CASES_OUT) \
+	  $(PNR_CMD) scripts/grid_shapes.tcl >$(CASES_OUT)/grid_shapes.log 2>&1 || wrong=$$((wrong + 1)); \
+	for case in tests/cases/current_density_*.csv; do \
+	  scripts/expect_case.sh $$case python3 scripts/current_density.py --lef $(KIT_TECH_LEF) \
+	    --shapes $(CASES_OUT)/grid_shapes.tsv $$case || wrong=$$((wrong + 1)); \
+	done; \
+	for case in tests/cases/rc_check_*; do \
+	  scripts/expect_case.sh $$case python3 scripts/rc_check.py --dir $$case || wrong=$$((wrong + 1)); \
+	done; \
+	for case in tests/cases/rc_fit_*; do \
+	  scripts/expect_case.sh $$case python3 scripts/rc_fit.py --dir $$case --rc flow/rc.tcl \
+	    --out $(CASES_OUT)/$$(basename $$case).tcl || wrong=$$((wrong + 1)); \
+	done; \
+	for case in tests/cases/guard_bands_*; do \
+	  scripts/expect_case.sh $$case python3 scripts/guard_bands.py --final $$case/final.tsv \
+	    --stage groute=$$case/groute.tsv --margins $$case/margins.tcl || wrong=$$((wrong + 1)); \
+	done; \
+	echo "$$wrong cases not as expected"; \
+	[ $$wrong -eq 0 ]

@@ -1,0 +1,26 @@
+# expect: FAIL offset/u_ram/A_CLK
+# The bank's clock pin sits on the same net as the register leaves, so it is not ahead of them.
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN dpc ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 1000000 500000 ) ;
+ROW ROW_0 CoreSite 10080 11340 N DO 2000 BY 1 STEP 480 0 ;
+COMPONENTS 6 ;
+- u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 200340 ) N ;
+- u_root sg13g2_buf_8 + PLACED ( 100320 11340 ) N ;
+- u_flop0 sg13g2_dfrbpq_1 + PLACED ( 300000 11340 ) N ;
+- u_flop1 sg13g2_dfrbpq_1 + PLACED ( 312000 11340 ) N ;
+- u_flop2 sg13g2_dfrbpq_1 + PLACED ( 324000 11340 ) N ;
+- u_flop3 sg13g2_dfrbpq_1 + PLACED ( 336000 11340 ) N ;
+END COMPONENTS
+PINS 1 ;
+- core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
+  + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 15000 ) E ;
+END PINS
+NETS 2 ;
+- core_clk ( PIN core_clk ) ( u_root A ) + USE CLOCK ;
+- clock_root ( u_root X ) ( u_ram A_CLK ) ( u_flop0 CLK ) ( u_flop1 CLK ) ( u_flop2 CLK ) ( u_flop3 CLK ) + USE CLOCK ;
+END NETS
+END DESIGN

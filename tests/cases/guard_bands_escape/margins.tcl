@@ -1,0 +1,1 @@
+set guard_band_groute 0.10
