@@ -75,7 +75,7 @@ input_of = $(if $(filter synth,$(previous_$(1))),$(OUT)/synth.v,$(OUT)/$(previou
 
 define layout_stage
 $(STAMPS)/$(1).sha: $(call input_of,$(1)) $(KIT_DIR)/kit.tcl FORCE
-	@scripts/stamp.sh $$@ $(call input_of,$(1)) flow/$(1).tcl $$(wildcard flow/$(1)_*.tcl) $$(FLOW_COMMON) $$(FLOW_SDC_FILES) tools/tools.mk $$(KIT_OUTPUTS)
+	@scripts/stamp.sh $$@ $(call input_of,$(1)) flow/$(1).tcl $$(wildcard flow/$(1)_*.tcl flow/$(1)_*.py) $$(FLOW_COMMON) $$(FLOW_SDC_FILES) tools/tools.mk $$(KIT_OUTPUTS)
 
 $(OUT)/$(1).odb: $(STAMPS)/$(1).sha
 	mkdir -p $(LOGS)
@@ -89,6 +89,7 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 # GDS AND VIEWS
 $(OUT)/final.gds: $(OUT)/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd layout_def=$(OUT)/final.def -rd out=$@ -rd kit=$(KIT_DIR)/kit.tcl 2>&1 | tee $(LOGS)/gds.log
+	test -s $@
 
 final: $(OUT)/final.gds
 

@@ -1,7 +1,15 @@
+import os
 import re
 import sys
 
 import pya
+
+
+# KLayout returns 0 from sys.exit, so a failure leaves the process by hand.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.stderr.flush()
+    os._exit(1)
 
 
 def kit_setting(path, name):
@@ -10,7 +18,7 @@ def kit_setting(path, name):
             match = re.match(r"set (\S+) (.*)$", line.strip())
             if match and match.group(1) == name:
                 return match.group(2).replace("{", " ").replace("}", " ").split()
-    sys.exit(f"gds: {name} is not set in {path}")
+    fail(f"gds: {name} is not set in {path}")
 
 
 pdk = kit_setting(kit, "kit_pdk")[0]
@@ -36,13 +44,15 @@ for cell in list(layout.each_cell()):
     if cell.cell_index() == top.cell_index():
         continue
     source = library.cell(cell.name)
+    if source is None and cell.name.startswith("VIA_"):
+        continue
     if source is None:
         missing.append(cell.name)
         continue
     cell.clear()
     cell.copy_tree(source)
 if missing:
-    sys.exit(f"gds: no layout for {', '.join(sorted(set(missing)))}")
+    fail(f"gds: no layout for {', '.join(sorted(set(missing)))}")
 
 layout.write(out)
 print(f"gds: wrote {out}")

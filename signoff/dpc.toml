@@ -6,6 +6,15 @@ synth = "build/dpc/synth.v"
 def = "build/dpc/final.def"
 gds = "build/dpc/final.gds"
 
+# PLATFORM
+# The layout is built on the kit's own technology LEF, whose Metal5 to TopMetal1
+# via rule (viaTop1Array) and TopMetal1 spacing table the flow's copy lacks.
+[platform]
+lef = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+]
+
 # MODES
 [[mode]]
 name = "func"
