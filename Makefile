@@ -3,7 +3,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-NUM_ENGINES ?= 2
+NUM_ENGINES ?= 3
 THREADS ?= 8
 STAGE ?= gplace
 
