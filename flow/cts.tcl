@@ -45,7 +45,11 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 set cts_max_skew 0.15
 set cts_buffer_distance 1000.0
 set cts_buffers [lsearch -all -inline -not -exact $kit_clock_cells sg13g2_buf_2]
+# Only the root nets take the double-spaced rule. With half the levels on it
+# the trunks that cross the line buffer channels overflowed the vertical
+# tracks at the SRAM pin rows by one or two.
 clock_tree_synthesis \
+  -apply_ndr root_only \
   -root_buf $kit_clock_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_size 8 \
@@ -235,6 +239,16 @@ foreach row [sram_offsets] {
 detailed_placement
 foreach row [sram_offsets] {
   puts [format "cts: %s hung %.3f ns ahead of the leaves" [lindex $row 0] [lindex $row 4]]
+}
+
+# The SRAM clock wires take the tree's double-spaced rule from the net they
+# were cut from. Where they cross an SRAM pin row that rule overflowed the
+# vertical tracks, and these single-sink wires need no shield, so they route
+# at the default rule.
+foreach net [$block getNets] {
+  if {[string match sram_clock_tap* [$net getName]]} {
+    $net setNonDefaultRule NULL
+  }
 }
 
 # TREE FROZEN

@@ -18,11 +18,12 @@ set_dont_use $kit_dont_use
 # Capacity is cut hardest on Metal2, which the pins crowd, and on Metal3,
 # which carries the SRAM buses along their channels. The cuts that served
 # other IHP blocks of this size (0.65 and 0.5) left 10 to 17 tracks of
-# overflow at the channel mouths here, and detailed routing took under a
-# minute with either.
+# overflow at the channel mouths here. Cuts of 0.40 and 0.30 still left one
+# track over at a few SRAM pin rows, where the macro edge takes half of a
+# gcell's tracks. Detailed routing took under a minute with every setting.
 set_routing_layers -signal $routing_layers
-set_global_routing_layer_adjustment Metal2 0.40
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
