@@ -29,7 +29,7 @@ First review
        row of a free parity. Beats go to fixed places in the patch slot. A
        row is complete when its 32nd beat is in all three planes. Plane skew
        is bounded to 8 cycles.
-     - ``test=workload`` and ``test=burst`` with burst-written lines and
+     - ``+test=workload`` and ``+test=burst`` with burst-written lines and
        8-cycle skew, held by the goals on ``bench_patches_per_kline`` and
        ``bench_burst_late_drops``; RTL assertion that no read hits a slot
        after its rewrite began.
@@ -40,7 +40,7 @@ First review
        finds no entry and is lost without a count.
      - ``rec_ready`` for the next cycle requires entries + port register +
        acceptance - pop to be at most 31.
-     - ``test=queue_full`` with ``rec_valid`` high every cycle; counter
+     - ``+test=queue_full`` with ``rec_valid`` high every cycle; counter
        balance at rest in every run; RTL assertion against an insert into
        a full queue.
    * - DR-3
@@ -51,14 +51,14 @@ First review
      - The window always ends at the bottom row. Rows before line 0 exist
        only while the line counter has not wrapped, and are sent as zero
        beats without a read.
-     - ``test=records`` with bottom rows 0 to 15 right after reset;
-       ``test=burst`` starts at reset.
+     - ``+test=records`` with bottom rows 0 to 15 right after reset;
+       ``+test=burst`` starts at reset.
    * - DR-4
      - serious
      - Per-plane line counters slip for good after a lost sol, or when the
        core reset ends inside the plane skew.
      - One line counter for all planes, with an 8-cycle join window.
-     - ``test=framing`` (lost sol, short and long lines, reset release
+     - ``+test=framing`` (lost sol, short and long lines, reset release
        inside the skew), the scoreboard checking every plane's rows.
    * - DR-5
      - serious
@@ -67,7 +67,7 @@ First review
      - The core aborts every patch not yet sent, counts each as lost and
        returns its counts to zero. The link reads no count until the core
        has answered its realign request.
-     - ``test=link_reset`` in mid-packet and mid-crop; the stream checker
+     - ``+test=link_reset`` in mid-packet and mid-crop; the stream checker
        requires whole, correct and unduplicated packets.
    * - DR-6
      - serious
@@ -76,7 +76,7 @@ First review
      - Neither is cleared by the asynchronous reset. Port A's enables drop
        on a synchronously asserted copy of the core reset. Committed patches
        are sent whole.
-     - ``test=core_reset`` at several offsets with the stream checker;
+     - ``+test=core_reset`` at several offsets with the stream checker;
        sign-off crossings.
    * - DR-7
      - serious
@@ -85,8 +85,8 @@ First review
      - A record ahead of the newest line is dropped and counted as invalid.
        The detector must restart its row count with us, now from the
        ``rec_line0`` marker of R2-3, as ``doc/interface.rst`` requires.
-     - ``test=core_reset`` with the detector model restarting on
-       ``rec_line0``; ``test=records`` with a record ahead of the newest
+     - ``+test=core_reset`` with the detector model restarting on
+       ``rec_line0``; ``+test=records`` with a record ahead of the newest
        line.
    * - DR-8
      - serious
@@ -94,16 +94,18 @@ First review
        first row reach the FIFO at cycle 11.
      - Port A is driven from the engine's beat register through the
        packer's select, with no register between.
-     - RTL assertion of the 10-cycle bound, exercised by ``test=records``;
-       a fault patch that adds one stage must fail the testbench; the placed
-       path's slack in ``runs/``.
+     - RTL assertion of the bound (cycle 10, or 9 for rows of two words),
+       exercised by ``+test=records``; a fault patch that adds one stage
+       must fail the testbench; the core_clk slack at placement and after
+       the clock tree in ``runs/02_floorplan.rst`` and
+       ``runs/03_clock_tree_routing.rst``, which covers that path.
    * - DR-9
      - minor
      - Copy-and-clear of a counter loses an event that falls in the capture
        cycle.
      - No longer applies: the counters are cumulative since core reset and
        a capture copies them without clearing (R2-4).
-     - ``test=ring`` captures during traffic and checks the counter
+     - ``+test=ring`` captures during traffic and checks the counter
        balance.
    * - DR-10
      - minor
@@ -111,14 +113,18 @@ First review
        that misses the rate.
      - The value nearest 30,000 cells among those that meet both throughput
        goals.
-     - First-synthesis record in ``runs/`` with counts and figures for each
-       value tried.
+     - ``runs/01_engine_count.rst`` with the counts and figures for 1, 2
+       and 3 engines. All three met both goals, and 3 is nearest 30,000
+       cells.
    * - DR-11
      - minor
      - The queue did not fit the strip under the line buffers.
      - Records, queue and dispatch take the south strip from x = 0 to the
        pass-through corridor.
-     - Floorplan check script and the placed density picture.
+     - ``runs/02_floorplan.rst`` and the placement picture
+       (``doc/images/placement.png``). The placer leaves the strip almost
+       empty and pulls the queue toward the engines, with timing met, so no
+       region is set. The floorplan check does not measure the strip.
    * - DR-12
      - minor
      - The block uses the whole 3% IR budget while the chip's TopMetal2 also
@@ -147,15 +153,16 @@ Second review
      - Every register that drives port A's address, data and enables, the
        packer's select and the commit count is reset synchronously by the
        sampled copy of the core reset, never asynchronously.
-     - ``test=core_reset`` at many offsets within the cycle, with the
-       stream checker.
+     - ``+test=core_reset``, with the reset asserted mid-cycle (at the
+       falling edge of core_clk) at many points in traffic and mid-packet,
+       and the stream checker.
    * - R2-2
      - A 33rd beat or an early eol opened a new line and shifted every later
        line number by one until the next reset.
      - A new line number is issued only 64 or more cycles after the last
        one. A plane that would open a line sooner drops its beats until its
        next sol or eol and counts one framing error.
-     - ``test=framing`` with an extra beat and an early eol; the scoreboard
+     - ``+test=framing`` with an extra beat and an early eol; the scoreboard
        checks the rows of the following lines.
    * - R2-3
      - After a core reset in traffic, the block and the detector could
@@ -164,7 +171,7 @@ Second review
      - Line 0 opens only at the first sol that follows 8 quiet cycles out of
        reset, and the new output ``rec_line0`` marks it. The detector
        restarts its row count from that marker.
-     - ``test=core_reset`` and ``test=framing`` with reset release inside
+     - ``+test=core_reset`` and ``+test=framing`` with reset release inside
        the plane skew.
    * - R2-4
      - A snapshot answered late, after a core reset, overwrote the segment
@@ -172,13 +179,13 @@ Second review
      - The segment loads a snapshot only if ``ring_shift`` has not been
        asserted since the capture, and flags it in a snapshot-valid bit.
        Counters are cumulative, so a discarded snapshot loses no event.
-     - ``test=ring`` with a capture during a core reset followed by a shift.
+     - ``+test=ring`` with a capture during a core reset followed by a shift.
    * - R2-5
      - A core reset alone cleared the core's copy of the configuration, and
        nothing sent it again.
      - After a core reset the core side requests the configuration through
        the crossing, and ``rec_ready`` stays low until it has arrived.
-     - ``test=core_reset`` checks the tap identifier in the headers after
+     - ``+test=core_reset`` checks the tap identifier in the headers after
        the reset without reprogramming the ring.
    * - R2-6
      - One missing beat left the head record waiting for a row that could
@@ -186,4 +193,4 @@ Second review
      - The head is dropped and counted as invalid as soon as its bottom row
        can no longer complete, once the join window of the next line has
        closed.
-     - ``test=damaged_row``: only the record on the damaged row is lost.
+     - ``+test=damaged_row``: only the record on the damaged row is lost.

@@ -63,10 +63,14 @@ fast_1p32V_m40C.
 Outline and pins
 ----------------
 
-The die is 1.4:1, long side east-west, sized from the first synthesis at a
-utilization of 52% and then held. Before synthesis we estimated a core near
-2,390 x 1,710 um with 10 um more on each side. The LEF view gives the real
-size.
+The die is 1.4:1, long side east-west, sized from the synthesized netlist at
+a utilization of 52% with the macros counted. With three crop engines (the
+run of ``runs/04_pin_row_overflow.rst``, RTL of commit ``c055ed3``) the die
+is 2,410.56 x 1,731.24 um around a core of 2,390.4 x 1,708.6 um, which starts
+10.08 um in from the west and east edges and 11.34 um from the south and
+north edges. The floorplan script sizes the outline from each netlist it is
+given, so the size may still move with the RTL until it is frozen at RTL
+freeze. The LEF view gives the size of each delivery.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +164,11 @@ low, each released inside the block through a two-flop synchronizer of its
 own domain. The chip must assert all three together at power-on, release
 each with its clock running, and hold each low for at least two cycles of its
 own clock. It may assert any one alone at any time, and what that does is
-specified in ``doc/interface.rst``.
+specified in ``doc/interface.rst``. Every control output is known from the
+assertion of its reset. ``m_axis_tdata``, ``pt_out_data`` and ``scan_out``
+have no reset and can be unknown while their valid is low (``scan_out``
+outside scan shift), so a chip-level four-state simulation should judge them
+only with their qualifier.
 
 The core reset restarts the line count. The detector must restart its row
 count from the line marked by ``rec_line0``, which follows every core reset,
@@ -169,7 +177,8 @@ old row count after a core reset of the tap would see its records dropped as
 invalid, or cropped from the wrong lines.
 
 After a link reset the block realigns its FIFO with the link side, and the
-patches not yet sent are lost and counted. The link block must therefore
+patches not yet sent are lost and counted. A packet whose last beat the link
+block took before the reset counts as sent. The link block must therefore
 treat a link reset as the end of the stream, as AXI4-Stream does.
 
 Register ring
@@ -209,8 +218,11 @@ Power
 
 The supply pins are the block's TopMetal1 straps, 6 um wide and running
 north-south across the whole core. VSS straps lie at x = 30.08 + 75.6k um and
-VDD straps 37.8 um east of each, at x = 67.88 + 75.6k um, for k = 0 to 29 with
-the estimated outline. The block uses Metal1 to Metal5 for its own grid and
+VDD straps 37.8 um east of each, at x = 67.88 + 75.6k um. With the
+three-engine outline above there are 32 VSS straps (k = 0 to 31) and 31 VDD
+straps (k = 0 to 30). One more VDD strap, in pieces from y = 256.4 to
+1,467.3 um, lies at x = 2,389.48 um beside the FIFO macros and is also a pin
+in the LEF view. The block uses Metal1 to Metal5 for its own grid and
 signals, and TopMetal1 only for these straps. TopMetal2 is free over the
 whole block and belongs to the chip.
 
@@ -218,8 +230,10 @@ We assumed that the chip's TopMetal2 straps run east-west over the block,
 VDD and VSS taking turns every 100 um (VDD at y = 100, 300, ..., 1,500 um and
 VSS at y = 200, 400, ..., 1,600 um), and that each is joined by vias to every
 TopMetal1 strap of its own net that it crosses. The static IR check feeds the
-block only at those crossings, 240 points for each net, listed under
-``[power]`` in ``signoff/dpc.toml``. A chip grid with TopMetal2 straps further
+block only at crossings with the first 30 straps of each net (k = 0 to 29),
+240 points for each net, listed under ``[power]`` in ``signoff/dpc.toml``.
+The eastmost straps (k = 30 and 31 of VSS, k = 30 of VDD) are not fed in the
+check, which errs on the safe side. A chip grid with TopMetal2 straps further
 apart than 200 um for a net, or with fewer vias, voids that result, and the
 check must then be run again with the chip's feed points.
 

@@ -145,7 +145,7 @@ Ports
      - out
      - 1
      - link
-     - last beat of a packet (beat 48)
+     - last beat of a packet (beat 48), cleared by the link reset
    * - ``m_axis_tready``
      - in
      - 1
@@ -198,7 +198,26 @@ Ports
      - scan chain outputs, tied to 0 in the RTL and joined to the chain
        ends in the layout
 
-The block has the parameter ``NUM_ENGINES`` (1 to 3). It changes no port.
+The block has the parameter ``NUM_ENGINES`` (1 to 3, default and built
+value 3). It changes no port.
+
+Values after reset
+~~~~~~~~~~~~~~~~~~
+
+Every control output is reset: ``rec_ready``, ``rec_line0`` and
+``pt_out_valid`` by the core reset, ``m_axis_tvalid`` and ``m_axis_tlast`` by
+the link reset, and ``ring_dout`` by the ring reset. Each is 0 from the
+assertion of its reset and, with known inputs, never unknown after it.
+Three data outputs have no reset and may be unknown after power-on:
+
+- ``m_axis_tdata`` while ``m_axis_tvalid`` is low
+- ``pt_out_data`` while ``pt_out_valid`` is low, until the first valid
+  transfer has passed through
+- ``scan_out`` outside scan shift (``scan_en`` low). The RTL ties it to 0,
+  and in the netlist it shows the last flop of each chain.
+
+The four-state reset check (``scripts/reset_x.py``) holds the block to this
+list and fails on any other output that is unknown after the release.
 
 Pixel streams
 -------------
@@ -236,9 +255,10 @@ Line 0 and ``rec_line0``
 After a core reset every plane ignores its beats until line 0 opens. Line 0
 opens at the first sol, in any plane, that follows at least 8 consecutive
 cycles with no sol in any plane. The 8 cycles count from the first cycle
-after the internal reset is released, which is the second rising edge of
-``core_clk`` after ``core_rst_n`` rises (the first edge when ``test_mode`` is
-1). Other planes join line 0 by the join rule above.
+after the internal reset is released. That cycle begins at the second rising
+edge of ``core_clk`` after ``core_rst_n`` rises and ends at the third (with
+``test_mode`` at 1 it ends at the first). Other planes join line 0 by the
+join rule above.
 
 ``rec_line0`` is high for exactly one cycle, two cycles after the cycle in
 which the sol that opens line 0 is at the pins. It pulses once per core
@@ -412,7 +432,8 @@ AXI4-Stream
 A beat is transferred at each rising edge of ``link_clk`` at which
 ``m_axis_tvalid`` and ``m_axis_tready`` are both high. Once
 ``m_axis_tvalid`` is high, it stays high and ``m_axis_tdata`` and
-``m_axis_tlast`` hold until the beat is transferred. A packet starts only
+``m_axis_tlast`` hold until the beat is transferred, unless a link reset
+intervenes. A packet starts only
 when all 49 beats are in the FIFO, so ``m_axis_tvalid`` stays high from the
 header to TLAST while ``m_axis_tready`` is high. Between packets it may be
 low for any number of cycles. There is no TKEEP, TSTRB, TID, TDEST or TUSER,
@@ -420,6 +441,10 @@ and every byte of every beat is valid.
 
 ``m_axis_tready`` may stay low for any time. The FIFO then fills, dispatch
 stops, and queued records are dropped as late once they pass their limit.
+
+A packet counts as sent, in the ring's counters, once the beat with
+``m_axis_tlast`` has been transferred. This holds also when a link reset
+follows in the next cycle.
 
 Register ring
 -------------
@@ -458,7 +483,8 @@ first sees the request, before that cycle's events, so an event in that
 cycle is in the next snapshot. At rest (nothing queued or in flight),
 accepted = sent + late + invalid + lost. Patches committed before a core
 reset and sent after it count as sent, so sent can exceed that balance by
-up to 10.
+up to 10. A packet whose last beat is transferred while the core domain is
+in reset, or within about 8 core cycles after its release, is not counted.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +580,9 @@ Pass-through
 ``pt_out_valid`` and ``pt_out_data`` in cycle n + 2 equal ``pt_in_valid``
 and ``pt_in_data`` at the pins in cycle n. When ``pt_in_valid`` is low,
 ``pt_out_data`` holds the data of the last valid transfer, two cycles later.
-The bus has no other function in the block. A core reset clears both valid
+Its registers have no reset, so it is unknown until the first valid transfer
+after power-on, and a core reset leaves it unchanged. The bus has no other
+function in the block. A core reset clears both valid
 stages at once, so ``pt_out_valid`` is low from the assertion of
 ``core_rst_n``.
 
@@ -595,20 +623,26 @@ second rising edge of its own clock after the port rises (at once when
        Counters and the sequence number start from 0. Nothing is
        dispatched for 8 cycles.
    * - link
-     - ``m_axis_tvalid`` low, ``m_axis_tready`` ignored, the packet in
-       progress is abandoned. Records are still taken and queued.
-     - The core aborts every patch not yet sent, counts each as lost, and
-       restarts the FIFO from slot 0. ``m_axis_tvalid`` stays low until
-       that realignment has finished and a new patch is committed. Queued
-       records are then dispatched, or dropped as late if the reset lasted
-       too long.
+     - ``m_axis_tvalid`` and ``m_axis_tlast`` low, ``m_axis_tready``
+       ignored, the packet in progress is abandoned. The realign request
+       rises with the reset. Records are still taken and queued, but
+       nothing is dispatched from the cycle in which the core sees the
+       request. Four core cycles later the core aborts every patch not yet
+       sent and counts each as lost. A packet whose last beat was
+       transferred before the reset counts as sent.
+     - The FIFO restarts from slot 0 once the link side has taken the
+       core's answer. ``m_axis_tvalid`` stays low until that realignment
+       has finished and a new patch is committed. Queued records are then
+       dispatched, or dropped as late if the reset lasted too long.
    * - ring
      - ``ring_dout`` low, ``ring_din``, ``ring_shift``, ``ring_capture``
        and ``ring_update`` ignored. Counters keep counting.
      - The segment is all zeros and the configuration returns to capture
        enabled, tap identifier 0, which the core takes within a few
-       cycles. Ring inputs act from the first edge after the internal
-       release.
+       cycles. Ring inputs at the first two rising edges after
+       ``ring_rst_n`` rises are ignored. The first cycle after the internal
+       release begins at the second edge, and an input in it, a capture
+       included, acts at the third.
 
 Where requests meet
 -------------------
@@ -681,6 +715,10 @@ Where requests meet
        configuration.
    * - core reset during a link realignment
      - The realignment finishes after the core reset, from the start.
+   * - last beat of a packet and a link reset a cycle later
+     - The packet counts as sent and not as lost. The core waits four
+       cycles after it sees the realign request before it aborts, so that
+       the read count of that packet reaches it first.
    * - any input in the first cycles after its domain's reset
      - Ignored at the first two rising edges after the port rises, taken
        from the third, as in the table above.

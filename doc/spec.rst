@@ -6,7 +6,8 @@ reference and difference images of one sensor tap. For every blob that the
 detector reports, it crops a 16 x 16 pixel patch of all three planes around
 the blob and sends it to the link block on a 128-bit AXI4-Stream. The chip
 holds four copies, one per tap. The block is built flat in IHP SG13G2 with
-ten SRAM macros of the kit and about 30,000 standard cells (estimate), and
+ten SRAM macros of the kit and about 30,000 standard cells (28,761 at the
+first synthesis with three crop engines, ``runs/01_engine_count.rst``), and
 closes core_clk at 115 MHz at the slow corner.
 
 Port and register behaviour is specified in ``doc/interface.rst``, and the
@@ -215,8 +216,9 @@ keep track of them:
 - reserved, on the core side, advanced at dispatch
 - committed, on the core side, advanced at each commit and sent to the link
   in Gray code
-- read, on the link side, advanced when the link has taken the last beat of
-  a packet, and sent to the core in Gray code
+- read, on the link side, advanced when the link has taken the beat with
+  TLAST (``packet_sent`` in ``dpc_axis_out``), and sent to the core in Gray
+  code
 
 A slot is free when reserved minus read is below 10. Each Gray count changes
 by at most one per source cycle. The link starts a packet only when it has
@@ -234,7 +236,13 @@ and, after a capture, a snapshot of the counters and a snapshot-valid bit.
 The counters (records accepted, patches sent, late drops, invalid drops,
 patches lost to a link reset, framing errors per plane) live in the core
 domain, count from core reset and wrap. A capture copies them and clears
-nothing, so a snapshot that is discarded costs no event.
+nothing, so a snapshot that is discarded costs no event. Patches sent are
+counted in the core domain, one for each step of the read count that arrives
+from the link side.
+
+The snapshot request leaves the ring domain from its own register, which is
+set by the capture and cleared by the synchronized acknowledge, so no decode
+of the ring's state machine crosses the boundary.
 
 The configuration reaches the core as a qualified crossing. The ring side
 flips a toggle with every load of its configuration register, and the core
@@ -335,7 +343,7 @@ keeps hold at zero on these paths so that repair fixes it.
      - four-phase level handshake
    * - snapshot request and acknowledge
      - ring to core, core to ring
-     - four-phase level handshake
+     - four-phase level handshake, each from its own register
    * - snapshot words
      - core to ring
      - held by the core until the request drops, loaded on the synchronized
@@ -355,14 +363,67 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 The SRAMs read in 6.6 ns of the 8.695 ns period at the slow corner and need
-up to 1.05 ns of hold on their inputs (kit Liberty). Their clock pins are
-therefore taken off the tree 0.3 to 0.6 ns ahead of the register leaves. This
-lends the read path time and shortens the hold fix on the inputs, whose setup
-has over 5 ns to spare.
+up to 1.05 ns of hold on their inputs (kit Liberty). Their clock pins (A_CLK
+of all ten macros and B_CLK of the four FIFO macros) are therefore clocked
+0.3 to 0.6 ns ahead of the mean register leaf of their clock, aiming at
+0.45 ns. This lends the read path time and shortens the hold fix on the
+inputs, whose setup has over 5 ns to spare.
+
+The clock tree stage (``flow/cts.tcl``) takes the 14 SRAM clock pins off the
+clock nets, builds the register trees without them, and then hangs each pin
+on an early tap of its own clock's tree, above every clock gate. A buffer
+beside the tap drives the wire to the macro. Each pin is tried on the six
+taps whose arrival comes nearest the aim, with that buffer alone and with a
+second buffer beside the clock pin, and keeps the try whose measured offset
+comes nearest 0.45 ns among those with a clock slew of at most 0.15 ns at
+the slow corner. A pin that ends outside the window, because later taps
+loaded its net, is placed again. Every cell that drives a clock net is then
+frozen, so that timing repair cannot move the offsets.
+
+The trees use sg13g2_buf_16 and sg13g2_buf_8 only, with at most 8 sinks per
+leaf buffer and a skew bound of 0.15 ns. Leaves of sg13g2_buf_2 reached
+112 ps of slew and added about 0.1 ns of latency (``runs/03``). Only the root
+nets take the tree's double-spaced rule, and the SRAM clock wires route at
+the default rule. With the rule on more levels, trunks and stubs overflowed
+the vertical tracks at the SRAM pin rows by one or two
+(``runs/04_pin_row_overflow.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 22 26
+
+   * - Run
+     - Corner
+     - Parasitics
+     - SRAM pins ahead (ns)
+   * - two engines, ``runs/03_clock_tree_routing.rst``
+     - slow
+     - extracted
+     - 0.36 to 0.51
+   * - three engines, ``runs/04`` trial e (clock tree report)
+     - slow
+     - placement estimate
+     - 0.43 to 0.51
+   * - two engines, a trial build not recorded in ``runs/``
+     - fast
+     - placement estimate
+     - 0.10 to 0.22
+
+The window is judged at the slow corner, by the clock tree stage, which fails
+outside it, and by the clock offset check in ``mk/checks.mk``. At the fast
+corner every delay of the tree shrinks, and the offsets shrink with the
+latency, to about half. We expect this and accept it. The read path binds
+only at the slow corner, where the offset lends it time. At the fast corner
+the SRAM access is far shorter, and setup had +3.32 ns of slack in the run of
+``runs/04`` trial e (estimated from the global routes). Hold into the SRAM
+inputs is repaired at the fast corner with the offsets as they are there, so
+the smaller offset costs hold buffers and not a failure (fast hold +0.043 ns
+in the same run). The fast-corner offsets have not been measured at three
+engines, and no window is checked at that corner.
 
 Clock gates are sg13g2_slgcp_1 behind ``dpc_clock_gate``, with SCE on
-``scan_en``. They gate each queue entry, the engines' record, word and row
-slot registers, the pass-through data stages and the ring segment.
+``scan_en``. They gate each queue entry, the engines' record, window, word
+and row slot registers, the pass-through data stages and the ring segment.
 
 Scan
 ~~~~
@@ -381,7 +442,9 @@ Resets
 Each domain has an asynchronous active-low reset port, released through
 ``dpc_reset_sync`` (two flops, asynchronous assertion, synchronous release).
 Logic behind a reset sees it released after the second rising edge of its
-own clock following the port's release. The core domain also has
+own clock following the port's release, so an input at the first two rising
+edges is ignored and the first cycle after the internal release, which
+begins at the second edge, is taken at the third. The core domain also has
 ``core_rst_hold_n``, a flop without reset that samples the synchronized core
 reset in every cycle.
 
@@ -463,7 +526,13 @@ Outline
 ~~~~~~~
 
 The die is 1.4:1 with the long side east-west, sized at a starting
-utilization of 52% with the macros counted.
+utilization of 52% with the macros counted. ``flow/floorplan.tcl`` sums the
+cell and macro areas of the synthesized netlist (before scan), divides by
+0.52, rounds the height up to whole rows (3.78 um) and the width to whole
+sites (0.48 um), and adds a margin of 10.08 um east-west and 11.34 um
+north-south. The figures below are from the floorplan log of the run in
+``runs/04_pin_row_overflow.rst`` (trial e), on the RTL of commit ``c055ed3``
+with three engines.
 
 .. list-table::
    :header-rows: 1
@@ -481,21 +550,26 @@ utilization of 52% with the macros counted.
      - 4
      - 685.49 x 219.77
      - 602,601
-   * - standard cells (estimate)
+   * - standard cells, synthesized
      -
      -
-     - 620,000
+     - 620,429
    * - total
      -
      -
-     - 2,123,215
+     - 2,123,644
 
-At 52% the core is 2,123,215 / 0.52 = 4.08 mm2, and at 1.4:1 it is
-sqrt(4.08 / 1.4) = 1.708 mm high and 2.391 mm wide, so near
-2,390 x 1,710 um. The die adds 10 um on each side, rounded up to whole sites
-and rows. The cell area is an estimate made before synthesis.
-``flow/floorplan.tcl`` sizes the outline from the synthesized netlist, and
-the outline stays fixed from the first synthesis on.
+At 52% the core is 2,123,644 / 0.52 = 4.08 mm2, and at 1.4:1 it is
+sqrt(4.08 / 1.4) = 1.708 mm high and 2.390 mm wide. After rounding the core
+is 2,390.4 x 1,708.6 um (x = 10.08 to 2,400.48 um, y = 11.34 to 1,719.90 um)
+and the die 2,410.56 x 1,731.24 um, which the LEF view repeats. Before
+synthesis we had estimated 620,000 um2 of cells and a core near
+2,390 x 1,710 um. With two engines the floorplan check measured a
+2,323.2 x 1,663.2 um core, which puts the bottom of the line buffer stack at
+y = 220.7 um as recorded in ``runs/02_floorplan.rst``.
+
+Because the script sizes the outline from whatever netlist it is given, the
+outline follows the RTL until it is frozen in the settings at RTL freeze.
 
 Placement
 ~~~~~~~~~
@@ -524,25 +598,38 @@ Placement
   holds the read registers of both banks and the even/odd select bit by bit.
   The writer's input registers sit at the channel's west mouth, next to that
   plane's pins, and the plane bus leaves at its east mouth. The first
-  floorplan had 60 um, but global routing overflowed Metal3 at the east
-  mouths, where the data pins of both banks leave. A pair is
+  floorplan had 60 um (and a trial had 64 um), but global routing overflowed
+  Metal3 at the east mouths, where the data pins of both banks leave, and at
+  70 um no Metal3 overflow remained (``runs/02``). A pair is
   2 x 191.34 + 70 = 452.7 um high, and three pairs with 40 um between them
-  make 1,438 um, placed down from the north edge.
-- Records, queue and dispatch take the south strip below the stack, from
-  x = 0 to the corridor. With the estimated outline the strip is about
-  1,150 x 230 um clear of the lowest bank's halo, about 0.26 mm2 for a queue
-  of about 0.20 mm2 with growth (estimate). The stack keeps its height when
-  the outline changes, so a smaller outline from synthesis shrinks only this
-  strip, and its density is watched by the floorplan check.
+  make about 1,438 um, placed down from the north core edge. The script
+  rounds each channel and gap up to whole rows (71.82 and 41.58 um) and
+  places each bank on a row, so the banks span y = 266.0 to 1,718.5 um in
+  the run of ``runs/04`` trial e (three engines). With the smaller
+  two-engine outline the stack started at y = 220.7 um (``runs/02``).
+- Records, queue and dispatch were planned for the south strip below the
+  stack, from the west core edge to the corridor (DR-11). With the
+  three-engine outline the strip is about 1,150 x 215 um clear of the lowest
+  bank's halo (y = 11.3 to 226.0 um), about 0.25 mm2 for a queue of about
+  0.20 mm2 with growth (estimate). The stack keeps its height when the
+  outline changes, so a smaller outline shrinks only this strip. In practice
+  the placer leaves the strip almost empty, because it pulls the queue and
+  dispatch toward the middle of the block, where they meet the engines
+  (``runs/02``, and ``doc/images/placement.png`` from commit ``e1f57ef``).
+  Timing passed without a region for them, so none is set. The room that
+  DR-11 asked for is there, but the floorplan check does not measure the
+  strip's density.
 - Engines and shifters sit just east of the line buffers, between the bank
   halos and the corridor, where the three plane buses arrive.
-- The FIFO macros sit 40 um inside the east edge, which leaves a routing
-  column for the east pins, in two pairs, each pair facing a common 60 um
-  channel that holds port B's read registers and the crossing logic. The
-  stack is 4 x 219.77 + 2 x 60 + 200 = 1,199 um, centred vertically. The
-  stream output stage sits in the 200 um between the pairs, next to the east
-  pins. The packer sits west of the FIFO channels, where the engines' beats
-  arrive on the Metal3 and Metal5 tracks that cross the corridor.
+- The FIFO macros stand 40 um in from the east core edge, in two pairs,
+  each pair facing a common 60 um channel that holds port B's read registers
+  and the crossing logic. Flush against the core edge, the wires from the
+  channels to the stream output had only the 10 um between core and die, and
+  Metal2 overflowed there (``runs/02``). The stack is
+  4 x 219.77 + 2 x 60 + 200 = 1,199 um, centred vertically. The stream
+  output stage sits in the 200 um between the pairs, next to the east pins.
+  The packer sits west of the FIFO channels, where the engines' beats arrive
+  on the Metal3 and Metal5 tracks that cross the corridor.
 - Macros are placed by script on the manufacturing grid, in R0 or MX only,
   with 40 um halos outside their pin channels. Channel mouths carry 40 um
   soft blockages so that the read registers stay inside and the buses keep
@@ -556,8 +643,11 @@ route crosses a macro. The pass-through therefore runs in an 80 um
 macro-free corridor centred on x = 1,200 um, on Metal2 and Metal4. Its
 137 pins sit at the same x on the south and north edges, one site (0.48 um)
 apart and alternating between Metal2 and Metal4, so that stacked taps abut.
-Stage 1 is held in a 200 um region a quarter of the height from the south
-edge and stage 2 in one a quarter from the north edge. This leaves about
+Each register stage is held in its own 80 x 200 um region centred on
+x = 1,200 um, stage 1 a quarter of the core height from the south edge and
+stage 2 a quarter from the north edge (y = 438.5 and 1,292.8 um in the run of
+``runs/04`` trial e). Without the regions the placer put both stages together
+near the middle of the corridor (``runs/02``). This leaves about
 0.43 mm of wire between each pin and its register, inside the 4.3 ns port
 budget, and about 0.85 mm between the stages, inside one period.
 
@@ -601,8 +691,11 @@ Record to first row
 ~~~~~~~~~~~~~~~~~~~
 
 From an accepted record to the first row beat written into the FIFO takes
-exactly 10 cycles when nothing contends, which is the bound of the
-requirements. No unit may add a stage to this path.
+at most 10 cycles when nothing contends, which is the bound of the
+requirements. No unit may add a stage to this path. The table shows a row of
+three words, whose first row beat reaches port A at cycle 10. When c0 is a
+multiple of 8 a row takes two words, its last word is on the plane bus at
+cycle 7, and the first row beat reaches port A at cycle 9.
 
 .. list-table::
    :header-rows: 1
@@ -623,18 +716,21 @@ requirements. No unit may add a stage to this path.
    * - 5
      - SRAM access (6.6 ns at slow), register at DOUT
    * - 6 to 8
-     - words 0 to 2 over the plane bus into the engine's word register
+     - words 0 to 2 over the plane bus into the engine's word register (6
+       and 7 for two words)
    * - 9
      - shifted bytes into the row slot, packer select
    * - 10
      - FIFO port A samples the first row beat
 
 The header is written at cycle 4 when port A is free. An assertion in
-``rtl/dpc.sv`` checks the bound whenever a record is accepted with the
-dispatcher idle, every engine free, a slot free, the bottom row complete, no
-zero rows and no write in the banks during the window. A
-fault patch (``tests/faults/extra_record_stage.patch``) adds one stage and
-must fail the testbench.
+``rtl/dpc.sv`` checks the exact cycle, 10 for three words and 9 for two,
+whenever a record is accepted with the dispatcher idle, every engine free, a
+slot free, the FIFO not realigning, capture enabled, the bottom row complete
+and not late, and no zero rows. A write in the banks, another record taken,
+an abort or a core reset inside the window cancels the check. A fault patch
+(``tests/faults/extra_record_stage.patch``) adds one stage and must fail the
+testbench.
 
 Throughput
 ~~~~~~~~~~
@@ -646,9 +742,11 @@ apart, and ``m_axis_tready`` is high.
 - One engine crops a patch in 48 read cycles on free banks, plus about 10
   cycles from dispatch to the first beat. A burst-written line holds one
   parity for up to 32 + 8 = 40 cycles, and an engine whose remaining rows
-  are all of that parity waits, so one engine alone can miss one patch per
-  line. With two engines one can read while the other waits, and the read
-  slot stays busy in both halves of the line.
+  are all of that parity waits, so one engine alone can fall short of one
+  patch per line. In the workload run one engine gave exactly the goal of
+  1,000 patches per 1,000 lines (``runs/01``). With two engines one can read
+  while the other waits, and the read slot stays busy in both halves of the
+  line.
 - The FIFO write port then sets the limit. It takes 64 beats per 64-cycle
   line, and a patch is 49 beats, so it writes 64 / 49 = 1.31 patches per
   line.
@@ -665,7 +763,8 @@ apart, and ``m_axis_tready`` is high.
 
 The workload run offers three records per two lines and prints
 ``FIGURE patches_per_kline``, the patches delivered per 1,000 lines in steady
-state, with a goal of at least 1,000. The link limits it near 1,130. The
+state, with a goal of at least 1,000. The link limits it near 1,130, and
+two and three engines gave 1,135 (``runs/01``). The
 burst run offers three records per two lines for 16 lines and then none for
 8, each record 4 lines after its bottom row, and prints
 ``FIGURE burst_late_drops``, with a goal of 0.
@@ -742,9 +841,10 @@ exceeds 10 of 16.
 
 In the burst run, 16 lines at 1.5 records per line offer 24 records. The
 link drains 16 x 1.13 = 18 patches in the same lines, so about 6 patches
-wait at the end of the burst, and with up to ``NUM_ENGINES`` patches being
-written at most about 8 of the 10 slots are in use. The FIFO therefore never
-holds back a dispatch in the burst run. The 8 idle lines drain 9 patches,
+wait at the end of the burst. With up to ``NUM_ENGINES`` patches being
+written, at most about 6 + 3 = 9 of the 10 slots are in use with three
+engines. The FIFO therefore never holds back a dispatch in the burst run,
+which gave no late drops (``runs/01``). The 8 idle lines drain 9 patches,
 which empties it before the next burst.
 
 In the workload run the offered rate is above the link rate, so the FIFO and
@@ -795,14 +895,23 @@ Core reset alone
 Link reset alone
 ~~~~~~~~~~~~~~~~
 
-- The stream output clears and the packet in progress is abandoned, since
-  the AXI4-Stream reset acts on both ends.
-- When the link reset ends, the link side raises a realign request and reads
-  no count until the core has answered.
-- The core aborts every patch not yet sent, committed or not, counts each as
-  lost, and sets its reservation and commit counts to zero. It then
-  acknowledges, and the link clears its read count and its view of the
-  committed count, drops the request, and starts again from slot 0.
+- The stream output clears (``m_axis_tvalid`` and ``m_axis_tlast`` low) and
+  the packet in progress is abandoned, since the AXI4-Stream reset acts on
+  both ends.
+- The link side raises its realign request as soon as the reset is asserted
+  and holds it through the reset.
+- The core stops dispatching when the request arrives and waits four core
+  cycles (``CORE_DRAIN`` in ``dpc_patch_fifo``) before it aborts. A packet
+  whose TLAST the link took just before its reset moves the read count in
+  the same few cycles as the request arrives, and the wait lets that step
+  reach the core, so the patch counts as sent and not as lost.
+- The core then aborts every patch not yet sent, committed or not, counts
+  each as lost (reserved minus read), sets its reservation and commit counts
+  to zero and acknowledges. With a reset longer than about 8 link cycles
+  this happens while the link is still in reset.
+- After the link reset ends, the link side sees the acknowledge, clears its
+  read and start counts, drops the request, and starts again from slot 0
+  once the acknowledge has dropped.
 - Queued records stay queued and are dispatched after the realignment, or
   dropped as late if it lasts too long.
 
@@ -814,9 +923,11 @@ Ring reset alone
 
 The segment clears and the configuration returns to its defaults (capture
 enabled, tap identifier 0). The toggle flips once after the reset, so the
-core takes the defaults through the crossing. Counters keep counting. A
-capture in the first 4 cycles after the reset waits until the ring's
-snapshot handshake has settled.
+core takes the defaults through the crossing. Counters keep counting. Ring
+inputs at the first two rising edges after ``ring_rst_n`` rises are ignored.
+A capture in the first 4 cycles after the internal release, the first of
+them included, is held until the ring's snapshot handshake has settled and
+then served.
 
 Snapshots across resets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -835,11 +946,53 @@ Area follows the number of crop engines, ``NUM_ENGINES``, from 1 to 3 with 2
 planned. It is set once, at the first synthesis, to the value whose cell
 count comes nearest 30,000 among those that meet both throughput goals
 (``bench_patches_per_kline`` of at least 1,000 and ``bench_burst_late_drops``
-of 0). Cell count alone could pick one engine, which misses the rate.
+of 0), so that cell count alone cannot pick an engine count that misses the
+rate.
 
-The chosen value, and the cell count and throughput figures of each value
-tried, are taken from the first synthesis record in ``runs/`` and will be
-entered here from it.
+We synthesized the full RTL at each value at the slow corner and ran the
+workload and burst runs on each in the simulator
+(``runs/01_engine_count.rst``, at commit ``c055ed3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 22 18 16
+
+   * - ``NUM_ENGINES``
+     - Cells
+     - Registers
+     - Area with SRAMs (um2)
+     - ``patches_per_kline``
+     - ``burst_late_drops``
+   * - 1
+     - 19,005
+     - 5,599
+     - 1,901,376
+     - 1000
+     - 0
+   * - 2
+     - 24,190
+     - 7,185
+     - 2,015,016
+     - 1135
+     - 0
+   * - 3
+     - 28,761
+     - 8,769
+     - 2,123,418
+     - 1135
+     - 0
+
+All three values meet both goals. One engine sits exactly on the rate goal,
+because it reads its 48 words and waits for its last beats before it takes
+the next record. Two and three engines deliver the same 1,135, the link's
+rate of 1.13 patches per line derived under Throughput. We therefore set
+``NUM_ENGINES`` to 3, the value nearest 30,000 cells, and it is the default
+in ``rtl/dpc.sv`` and the ``Makefile``. The third engine adds about 4,600
+cells and no throughput in these two runs.
+
+The registers are about 50% above the 5,700 that the plan expected. The
+three row slots of each engine (3 x 3 x 128 bits) and the queue
+(32 x 48 bits) make most of the difference.
 
 Verification
 ------------
@@ -861,16 +1014,18 @@ The testbench (``tb/dpc_tb.sv``) is written from this specification and
    * - ``+test=burst``
      - three records per two lines for 16 lines, then none for 8, from
        reset, prints ``FIGURE burst_late_drops``
-   * - ``+test=random +seed=1``
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random lines, records, ``m_axis_tready`` and captures
    * - ``+test=core_reset``
      - core reset alone in mid-traffic and mid-packet, a record in the first
        cycle after it, the detector restarting on ``rec_line0``
    * - ``+test=link_reset``
-     - link reset alone in mid-packet and mid-crop at several offsets, one
-       long enough for records to go late
+     - link reset alone in mid-packet, mid-crop and 0 to 3 link cycles
+       after a TLAST, at several offsets, one long enough for records to go
+       late
    * - ``+test=ring_reset``
-     - ring reset alone, idle and in the middle of a shift
+     - ring reset alone, idle and in the middle of a shift, each followed
+       by a capture in the first cycle after the internal release
    * - ``+test=framing``
      - lost sol, short and long lines, extra beat, early eol, core reset
        released inside the plane skew
@@ -879,7 +1034,8 @@ The testbench (``tb/dpc_tb.sv``) is written from this specification and
    * - ``+test=records``
      - records before any line, bottom rows 0 to 15 right after reset,
        invalid, late and edge rows in traffic, window edges with and without
-       traffic, which also exercises the 10-cycle bound
+       traffic, which also exercises the 10-cycle bound with rows of two and
+       of three words
    * - ``+test=ring``
      - captures during traffic, capture disabled, a capture during a core
        reset followed by a shift, the configuration kept across a core
