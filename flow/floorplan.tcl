@@ -19,8 +19,8 @@ proc um {value} {
 }
 
 # OUTLINE
-# The core is sized from the synthesized netlist before scan, so that the
-# outline stays fixed from the first synthesis on.
+# The core keeps the size of the first synthesis. The utilization of this
+# netlist before scan is reported against it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,7 +32,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
@@ -49,8 +48,12 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
-set core_height [snap_up [expr {sqrt($core_area / $core_aspect)}] $row_height]
-set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
+lassign $core_size core_width core_height
+if {abs($core_width / $core_height - $core_aspect) > 0.01} {
+  error "core $core_width x $core_height is not $core_aspect to 1"
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: utilization %.1f%% of the fixed core" [expr {100 * $utilization}]]
 set margin_x [snap_up $core_margin $site_width]
 set margin_y [snap_up $core_margin $row_height]
 set core_x0 $margin_x

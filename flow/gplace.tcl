@@ -202,6 +202,13 @@ foreach chain $chains {
       lappend domains $domain($first)
     }
   }
+  # The scan outputs are timed on core_clk, so a chain ends in that domain.
+  # A chain that ended on a link or ring flop would cross into core_clk at
+  # its scan output in mission mode.
+  set core_at [lsearch -exact $domains $scan_out_domain]
+  if {$core_at >= 0} {
+    set domains [concat [lreplace $domains $core_at $core_at] [list $scan_out_domain]]
+  }
   set sequence {}
   foreach wanted $domains {
     foreach members $chain {

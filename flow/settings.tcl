@@ -23,6 +23,10 @@ set_thread_count $threads
 # FLOORPLAN
 set core_utilization 0.52            ;# cells and macros over the core
 set core_aspect 1.4                  ;# width over height
+# The first synthesis at three engines gave 620,429 um2 of cells and
+# 1,503,215 um2 of SRAM, which at 52% and 1.4:1 make this core. The outline
+# is fixed from then on, so later netlists do not move the macros or pins.
+set core_size {2390.4 1708.6}
 set core_margin 10.0                 ;# die edge to core, rounded up to sites and rows
 set site_name $kit_site
 
@@ -52,6 +56,7 @@ set pin_pitch_tracks 2
 # SCAN
 set scan_twins $kit_scan_twins
 set scan_enable_port scan_en
+set scan_out_domain core_clk          ;# clock of the scan output budget
 set scan_chains 8
 set scan_balance 0.05
 set lockup_latch $kit_lockup_latch

@@ -1,4 +1,4 @@
-include = "signoff/dpc.limits.toml"
+include = ["signoff/dpc.limits.toml", "signoff/dpc_power.toml"]
 design = "design.json"
 
 [files]
@@ -93,110 +93,3 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 [[fault]]
 patch = "tests/faults/extra_record_stage.patch"
 fails = "bench"
-
-# POWER
-# The chip's TopMetal2 straps run east-west over the block, VDD and VSS taking turns every 100 um,
-# and feed our TopMetal1 straps where they cross them: VDD at x = 67.88 + 75.6 k um, VSS 37.8 um
-# west of each.
-[power]
-mode = "func"
-sources.VDD = [
-  ["TopMetal1", 67.88, 100.0], ["TopMetal1", 143.48, 100.0], ["TopMetal1", 219.08, 100.0], ["TopMetal1", 294.68, 100.0], ["TopMetal1", 370.28, 100.0],
-  ["TopMetal1", 445.88, 100.0], ["TopMetal1", 521.48, 100.0], ["TopMetal1", 597.08, 100.0], ["TopMetal1", 672.68, 100.0], ["TopMetal1", 748.28, 100.0],
-  ["TopMetal1", 823.88, 100.0], ["TopMetal1", 899.48, 100.0], ["TopMetal1", 975.08, 100.0], ["TopMetal1", 1050.68, 100.0], ["TopMetal1", 1126.28, 100.0],
-  ["TopMetal1", 1201.88, 100.0], ["TopMetal1", 1277.48, 100.0], ["TopMetal1", 1353.08, 100.0], ["TopMetal1", 1428.68, 100.0], ["TopMetal1", 1504.28, 100.0],
-  ["TopMetal1", 1579.88, 100.0], ["TopMetal1", 1655.48, 100.0], ["TopMetal1", 1731.08, 100.0], ["TopMetal1", 1806.68, 100.0], ["TopMetal1", 1882.28, 100.0],
-  ["TopMetal1", 1957.88, 100.0], ["TopMetal1", 2033.48, 100.0], ["TopMetal1", 2109.08, 100.0], ["TopMetal1", 2184.68, 100.0], ["TopMetal1", 2260.28, 100.0],
-  ["TopMetal1", 67.88, 300.0], ["TopMetal1", 143.48, 300.0], ["TopMetal1", 219.08, 300.0], ["TopMetal1", 294.68, 300.0], ["TopMetal1", 370.28, 300.0],
-  ["TopMetal1", 445.88, 300.0], ["TopMetal1", 521.48, 300.0], ["TopMetal1", 597.08, 300.0], ["TopMetal1", 672.68, 300.0], ["TopMetal1", 748.28, 300.0],
-  ["TopMetal1", 823.88, 300.0], ["TopMetal1", 899.48, 300.0], ["TopMetal1", 975.08, 300.0], ["TopMetal1", 1050.68, 300.0], ["TopMetal1", 1126.28, 300.0],
-  ["TopMetal1", 1201.88, 300.0], ["TopMetal1", 1277.48, 300.0], ["TopMetal1", 1353.08, 300.0], ["TopMetal1", 1428.68, 300.0], ["TopMetal1", 1504.28, 300.0],
-  ["TopMetal1", 1579.88, 300.0], ["TopMetal1", 1655.48, 300.0], ["TopMetal1", 1731.08, 300.0], ["TopMetal1", 1806.68, 300.0], ["TopMetal1", 1882.28, 300.0],
-  ["TopMetal1", 1957.88, 300.0], ["TopMetal1", 2033.48, 300.0], ["TopMetal1", 2109.08, 300.0], ["TopMetal1", 2184.68, 300.0], ["TopMetal1", 2260.28, 300.0],
-  ["TopMetal1", 67.88, 500.0], ["TopMetal1", 143.48, 500.0], ["TopMetal1", 219.08, 500.0], ["TopMetal1", 294.68, 500.0], ["TopMetal1", 370.28, 500.0],
-  ["TopMetal1", 445.88, 500.0], ["TopMetal1", 521.48, 500.0], ["TopMetal1", 597.08, 500.0], ["TopMetal1", 672.68, 500.0], ["TopMetal1", 748.28, 500.0],
-  ["TopMetal1", 823.88, 500.0], ["TopMetal1", 899.48, 500.0], ["TopMetal1", 975.08, 500.0], ["TopMetal1", 1050.68, 500.0], ["TopMetal1", 1126.28, 500.0],
-  ["TopMetal1", 1201.88, 500.0], ["TopMetal1", 1277.48, 500.0], ["TopMetal1", 1353.08, 500.0], ["TopMetal1", 1428.68, 500.0], ["TopMetal1", 1504.28, 500.0],
-  ["TopMetal1", 1579.88, 500.0], ["TopMetal1", 1655.48, 500.0], ["TopMetal1", 1731.08, 500.0], ["TopMetal1", 1806.68, 500.0], ["TopMetal1", 1882.28, 500.0],
-  ["TopMetal1", 1957.88, 500.0], ["TopMetal1", 2033.48, 500.0], ["TopMetal1", 2109.08, 500.0], ["TopMetal1", 2184.68, 500.0], ["TopMetal1", 2260.28, 500.0],
-  ["TopMetal1", 67.88, 700.0], ["TopMetal1", 143.48, 700.0], ["TopMetal1", 219.08, 700.0], ["TopMetal1", 294.68, 700.0], ["TopMetal1", 370.28, 700.0],
-  ["TopMetal1", 445.88, 700.0], ["TopMetal1", 521.48, 700.0], ["TopMetal1", 597.08, 700.0], ["TopMetal1", 672.68, 700.0], ["TopMetal1", 748.28, 700.0],
-  ["TopMetal1", 823.88, 700.0], ["TopMetal1", 899.48, 700.0], ["TopMetal1", 975.08, 700.0], ["TopMetal1", 1050.68, 700.0], ["TopMetal1", 1126.28, 700.0],
-  ["TopMetal1", 1201.88, 700.0], ["TopMetal1", 1277.48, 700.0], ["TopMetal1", 1353.08, 700.0], ["TopMetal1", 1428.68, 700.0], ["TopMetal1", 1504.28, 700.0],
-  ["TopMetal1", 1579.88, 700.0], ["TopMetal1", 1655.48, 700.0], ["TopMetal1", 1731.08, 700.0], ["TopMetal1", 1806.68, 700.0], ["TopMetal1", 1882.28, 700.0],
-  ["TopMetal1", 1957.88, 700.0], ["TopMetal1", 2033.48, 700.0], ["TopMetal1", 2109.08, 700.0], ["TopMetal1", 2184.68, 700.0], ["TopMetal1", 2260.28, 700.0],
-  ["TopMetal1", 67.88, 900.0], ["TopMetal1", 143.48, 900.0], ["TopMetal1", 219.08, 900.0], ["TopMetal1", 294.68, 900.0], ["TopMetal1", 370.28, 900.0],
-  ["TopMetal1", 445.88, 900.0], ["TopMetal1", 521.48, 900.0], ["TopMetal1", 597.08, 900.0], ["TopMetal1", 672.68, 900.0], ["TopMetal1", 748.28, 900.0],
-  ["TopMetal1", 823.88, 900.0], ["TopMetal1", 899.48, 900.0], ["TopMetal1", 975.08, 900.0], ["TopMetal1", 1050.68, 900.0], ["TopMetal1", 1126.28, 900.0],
-  ["TopMetal1", 1201.88, 900.0], ["TopMetal1", 1277.48, 900.0], ["TopMetal1", 1353.08, 900.0], ["TopMetal1", 1428.68, 900.0], ["TopMetal1", 1504.28, 900.0],
-  ["TopMetal1", 1579.88, 900.0], ["TopMetal1", 1655.48, 900.0], ["TopMetal1", 1731.08, 900.0], ["TopMetal1", 1806.68, 900.0], ["TopMetal1", 1882.28, 900.0],
-  ["TopMetal1", 1957.88, 900.0], ["TopMetal1", 2033.48, 900.0], ["TopMetal1", 2109.08, 900.0], ["TopMetal1", 2184.68, 900.0], ["TopMetal1", 2260.28, 900.0],
-  ["TopMetal1", 67.88, 1100.0], ["TopMetal1", 143.48, 1100.0], ["TopMetal1", 219.08, 1100.0], ["TopMetal1", 294.68, 1100.0], ["TopMetal1", 370.28, 1100.0],
-  ["TopMetal1", 445.88, 1100.0], ["TopMetal1", 521.48, 1100.0], ["TopMetal1", 597.08, 1100.0], ["TopMetal1", 672.68, 1100.0], ["TopMetal1", 748.28, 1100.0],
-  ["TopMetal1", 823.88, 1100.0], ["TopMetal1", 899.48, 1100.0], ["TopMetal1", 975.08, 1100.0], ["TopMetal1", 1050.68, 1100.0], ["TopMetal1", 1126.28, 1100.0],
-  ["TopMetal1", 1201.88, 1100.0], ["TopMetal1", 1277.48, 1100.0], ["TopMetal1", 1353.08, 1100.0], ["TopMetal1", 1428.68, 1100.0], ["TopMetal1", 1504.28, 1100.0],
-  ["TopMetal1", 1579.88, 1100.0], ["TopMetal1", 1655.48, 1100.0], ["TopMetal1", 1731.08, 1100.0], ["TopMetal1", 1806.68, 1100.0], ["TopMetal1", 1882.28, 1100.0],
-  ["TopMetal1", 1957.88, 1100.0], ["TopMetal1", 2033.48, 1100.0], ["TopMetal1", 2109.08, 1100.0], ["TopMetal1", 2184.68, 1100.0], ["TopMetal1", 2260.28, 1100.0],
-  ["TopMetal1", 67.88, 1300.0], ["TopMetal1", 143.48, 1300.0], ["TopMetal1", 219.08, 1300.0], ["TopMetal1", 294.68, 1300.0], ["TopMetal1", 370.28, 1300.0],
-  ["TopMetal1", 445.88, 1300.0], ["TopMetal1", 521.48, 1300.0], ["TopMetal1", 597.08, 1300.0], ["TopMetal1", 672.68, 1300.0], ["TopMetal1", 748.28, 1300.0],
-  ["TopMetal1", 823.88, 1300.0], ["TopMetal1", 899.48, 1300.0], ["TopMetal1", 975.08, 1300.0], ["TopMetal1", 1050.68, 1300.0], ["TopMetal1", 1126.28, 1300.0],
-  ["TopMetal1", 1201.88, 1300.0], ["TopMetal1", 1277.48, 1300.0], ["TopMetal1", 1353.08, 1300.0], ["TopMetal1", 1428.68, 1300.0], ["TopMetal1", 1504.28, 1300.0],
-  ["TopMetal1", 1579.88, 1300.0], ["TopMetal1", 1655.48, 1300.0], ["TopMetal1", 1731.08, 1300.0], ["TopMetal1", 1806.68, 1300.0], ["TopMetal1", 1882.28, 1300.0],
-  ["TopMetal1", 1957.88, 1300.0], ["TopMetal1", 2033.48, 1300.0], ["TopMetal1", 2109.08, 1300.0], ["TopMetal1", 2184.68, 1300.0], ["TopMetal1", 2260.28, 1300.0],
-  ["TopMetal1", 67.88, 1500.0], ["TopMetal1", 143.48, 1500.0], ["TopMetal1", 219.08, 1500.0], ["TopMetal1", 294.68, 1500.0], ["TopMetal1", 370.28, 1500.0],
-  ["TopMetal1", 445.88, 1500.0], ["TopMetal1", 521.48, 1500.0], ["TopMetal1", 597.08, 1500.0], ["TopMetal1", 672.68, 1500.0], ["TopMetal1", 748.28, 1500.0],
-  ["TopMetal1", 823.88, 1500.0], ["TopMetal1", 899.48, 1500.0], ["TopMetal1", 975.08, 1500.0], ["TopMetal1", 1050.68, 1500.0], ["TopMetal1", 1126.28, 1500.0],
-  ["TopMetal1", 1201.88, 1500.0], ["TopMetal1", 1277.48, 1500.0], ["TopMetal1", 1353.08, 1500.0], ["TopMetal1", 1428.68, 1500.0], ["TopMetal1", 1504.28, 1500.0],
-  ["TopMetal1", 1579.88, 1500.0], ["TopMetal1", 1655.48, 1500.0], ["TopMetal1", 1731.08, 1500.0], ["TopMetal1", 1806.68, 1500.0], ["TopMetal1", 1882.28, 1500.0],
-  ["TopMetal1", 1957.88, 1500.0], ["TopMetal1", 2033.48, 1500.0], ["TopMetal1", 2109.08, 1500.0], ["TopMetal1", 2184.68, 1500.0], ["TopMetal1", 2260.28, 1500.0]
-]
-sources.VSS = [
-  ["TopMetal1", 30.08, 200.0], ["TopMetal1", 105.68, 200.0], ["TopMetal1", 181.28, 200.0], ["TopMetal1", 256.88, 200.0], ["TopMetal1", 332.48, 200.0],
-  ["TopMetal1", 408.08, 200.0], ["TopMetal1", 483.68, 200.0], ["TopMetal1", 559.28, 200.0], ["TopMetal1", 634.88, 200.0], ["TopMetal1", 710.48, 200.0],
-  ["TopMetal1", 786.08, 200.0], ["TopMetal1", 861.68, 200.0], ["TopMetal1", 937.28, 200.0], ["TopMetal1", 1012.88, 200.0], ["TopMetal1", 1088.48, 200.0],
-  ["TopMetal1", 1164.08, 200.0], ["TopMetal1", 1239.68, 200.0], ["TopMetal1", 1315.28, 200.0], ["TopMetal1", 1390.88, 200.0], ["TopMetal1", 1466.48, 200.0],
-  ["TopMetal1", 1542.08, 200.0], ["TopMetal1", 1617.68, 200.0], ["TopMetal1", 1693.28, 200.0], ["TopMetal1", 1768.88, 200.0], ["TopMetal1", 1844.48, 200.0],
-  ["TopMetal1", 1920.08, 200.0], ["TopMetal1", 1995.68, 200.0], ["TopMetal1", 2071.28, 200.0], ["TopMetal1", 2146.88, 200.0], ["TopMetal1", 2222.48, 200.0],
-  ["TopMetal1", 30.08, 400.0], ["TopMetal1", 105.68, 400.0], ["TopMetal1", 181.28, 400.0], ["TopMetal1", 256.88, 400.0], ["TopMetal1", 332.48, 400.0],
-  ["TopMetal1", 408.08, 400.0], ["TopMetal1", 483.68, 400.0], ["TopMetal1", 559.28, 400.0], ["TopMetal1", 634.88, 400.0], ["TopMetal1", 710.48, 400.0],
-  ["TopMetal1", 786.08, 400.0], ["TopMetal1", 861.68, 400.0], ["TopMetal1", 937.28, 400.0], ["TopMetal1", 1012.88, 400.0], ["TopMetal1", 1088.48, 400.0],
-  ["TopMetal1", 1164.08, 400.0], ["TopMetal1", 1239.68, 400.0], ["TopMetal1", 1315.28, 400.0], ["TopMetal1", 1390.88, 400.0], ["TopMetal1", 1466.48, 400.0],
-  ["TopMetal1", 1542.08, 400.0], ["TopMetal1", 1617.68, 400.0], ["TopMetal1", 1693.28, 400.0], ["TopMetal1", 1768.88, 400.0], ["TopMetal1", 1844.48, 400.0],
-  ["TopMetal1", 1920.08, 400.0], ["TopMetal1", 1995.68, 400.0], ["TopMetal1", 2071.28, 400.0], ["TopMetal1", 2146.88, 400.0], ["TopMetal1", 2222.48, 400.0],
-  ["TopMetal1", 30.08, 600.0], ["TopMetal1", 105.68, 600.0], ["TopMetal1", 181.28, 600.0], ["TopMetal1", 256.88, 600.0], ["TopMetal1", 332.48, 600.0],
-  ["TopMetal1", 408.08, 600.0], ["TopMetal1", 483.68, 600.0], ["TopMetal1", 559.28, 600.0], ["TopMetal1", 634.88, 600.0], ["TopMetal1", 710.48, 600.0],
-  ["TopMetal1", 786.08, 600.0], ["TopMetal1", 861.68, 600.0], ["TopMetal1", 937.28, 600.0], ["TopMetal1", 1012.88, 600.0], ["TopMetal1", 1088.48, 600.0],
-  ["TopMetal1", 1164.08, 600.0], ["TopMetal1", 1239.68, 600.0], ["TopMetal1", 1315.28, 600.0], ["TopMetal1", 1390.88, 600.0], ["TopMetal1", 1466.48, 600.0],
-  ["TopMetal1", 1542.08, 600.0], ["TopMetal1", 1617.68, 600.0], ["TopMetal1", 1693.28, 600.0], ["TopMetal1", 1768.88, 600.0], ["TopMetal1", 1844.48, 600.0],
-  ["TopMetal1", 1920.08, 600.0], ["TopMetal1", 1995.68, 600.0], ["TopMetal1", 2071.28, 600.0], ["TopMetal1", 2146.88, 600.0], ["TopMetal1", 2222.48, 600.0],
-  ["TopMetal1", 30.08, 800.0], ["TopMetal1", 105.68, 800.0], ["TopMetal1", 181.28, 800.0], ["TopMetal1", 256.88, 800.0], ["TopMetal1", 332.48, 800.0],
-  ["TopMetal1", 408.08, 800.0], ["TopMetal1", 483.68, 800.0], ["TopMetal1", 559.28, 800.0], ["TopMetal1", 634.88, 800.0], ["TopMetal1", 710.48, 800.0],
-  ["TopMetal1", 786.08, 800.0], ["TopMetal1", 861.68, 800.0], ["TopMetal1", 937.28, 800.0], ["TopMetal1", 1012.88, 800.0], ["TopMetal1", 1088.48, 800.0],
-  ["TopMetal1", 1164.08, 800.0], ["TopMetal1", 1239.68, 800.0], ["TopMetal1", 1315.28, 800.0], ["TopMetal1", 1390.88, 800.0], ["TopMetal1", 1466.48, 800.0],
-  ["TopMetal1", 1542.08, 800.0], ["TopMetal1", 1617.68, 800.0], ["TopMetal1", 1693.28, 800.0], ["TopMetal1", 1768.88, 800.0], ["TopMetal1", 1844.48, 800.0],
-  ["TopMetal1", 1920.08, 800.0], ["TopMetal1", 1995.68, 800.0], ["TopMetal1", 2071.28, 800.0], ["TopMetal1", 2146.88, 800.0], ["TopMetal1", 2222.48, 800.0],
-  ["TopMetal1", 30.08, 1000.0], ["TopMetal1", 105.68, 1000.0], ["TopMetal1", 181.28, 1000.0], ["TopMetal1", 256.88, 1000.0], ["TopMetal1", 332.48, 1000.0],
-  ["TopMetal1", 408.08, 1000.0], ["TopMetal1", 483.68, 1000.0], ["TopMetal1", 559.28, 1000.0], ["TopMetal1", 634.88, 1000.0], ["TopMetal1", 710.48, 1000.0],
-  ["TopMetal1", 786.08, 1000.0], ["TopMetal1", 861.68, 1000.0], ["TopMetal1", 937.28, 1000.0], ["TopMetal1", 1012.88, 1000.0], ["TopMetal1", 1088.48, 1000.0],
-  ["TopMetal1", 1164.08, 1000.0], ["TopMetal1", 1239.68, 1000.0], ["TopMetal1", 1315.28, 1000.0], ["TopMetal1", 1390.88, 1000.0], ["TopMetal1", 1466.48, 1000.0],
-  ["TopMetal1", 1542.08, 1000.0], ["TopMetal1", 1617.68, 1000.0], ["TopMetal1", 1693.28, 1000.0], ["TopMetal1", 1768.88, 1000.0], ["TopMetal1", 1844.48, 1000.0],
-  ["TopMetal1", 1920.08, 1000.0], ["TopMetal1", 1995.68, 1000.0], ["TopMetal1", 2071.28, 1000.0], ["TopMetal1", 2146.88, 1000.0], ["TopMetal1", 2222.48, 1000.0],
-  ["TopMetal1", 30.08, 1200.0], ["TopMetal1", 105.68, 1200.0], ["TopMetal1", 181.28, 1200.0], ["TopMetal1", 256.88, 1200.0], ["TopMetal1", 332.48, 1200.0],
-  ["TopMetal1", 408.08, 1200.0], ["TopMetal1", 483.68, 1200.0], ["TopMetal1", 559.28, 1200.0], ["TopMetal1", 634.88, 1200.0], ["TopMetal1", 710.48, 1200.0],
-  ["TopMetal1", 786.08, 1200.0], ["TopMetal1", 861.68, 1200.0], ["TopMetal1", 937.28, 1200.0], ["TopMetal1", 1012.88, 1200.0], ["TopMetal1", 1088.48, 1200.0],
-  ["TopMetal1", 1164.08, 1200.0], ["TopMetal1", 1239.68, 1200.0], ["TopMetal1", 1315.28, 1200.0], ["TopMetal1", 1390.88, 1200.0], ["TopMetal1", 1466.48, 1200.0],
-  ["TopMetal1", 1542.08, 1200.0], ["TopMetal1", 1617.68, 1200.0], ["TopMetal1", 1693.28, 1200.0], ["TopMetal1", 1768.88, 1200.0], ["TopMetal1", 1844.48, 1200.0],
-  ["TopMetal1", 1920.08, 1200.0], ["TopMetal1", 1995.68, 1200.0], ["TopMetal1", 2071.28, 1200.0], ["TopMetal1", 2146.88, 1200.0], ["TopMetal1", 2222.48, 1200.0],
-  ["TopMetal1", 30.08, 1400.0], ["TopMetal1", 105.68, 1400.0], ["TopMetal1", 181.28, 1400.0], ["TopMetal1", 256.88, 1400.0], ["TopMetal1", 332.48, 1400.0],
-  ["TopMetal1", 408.08, 1400.0], ["TopMetal1", 483.68, 1400.0], ["TopMetal1", 559.28, 1400.0], ["TopMetal1", 634.88, 1400.0], ["TopMetal1", 710.48, 1400.0],
-  ["TopMetal1", 786.08, 1400.0], ["TopMetal1", 861.68, 1400.0], ["TopMetal1", 937.28, 1400.0], ["TopMetal1", 1012.88, 1400.0], ["TopMetal1", 1088.48, 1400.0],
-  ["TopMetal1", 1164.08, 1400.0], ["TopMetal1", 1239.68, 1400.0], ["TopMetal1", 1315.28, 1400.0], ["TopMetal1", 1390.88, 1400.0], ["TopMetal1", 1466.48, 1400.0],
-  ["TopMetal1", 1542.08, 1400.0], ["TopMetal1", 1617.68, 1400.0], ["TopMetal1", 1693.28, 1400.0], ["TopMetal1", 1768.88, 1400.0], ["TopMetal1", 1844.48, 1400.0],
-  ["TopMetal1", 1920.08, 1400.0], ["TopMetal1", 1995.68, 1400.0], ["TopMetal1", 2071.28, 1400.0], ["TopMetal1", 2146.88, 1400.0], ["TopMetal1", 2222.48, 1400.0],
-  ["TopMetal1", 30.08, 1600.0], ["TopMetal1", 105.68, 1600.0], ["TopMetal1", 181.28, 1600.0], ["TopMetal1", 256.88, 1600.0], ["TopMetal1", 332.48, 1600.0],
-  ["TopMetal1", 408.08, 1600.0], ["TopMetal1", 483.68, 1600.0], ["TopMetal1", 559.28, 1600.0], ["TopMetal1", 634.88, 1600.0], ["TopMetal1", 710.48, 1600.0],
-  ["TopMetal1", 786.08, 1600.0], ["TopMetal1", 861.68, 1600.0], ["TopMetal1", 937.28, 1600.0], ["TopMetal1", 1012.88, 1600.0], ["TopMetal1", 1088.48, 1600.0],
-  ["TopMetal1", 1164.08, 1600.0], ["TopMetal1", 1239.68, 1600.0], ["TopMetal1", 1315.28, 1600.0], ["TopMetal1", 1390.88, 1600.0], ["TopMetal1", 1466.48, 1600.0],
-  ["TopMetal1", 1542.08, 1600.0], ["TopMetal1", 1617.68, 1600.0], ["TopMetal1", 1693.28, 1600.0], ["TopMetal1", 1768.88, 1600.0], ["TopMetal1", 1844.48, 1600.0],
-  ["TopMetal1", 1920.08, 1600.0], ["TopMetal1", 1995.68, 1600.0], ["TopMetal1", 2071.28, 1600.0], ["TopMetal1", 2146.88, 1600.0], ["TopMetal1", 2222.48, 1600.0]
-]
