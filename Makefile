@@ -151,8 +151,12 @@ ci-flow: gplace
 	$(MAKE) equiv STAGE=gplace
 	$(MAKE) early checks check-cases
 
+# The project's own checks run after sign-off, whose IR analysis gives the
+# grid currents, and whatever its verdict.
 signoff: final views
-	signoff run signoff/dpc.toml
+	status=0; signoff run signoff/dpc.toml $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT) $(KIT_DIR) $(VIEWS)
