@@ -227,15 +227,14 @@ signals, and TopMetal1 only for these straps. TopMetal2 is free over the
 whole block and belongs to the chip.
 
 We assumed that the chip's TopMetal2 straps run east-west over the block,
-VDD and VSS taking turns every 100 um (VDD at y = 100, 300, ..., 1,500 um and
+VDD and VSS taking turns every 100 um (VDD at y = 100, 300, ..., 1,700 um and
 VSS at y = 200, 400, ..., 1,600 um), and that each is joined by vias to every
 TopMetal1 strap of its own net that it crosses. The static IR check feeds the
-block only at crossings with the first 30 straps of each net (k = 0 to 29),
-240 points for each net, listed under ``[power]`` in ``signoff/dpc.toml``.
-The eastmost straps (k = 30 and 31 of VSS, k = 30 of VDD) are not fed in the
-check, which errs on the safe side. A chip grid with TopMetal2 straps further
-apart than 200 um for a net, or with fewer vias, voids that result, and the
-check must then be run again with the chip's feed points.
+block at every such crossing, 283 points on VDD and 256 on VSS, which
+``scripts/power_sources.py`` (``make power-sources``) writes from the final
+layout into ``signoff/dpc_power.toml``. A chip grid with TopMetal2 straps
+further apart than 200 um for a net, or with fewer vias, voids that result,
+and the check must then be run again with the chip's feed points.
 
 IR budget
 ~~~~~~~~~

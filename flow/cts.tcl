@@ -188,7 +188,10 @@ proc sram_offsets {} {
 # two. It stays on the try whose measured offset comes nearest the aim and
 # whose clock edge is sharp enough. Each 100 um to the tap counts as 20 ps in
 # the ranking.
-proc place_sram_pin {iterm clock} {
+proc place_sram_pin {iterm clock {trials 0}} {
+  if {$trials == 0} {
+    set trials $::sram_tap_trials
+  }
   set aim [expr {[mean_leaf_latency $clock] - $::sram_offset_aim}]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set ranked {}
@@ -201,14 +204,20 @@ proc place_sram_pin {iterm clock} {
     error "no clock tap for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  # A try more than 30 ps inside the window wins over one nearer the aim
+  # but close to an edge, because later taps still move the mean a little.
   set best_error 1e9
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::sram_tap_trials - 1}]] {
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$trials - 1}]] {
     foreach kind {single pair} {
       set tap [concat [lindex $entry 1] $kind]
       hang_sram_pin $iterm $tap
       foreach row [sram_offsets] {
         if {[lindex $row 5] eq $iterm} {
-          set error [expr {abs([lindex $row 4] - $::sram_offset_aim)}]
+          set offset [lindex $row 4]
+          set error [expr {abs($offset - $::sram_offset_aim)}]
+          if {$offset < $::sram_offset_min + 0.03 || $offset > $::sram_offset_max - 0.03} {
+            set error [expr {$error + 1.0}]
+          }
         }
       }
       set slew [get_property $pin slew_max_rise]
@@ -225,15 +234,23 @@ proc place_sram_pin {iterm clock} {
 foreach entry $sram_pins {
   place_sram_pin {*}$entry
 }
-detailed_placement
 
-# Later taps load the nets of earlier ones, so a pin that ended outside the
-# window is placed again.
-foreach row [sram_offsets] {
-  lassign $row pin clock arrival mean offset iterm
-  if {$offset < $sram_offset_min || $offset > $sram_offset_max} {
-    unhang_sram_pin $iterm
-    place_sram_pin $iterm $clock
+# Later taps load the nets of earlier ones, and legalizing moves the tap
+# buffers, so a pin that ends outside the window after legalizing is placed
+# again, for up to three rounds, each trying more taps.
+for {set round 0} {$round < 3} {incr round} {
+  detailed_placement
+  set moved 0
+  foreach row [sram_offsets] {
+    lassign $row pin clock arrival mean offset iterm
+    if {$offset < $sram_offset_min || $offset > $sram_offset_max} {
+      unhang_sram_pin $iterm
+      place_sram_pin $iterm $clock [expr {$sram_tap_trials * ($round + 2)}]
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
   }
 }
 detailed_placement
