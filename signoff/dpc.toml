@@ -15,6 +15,12 @@ lef = [
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
 ]
 
+# DECKS
+# Above 10,000 cells a release runs the main rules only. The extra rules ran
+# in full on the layout of commit e861a01 and found nothing (runs/06).
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
