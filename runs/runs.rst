@@ -1,0 +1,75 @@
+Runs
+====
+
+Every run that reached a layout stage, with the worst core_clk setup slack
+and the worst hold slack of that stage. Setup and hold up to global route are
+the flow's estimates (hold at the fast corner), later ones sign-off's with
+extracted parasitics. Overflow is in tracks at global route, DRC is the
+router's marker count or, where sign-off ran, its DRC verdict. Utilization
+counts cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - engines
+     - stage reached
+     - setup (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - utilization
+     - record
+   * - ``e1f57ef``
+     - 2
+     - placement
+     - +0.730
+     - 0
+     - -0.71 (ideal clocks)
+     - 14 (estimate)
+     -
+     - 56%
+     - ``02_floorplan``
+   * - ``c4abf4a``
+     - 3
+     - GDS
+     - +1.600
+     - 0
+     - +0.068
+     - 0
+     - 0 markers
+     - 58%
+     - ``03_clock_tree_routing``
+   * - ``c055ed3``
+     - 3
+     - global route (stopped)
+     - +1.633
+     - 0
+     - +0.040
+     - 3
+     -
+     - 58%
+     - ``04_pin_row_overflow``
+   * - ``e861a01``
+     - 3
+     - sign-off
+     - +1.613
+     - 0
+     - +0.074
+     - 0
+     - pass (main and extra)
+     - 58%
+     - ``06_first_signoff``
+   * - ``818218f``
+     - 3
+     - GDS
+     - +1.553
+     - 0
+     - +0.031
+     - 0
+     - 0 markers
+     - 58%
+     - ``05_rc_fit``
+
+Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.
