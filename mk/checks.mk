@@ -6,7 +6,7 @@
 CHECKS := $(OUT)/checks
 SHIFT_STAGE ?= gplace
 RESET_STAGES ?= synth gplace
-CLOCK_STAGE ?= cts
+CLOCK_STAGE ?= final
 RC_STAGE ?= final
 IR_DIR := $(BUILD)/signoff/$(DESIGN)/ir
 OPENROAD_CMD = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -39,7 +39,8 @@ reset-check: $(foreach stage,$(RESET_STAGES),$(call netlist_of,$(stage))) $(KIT_
 # CLOCK TREE
 # The offset window holds at the slow corner, where it lends the read path
 # its time. At the fast corner every offset shrinks with the buffer delays.
-# The clock stage is timed with placement estimates, the final one extracted.
+# The final layout is timed extracted, which is what the window is for; the
+# clock tree stage can be judged too (CLOCK_STAGE=cts), on placement estimates.
 clock-offsets: $(OUT)/$(CLOCK_STAGE).odb
 	CHECK_DB=$< CHECK_CORNER=slow CHECK_PARASITICS=$(if $(filter final route,$(CLOCK_STAGE)),extracted,placement) \
 	  $(PNR_CMD) scripts/clock_offsets.tcl 2>&1 | tee $(LOGS)/clock_offsets_$(CLOCK_STAGE).log

@@ -65,17 +65,18 @@ wires = defaultdict(list)        # (net, layer, bin x, bin y): [rect]
 cells = defaultdict(list)        # the same for standard cells' supply pins
 vias = defaultdict(list)         # (net, bin x, bin y): [(bottom, top, cuts, rect, index)]
 via_records = []
+raw_wires = defaultdict(list)    # (net, layer): [rect]
 with open(arguments.shapes) as handle:
     for line in handle:
         fields = line.rstrip("\n").split("\t")
-        if fields[0] in ("wire", "pin", "cell"):
+        if fields[0] in ("wire", "pin"):
+            raw_wires[(fields[1], fields[2])].append(tuple(float(value) for value in fields[3:7]))
+        elif fields[0] == "cell":
             net, name = fields[1], fields[2]
             rect = tuple(float(value) for value in fields[3:7])
-            keys = [(net, name, i, j)
-                    for i in range(math.floor(rect[0] / BIN), math.floor(rect[2] / BIN) + 1)
-                    for j in range(math.floor(rect[1] / BIN), math.floor(rect[3] / BIN) + 1)]
-            for key in keys:
-                (cells if fields[0] == "cell" else wires)[key].append(rect)
+            for i in range(math.floor(rect[0] / BIN), math.floor(rect[2] / BIN) + 1):
+                for j in range(math.floor(rect[1] / BIN), math.floor(rect[3] / BIN) + 1):
+                    cells[(net, name, i, j)].append(rect)
         elif fields[0] == "via":
             net, bottom, top, cuts = fields[1], fields[2], fields[3], int(fields[4])
             rect = tuple(float(value) for value in fields[5:9])
@@ -84,6 +85,36 @@ with open(arguments.shapes) as handle:
             for i in range(math.floor(rect[0] / BIN), math.floor(rect[2] / BIN) + 1):
                 for j in range(math.floor(rect[1] / BIN), math.floor(rect[3] / BIN) + 1):
                     vias[(net, i, j)].append(index)
+
+
+# A strap drawn in abutting pieces carries the solver's segments across the
+# joints, so pieces of one width in one line are joined first.
+def joined(rects):
+    rects = set(rects)
+    for along in (1, 0):
+        across = 1 - along
+        lines = defaultdict(list)
+        for rect in rects:
+            lines[(rect[across], rect[across + 2])].append(rect)
+        rects = set()
+        for (low, high), pieces in lines.items():
+            pieces.sort(key=lambda rect: rect[along])
+            current = list(pieces[0])
+            for rect in pieces[1:]:
+                if rect[along] <= current[along + 2] + TOLERANCE:
+                    current[along + 2] = max(current[along + 2], rect[along + 2])
+                else:
+                    rects.add(tuple(current))
+                    current = list(rect)
+            rects.add(tuple(current))
+    return rects
+
+
+for (net, name), rects in raw_wires.items():
+    for rect in joined(rects):
+        for i in range(math.floor(rect[0] / BIN), math.floor(rect[2] / BIN) + 1):
+            for j in range(math.floor(rect[1] / BIN), math.floor(rect[3] / BIN) + 1):
+                wires[(net, name, i, j)].append(rect)
 
 
 def inside(point, rect, margin=TOLERANCE):
