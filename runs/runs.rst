@@ -71,5 +71,15 @@ counts cells and macros over the core.
      - 0 markers
      - 58%
      - ``05_rc_fit``
+   * - ``898b16d``
+     - 3
+     - sign-off (pass)
+     - +0.690 (core_clk +1.363)
+     - 0
+     - +0.071
+     - 0
+     - pass (main rules)
+     - 57.7%
+     - ``07_signoff_pass``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.
