@@ -66,11 +66,10 @@ Outline and pins
 The die is 1.4:1, long side east-west, sized from the synthesized netlist at
 a utilization of 52% with the macros counted. With three crop engines (the
 run of ``runs/04_pin_row_overflow.rst``, RTL of commit ``c055ed3``) the die
-is 2,410.56 x 1,731.24 um around a core of 2,390.4 x 1,708.6 um, which starts
+is 2,410.56 x 1,731.28 um around a core of 2,390.4 x 1,708.6 um, which starts
 10.08 um in from the west and east edges and 11.34 um from the south and
-north edges. The floorplan script sizes the outline from each netlist it is
-given, so the size may still move with the RTL until it is frozen at RTL
-freeze. The LEF view gives the size of each delivery.
+north edges. The outline is fixed in ``flow/settings.tcl`` from commit
+``818218f`` on (die area 4,173,354 um2), and the LEF view repeats it.
 
 .. list-table::
    :header-rows: 1

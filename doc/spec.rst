@@ -562,14 +562,16 @@ with three engines.
 At 52% the core is 2,123,644 / 0.52 = 4.08 mm2, and at 1.4:1 it is
 sqrt(4.08 / 1.4) = 1.708 mm high and 2.390 mm wide. After rounding the core
 is 2,390.4 x 1,708.6 um (x = 10.08 to 2,400.48 um, y = 11.34 to 1,719.90 um)
-and the die 2,410.56 x 1,731.24 um, which the LEF view repeats. Before
+and the die 2,410.56 x 1,731.28 um, which the LEF view repeats. Before
 synthesis we had estimated 620,000 um2 of cells and a core near
 2,390 x 1,710 um. With two engines the floorplan check measured a
 2,323.2 x 1,663.2 um core, which puts the bottom of the line buffer stack at
 y = 220.7 um as recorded in ``runs/02_floorplan.rst``.
 
-Because the script sizes the outline from whatever netlist it is given, the
-outline follows the RTL until it is frozen in the settings at RTL freeze.
+The outline is fixed in ``flow/settings.tcl`` (``core_size``) from commit
+``818218f`` on, so later netlists move neither macros nor pins. The floorplan
+reports the utilization of each netlist against it (52.0% at the RTL freeze,
+commit ``3aad8c4``).
 
 Placement
 ~~~~~~~~~

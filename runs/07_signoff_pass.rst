@@ -5,7 +5,7 @@ Sign-off pass
 layout built from commit ``3a662c2`` (the commits between change only the
 sign-off configuration's DRC setting). It carried the fixes of
 ``runs/06_first_signoff.rst``, the fixed outline, the fitted layer RC and the
-SRAM clock re-placement. Sign-off took 26 minutes with the main DRC rules.
+SRAM clock re-placement. Sign-off took about 30 minutes with the main DRC rules.
 
 ::
 
