@@ -38,10 +38,11 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   [runs/05_rc_fit.rst](runs/05_rc_fit.rst).
 - The locked limit `cells = 60000` is twice the specification's estimate of
   30,000 cells. The design has 26,876 logic cells (29,054 with buffers).
-- Eight mutants survive the testbench within the sign-off bars (86.7% caught
-  over all modules, 80% in control logic). They are listed in the sign-off
-  excerpt. One needs 65,536 lines of traffic (the line counter's wrap), and
-  the others are being answered with better tests.
+- Six mutants survive the testbench within the sign-off bars. Two more were
+  caught by better tests at commit `2936978`; of the six, four change no
+  promised output, one needs 65,536 lines of traffic (the line counter's
+  wrap) and one shows only in four-state simulation
+  ([runs/08_mutants.rst](runs/08_mutants.rst)).
 
 ## Targets and results
 
