@@ -11,6 +11,10 @@ PNR_CMD = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 SIM := poppy
 SIM_CMD = $(SIM) sim
 
+# RTL runs of the testbench: its time unit, the SRAMs' functional view,
+# threads pinned.
+SIM_RTL_FLAGS = --timescale 1ns/1ps +define+FUNCTIONAL --threads 4
+
 # Gate-level runs: cell models without specify blocks, the SRAMs' functional
 # view, threads pinned.
 SIM_GATE_FLAGS = -nospecify -DFUNCTIONAL --threads 4
