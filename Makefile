@@ -131,9 +131,16 @@ TEST ?= workload
 SEED ?= 1
 BENCH_FILES := $(shell python3 -c 'import json, glob; d = json.load(open("design.json"))["bench"]; print(" ".join(f for p in d["files"] for f in sorted(glob.glob(p))))')
 
+# The kit's SRAM models and the clock gate's model stand in for the cells.
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_512x32_c2_bm_bist.v)
+
 sim:
 	mkdir -p $(OUT)/sim
-	$(SIM_CMD) $(RTL_FILES) $(BENCH_FILES) --top dpc_tb -G NUM_ENGINES=$(NUM_ENGINES) +test=$(TEST) --seed $(SEED) 2>&1 | tee $(OUT)/sim/$(TEST).log
+	$(SIM_CMD) $(SIM_RTL_FLAGS) $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(RTL_FILES) $(BENCH_FILES) \
+	  --top dpc_tb --seed $(SEED) +test=$(TEST) +period_ns=8.695 2>&1 | tee $(OUT)/sim/$(TEST).log
+	tail -n 1 $(OUT)/sim/$(TEST).log | grep -q '^BENCH PASS'
 
 # CI AND SIGN-OFF
 early: $(OUT)/gplace.odb
