@@ -55,5 +55,6 @@ without assertions, as the check does.
 
 After the new tests (commit ``2936978``) the check of
 ``signoff run --only lock,design,bench,coverage,mutants,gatesim,faults``
-leaves six survivors (23, 28, 90, 92, 104, 107), and bench, coverage and
-gate-level simulation pass again on the netlists of ``898b16d``.
+leaves six survivors (23, 28, 90, 92, 104, 107). Bench, coverage, the
+record-stage fault and gate-level simulation on the netlists of ``898b16d``
+pass again (``SIGNOFF PARTIAL``, 7 passed).
