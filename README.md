@@ -19,8 +19,8 @@ decided something is recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-The block is **signed off**: `make signoff` at commit `898b16d` (three
-engines) ended in `SIGNOFF PASS dpc: 30 passed` (excerpt in
+Sign-off passes: `make signoff` at commit `898b16d` (three engines) ended in
+`SIGNOFF PASS dpc: 30 passed` (excerpt in
 [runs/signoff_898b16d.txt](runs/signoff_898b16d.txt), figures in
 [runs/signoff.csv](runs/signoff.csv)). The DRC in that run used the kit's main
 rules, as a release does above 10,000 cells; the extra rules passed in full on
@@ -29,15 +29,20 @@ the layout of commit `e861a01` ([runs/06_first_signoff.rst](runs/06_first_signof
 The RTL is frozen at commit `3aad8c4`. A later RTL change needs a reason from a
 report, a review or a failing test.
 
+The block is not complete yet, because the specification also asks both
+correlation results to hold on the signed-off run, and the RC fit does not.
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
 - The RC fit of the estimated parasitics misses its capacitance target
   (46.3% of the nets over 100 um within 10% of extraction, against 90%) and,
   with the fitted values, one of the 100 worst setup paths is 6.3% off
   (pessimistic) against the 5% target. See
-  [runs/05_rc_fit.rst](runs/05_rc_fit.rst).
+  [runs/05_rc_fit.rst](runs/05_rc_fit.rst). The guard-band correlation holds.
 - The locked limit `cells = 60000` is twice the specification's estimate of
   30,000 cells. The design has 26,876 logic cells (29,054 with buffers).
+
+Known weaknesses that pass their checks:
+
 - Six mutants survive the testbench within the sign-off bars. Two more were
   caught by better tests at commit `2936978`; of the six, four change no
   promised output, one needs 65,536 lines of traffic (the line counter's
