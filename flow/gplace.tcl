@@ -72,6 +72,8 @@ proc domain_of {inst} {
   return [[[lindex $root 1] getInst] getName]
 }
 
+source flow/gplace_spares.tcl
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] >= 0} {

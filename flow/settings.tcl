@@ -62,6 +62,17 @@ set scan_balance 0.05
 set lockup_latch $kit_lockup_latch
 set scan_column_width 100.0          ;# chains are ordered in columns of this width
 
+# SPARE CELLS
+# A share of the logic cells is placed as spare groups for metal-only
+# changes. The share and the weights are derived in doc/spare_cells.rst.
+set spare_groups 34                  ;# 680 cells, 2.6% of the 26,561 logic cells
+set spare_domain_groups 2            ;# at least this many groups with link_clk or ring_clk flops
+set spare_tile 150.0                 ;# groups are shared out over square tiles of this size
+set spare_flop sg13g2_sdfrbpq_1
+set spare_column_weight 1.5          ;# logic between the line buffers and the FIFO macros
+set spare_register_weight 4.0        ;# a register of the FIFO interface, the ring or a port
+set spare_register_units {u_fifo u_axis_out u_counters u_ring u_ring_config}
+
 # POWER GRID
 set rail_width 0.44
 set strap5_width 2.2
