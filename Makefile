@@ -18,6 +18,7 @@ VIEWS := $(BUILD)/views
 include tools/tools.mk
 include mk/checks.mk
 include mk/views.mk
+include mk/eco.mk
 
 export DESIGN NUM_ENGINES THREADS KIT_DIR EQUIV_WALL_S
 export BUILD_DIR := $(OUT)

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/[setting_from_env FINAL_FROM route].odb
 
 # DATABASE AND NETLIST
 # Written ahead of any extraction, which drops the router's patches. Fill
