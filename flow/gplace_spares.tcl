@@ -183,7 +183,7 @@ proc spare_tie {group cell pin} {
     set kind [expr {$cell eq $::tie_low_cell ? "low" : "high"}]
     set name "spare_${group}_tie${kind}_$number"
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     [$tie findITerm [expr {$kind eq "low" ? $::tie_low_pin : $::tie_high_pin}]] connect $net
     $tie setDoNotTouch 1
     set spare_tie_net($group,$cell) $net
