@@ -14,6 +14,8 @@ OUT := $(BUILD)/$(DESIGN)
 STAMPS := $(OUT)/stamps
 LOGS := $(OUT)/logs
 VIEWS := $(BUILD)/views
+ECO_OUT := $(BUILD)/$(DESIGN)_eco
+VIEW_FROM := $(ECO_OUT)
 
 include tools/tools.mk
 include mk/checks.mk
@@ -152,14 +154,30 @@ ci-flow: gplace
 	$(MAKE) equiv STAGE=gplace
 	$(MAKE) early checks check-cases
 
-# The project's own checks and the views' checks run after sign-off, whose IR
-# analysis gives the grid currents, and whatever its verdict.
-signoff: final views
-	status=0; signoff run signoff/dpc.toml $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k project-checks views-check || status=1; \
+# Both configurations: 1.1-base, then the ECO'd layout that is released.
+# The project's own checks run on each layout after its sign-off, whose IR
+# analysis gives the grid currents, and whatever its verdict. The views come
+# from the released layout.
+signoff: final eco views
+	status=0; \
+	signoff run signoff/dpc.toml $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) -k project-checks || status=1; \
+	signoff run signoff/dpc_eco.toml $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) -k eco-checks views-check || status=1; \
 	exit $$status
 
+# The kit's DRC with its extra rules, once on the released layout. At this
+# size sign-off runs the main rules only, so a copy of the ECO configuration
+# turns the extra ones on and runs that check alone, in a folder of its own.
+DRC_EXTRA_CONFIG := $(BUILD)/eco/$(DESIGN)_eco_extra_rules.toml
+.PHONY: drc-extra-rules
+drc-extra-rules: eco
+	mkdir -p $(dir $(DRC_EXTRA_CONFIG))
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN)_eco.toml >$(DRC_EXTRA_CONFIG)
+	grep -qx 'extra_rules = true' $(DRC_EXTRA_CONFIG)
+	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/$(DESIGN)_eco_extra_rules
+
 clean:
-	rm -rf $(OUT) $(KIT_DIR) $(VIEWS)
+	rm -rf $(OUT) $(ECO_OUT) $(BUILD)/eco $(KIT_DIR) $(VIEWS)
 
 FORCE:

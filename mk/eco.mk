@@ -6,7 +6,6 @@
 ECO ?= high_water
 ECO_DIR := $(BUILD)/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
-ECO_OUT := $(BUILD)/$(DESIGN)_eco
 ECO_PATCHES := eco/$(ECO)/rtl.patch eco/$(ECO)/bench.patch
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
@@ -65,3 +64,15 @@ eco: $(ECO_OUT)/final.gds $(ECO_DIR)/synth.v
 eco-sim: $(ECO_SRC)/design.json
 	$(MAKE) sim RTL_FILES="$(ECO_RTL_FILES)" \
 	  BENCH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))')"
+
+# PROJECT CHECKS OF THE ECO'D LAYOUT
+# The checks that read a final layout run again on the released one: scan
+# shift and the four-state reset on its netlist, the SRAM clock offsets, the
+# grid's current density from its own sign-off IR run, and the RC fit. The
+# guard bands judge the flow's stages, which the ECO does not run, so they
+# stay with 1.1-base. The ECO'd database is taken as built (-o).
+.PHONY: eco-checks
+eco-checks: eco
+	$(MAKE) -k -o $(ECO_OUT)/final.odb scan-shift reset-check clock-offsets current-density rc-check \
+	  OUT=$(ECO_OUT) SHIFT_STAGE=final RESET_STAGES=final \
+	  IR_DIR=$(BUILD)/signoff/$(DESIGN)_eco/ir SPEF_DIR=$(BUILD)/signoff/$(DESIGN)_eco/parasitics

@@ -1,12 +1,13 @@
 # HAND-OFF VIEWS
-# Every view comes from the signed-off database, and each corner is written in
+# Every view comes from the signed-off database of the released layout
+# (VIEW_FROM), and each corner is written in
 # a session of its own. The parasitics are sign-off's nominal extraction, and
 # the slow and fast files differ from it in *C_UNIT alone, as sign-off's do.
 
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-VIEWS_WORK ?= $(OUT)/views
-VIEW_CHECKS ?= $(OUT)/checks/views
+VIEWS_WORK ?= $(VIEW_FROM)/views
+VIEW_CHECKS ?= $(VIEW_FROM)/checks/views
 VIEW_RC_CORNERS := max nominal min
 rc_slow := max
 rc_typ := nominal
@@ -25,21 +26,21 @@ views: $(VIEW_FILES)
 
 # GDS
 # The file that sign-off read, cells and SRAMs merged in.
-$(VIEWS)/$(DESIGN).gds: $(OUT)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(VIEW_FROM)/final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
 # ABSTRACT AND NETLIST
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(OUT)/final.odb flow/views.tcl $(KIT_DIR)/kit.tcl
-	mkdir -p $(VIEWS) $(LOGS)
-	VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) $(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS)/views_abstract.log
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(VIEW_FROM)/final.odb flow/views.tcl $(KIT_DIR)/kit.tcl
+	mkdir -p $(VIEWS) $(VIEW_FROM)/logs
+	BUILD_DIR=$(VIEW_FROM) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) $(PNR_CMD) flow/views.tcl 2>&1 | tee $(VIEW_FROM)/logs/views_abstract.log
 	test -s $(VIEWS)/$(DESIGN).lef
 	test -s $(VIEWS)/$(DESIGN).v
 
 # PARASITICS
-$(VIEWS)/$(DESIGN)_nominal.spef: $(OUT)/final.odb scripts/rc_openrcx.tcl $(KIT_DIR)/kit.tcl
-	mkdir -p $(VIEWS) $(LOGS)
-	CHECK_DEF=$(OUT)/final.def RC_SPEF=$@ $(OPENROAD_CMD) scripts/rc_openrcx.tcl 2>&1 | tee $(LOGS)/views_spef.log
+$(VIEWS)/$(DESIGN)_nominal.spef: $(VIEW_FROM)/final.odb scripts/rc_openrcx.tcl $(KIT_DIR)/kit.tcl
+	mkdir -p $(VIEWS) $(VIEW_FROM)/logs
+	CHECK_DEF=$(VIEW_FROM)/final.def RC_SPEF=$@ $(OPENROAD_CMD) scripts/rc_openrcx.tcl 2>&1 | tee $(VIEW_FROM)/logs/views_spef.log
 	test -s $@
 
 $(VIEWS)/$(DESIGN)_max.spef $(VIEWS)/$(DESIGN)_min.spef: $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_nominal.spef
@@ -50,20 +51,20 @@ $(VIEWS)/$(DESIGN)_max.spef $(VIEWS)/$(DESIGN)_min.spef: $(VIEWS)/$(DESIGN)_%.sp
 # The hand-off SDC names the register nearest each clock's mean arrival, and
 # that register differs by corner, so every mode has one file a corner.
 define view_corner
-$(VIEWS)/$(DESIGN)_$(2)_$(1).sdc: $(OUT)/final.odb $(VIEWS)/$(DESIGN)_$(rc_$(1)).spef scripts/handoff_sdc.tcl \
+$(VIEWS)/$(DESIGN)_$(2)_$(1).sdc: $(VIEW_FROM)/final.odb $(VIEWS)/$(DESIGN)_$(rc_$(1)).spef scripts/handoff_sdc.tcl \
   $(wildcard constraints/$(DESIGN)_*.sdc) $(KIT_DIR)/kit.tcl
-	mkdir -p $(LOGS)
-	VIEW_MODE=$(2) VIEW_CORNER=$(1) VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(rc_$(1)).spef VIEW_SDC=$$@ \
-	  $$(PNR_CMD) scripts/handoff_sdc.tcl 2>&1 | tee $(LOGS)/views_sdc_$(2)_$(1).log
+	mkdir -p $(VIEW_FROM)/logs
+	BUILD_DIR=$(VIEW_FROM) VIEW_MODE=$(2) VIEW_CORNER=$(1) VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(rc_$(1)).spef VIEW_SDC=$$@ \
+	  $$(PNR_CMD) scripts/handoff_sdc.tcl 2>&1 | tee $(VIEW_FROM)/logs/views_sdc_$(2)_$(1).log
 	test -s $$@
 endef
 
 define view_model
-$(VIEWS)/$(DESIGN)_$(1).lib: $(OUT)/final.odb $(VIEWS)/$(DESIGN)_$(rc_$(1)).spef $(VIEWS)/$(DESIGN)_func_$(1).sdc \
+$(VIEWS)/$(DESIGN)_$(1).lib: $(VIEW_FROM)/final.odb $(VIEWS)/$(DESIGN)_$(rc_$(1)).spef $(VIEWS)/$(DESIGN)_func_$(1).sdc \
   flow/views.tcl $(KIT_DIR)/kit.tcl
-	mkdir -p $(LOGS)
-	VIEW_CORNER=$(1) VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(rc_$(1)).spef VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) \
-	  $$(PNR_CMD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log
+	mkdir -p $(VIEW_FROM)/logs
+	BUILD_DIR=$(VIEW_FROM) VIEW_CORNER=$(1) VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(rc_$(1)).spef VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) \
+	  $$(PNR_CMD) flow/views.tcl 2>&1 | tee $(VIEW_FROM)/logs/views_$(1).log
 	test -s $$@
 endef
 
@@ -80,28 +81,29 @@ VIEW_INTERFACES := --interface pixels='pix_*' --interface records='rec_valid,rec
   --interface stream_out='m_axis_tdata*,m_axis_tvalid,m_axis_tlast' --interface ring_out=ring_dout
 
 views-check: views
-	mkdir -p $(LOGS) $(VIEW_CHECKS)
+	mkdir -p $(VIEW_FROM)/logs $(VIEW_CHECKS)
+	export BUILD_DIR=$(VIEW_FROM); \
 	status=0; \
-	python3 scripts/check_view_gds.py --gds $(VIEWS)/$(DESIGN).gds --reference $(OUT)/final.gds \
-	  --def $(OUT)/final.def --kit $(KIT_DIR)/kit.tcl 2>&1 | tee $(LOGS)/check_view_gds.log || status=1; \
-	python3 scripts/check_view_lef.py --lef $(VIEWS)/$(DESIGN).lef --def $(OUT)/final.def \
-	  --power signoff/$(DESIGN)_power.toml --tech-lef $(KIT_TECH_LEF) 2>&1 | tee $(LOGS)/check_view_lef.log || status=1; \
-	python3 scripts/check_view_netlist.py --netlist $(VIEWS)/$(DESIGN).v --def $(OUT)/final.def \
-	  --kit $(KIT_DIR)/kit.tcl 2>&1 | tee $(LOGS)/check_view_netlist.log || status=1; \
-	python3 scripts/check_view_spef.py --def $(OUT)/final.def --nominal $(VIEWS)/$(DESIGN)_nominal.spef \
+	python3 scripts/check_view_gds.py --gds $(VIEWS)/$(DESIGN).gds --reference $(VIEW_FROM)/final.gds \
+	  --def $(VIEW_FROM)/final.def --kit $(KIT_DIR)/kit.tcl 2>&1 | tee $(VIEW_FROM)/logs/check_view_gds.log || status=1; \
+	python3 scripts/check_view_lef.py --lef $(VIEWS)/$(DESIGN).lef --def $(VIEW_FROM)/final.def \
+	  --power signoff/$(DESIGN)_power.toml --tech-lef $(KIT_TECH_LEF) 2>&1 | tee $(VIEW_FROM)/logs/check_view_lef.log || status=1; \
+	python3 scripts/check_view_netlist.py --netlist $(VIEWS)/$(DESIGN).v --def $(VIEW_FROM)/final.def \
+	  --kit $(KIT_DIR)/kit.tcl 2>&1 | tee $(VIEW_FROM)/logs/check_view_netlist.log || status=1; \
+	python3 scripts/check_view_spef.py --def $(VIEW_FROM)/final.def --nominal $(VIEWS)/$(DESIGN)_nominal.spef \
 	  $(foreach rc,max min,--corner $(VIEWS)/$(DESIGN)_$(rc).spef=$(capacitance_$(rc))) \
-	  2>&1 | tee $(LOGS)/check_view_spef.log || status=1; \
+	  2>&1 | tee $(VIEW_FROM)/logs/check_view_spef.log || status=1; \
 	for corner in $(VIEW_CORNERS); do \
 	  rc=$$(case $$corner in slow) echo max;; fast) echo min;; *) echo nominal;; esac); \
 	  python3 scripts/check_view_lib.py --model $(VIEWS)/$(DESIGN)_$$corner.lib \
 	    --constraints $(VIEWS)/$(DESIGN)_func_$$corner.sdc --corner $$corner --netlist $(VIEWS)/$(DESIGN).v \
 	    --spef $(VIEWS)/$(DESIGN)_$$rc.spef $(VIEW_INTERFACES) --pnr "$(PNR_CMD)" \
-	    --work $(VIEW_CHECKS)/lib_$$corner 2>&1 | tee $(LOGS)/check_view_lib_$$corner.log || status=1; \
+	    --work $(VIEW_CHECKS)/lib_$$corner 2>&1 | tee $(VIEW_FROM)/logs/check_view_lib_$$corner.log || status=1; \
 	  for mode in $(VIEW_MODES); do \
 	    python3 scripts/check_view_sdc.py --handoff $(VIEWS)/$(DESIGN)_$${mode}_$$corner.sdc \
 	      --project constraints/$(DESIGN)_$$mode.sdc --corner $$corner --spef $(VIEWS)/$(DESIGN)_$$rc.spef \
 	      --pnr "$(PNR_CMD)" --work $(VIEW_CHECKS)/sdc_$${mode}_$$corner \
-	      2>&1 | tee $(LOGS)/check_view_sdc_$${mode}_$$corner.log || status=1; \
+	      2>&1 | tee $(VIEW_FROM)/logs/check_view_sdc_$${mode}_$$corner.log || status=1; \
 	  done; \
 	done; \
 	exit $$status
