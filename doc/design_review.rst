@@ -4,9 +4,11 @@ Design review
 The plan was reviewed twice before design work, each time by readers who had
 no part in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported only faults they could show. The
-first review gave DR-1 to DR-12, the second R2-1 to R2-6. Each finding is
-covered by a testbench run (named by its plusargs), an assertion in the RTL
-or a layout run.
+first review gave DR-1 to DR-12, the second R2-1 to R2-6. The change of
+release 1.1 was reviewed in the same way, with the released interface as
+well, and gave ER-1 to ER-5. Each finding is covered by a testbench run
+(named by its plusargs), an assertion in the RTL, a layout run or a sign-off
+check.
 
 First review
 ------------
@@ -194,3 +196,77 @@ Second review
        can no longer complete, once the join window of the next line has
        closed.
      - ``+test=damaged_row``: only the record on the damaged row is lost.
+
+Release 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 28 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ER-1
+     - serious
+     - The testbench fails a snapshot whose bits 23:9 differ from what was
+       shifted in, and the ring reset run expects them zero. With the mark
+       in bits 12:9 every snapshot fails.
+     - The bench patch changes only that check in the existing runs. Bits
+       23:13 are still compared with what was shifted in, or with zero
+       after a ring reset, and bits 12:9 with the expected mark.
+     - Every run of the bench on the patched RTL, in the simulator and in
+       sign-off's bench check. The two random seeds now share
+       ``+test=random +seed=1 +parts=2``.
+   * - ER-2
+     - serious
+     - The core's slot count is not a number of slots in use at every
+       moment. In a link realignment the reservations are cleared while the
+       read view keeps its count (13 after 3 reads). After a core reset
+       alone the read view restarts at 0 and catches up after about three
+       cycles (9 read for 2 held). Before the first realignment after
+       power-on the committed count is unknown.
+     - The mark moves only in the FIFO's run state, and a load outside it
+       restarts the mark at 0. ``doc/interface.rst`` gives what the mark
+       shows in each of these states and after each reset alone, always 0
+       to 10 and never unknown.
+     - ``+test=high_water``, with a core, a link and a ring reset alone in
+       mid-traffic and patches held, each followed by a capture in the
+       first cycle after it, and an update during a long link reset. The
+       read count is set so that a mark moving or restarting outside the
+       run state reads 9 or 13. The mark bounds in
+       ``+test=core_reset``, ``+test=link_reset`` and ``+test=ring_reset``.
+       RTL assertion in ``dpc_patch_fifo`` on the slot count and the mark.
+   * - ER-3
+     - serious
+     - A mark cleared by each snapshot copy loses its peak when that
+       snapshot is discarded, after a second capture, a shift before the
+       arrival or a ring reset during the handshake.
+     - The configuration load restarts the mark. A snapshot copies it and
+       clears nothing, as for the counters.
+     - ``+test=high_water``: a capture in mid-burst, a second capture and a
+       capture that a shift discards, both after the peak, and a capture
+       after the drain that must still read 10. An update with four held,
+       three more after it, and an update in mid-drain.
+   * - ER-4
+     - serious
+     - The change was made in the RTL in place, with a committed netlist or
+       the repository's history to rebuild the base. The frozen RTL and
+       scripts must stay as they are, an RTL or test change must be a patch
+       in ``eco/`` applied to a copy, and no netlist is committed.
+     - ``rtl/`` stays locked as released. The change is
+       ``eco/high_water/rtl.patch`` with ``eco/high_water/bench.patch``,
+       which make applies to a copy. The base is rebuilt from ``rtl/`` and
+       the flow.
+     - The lock check, and ``make signoff`` from a clean checkout in both
+       configurations.
+   * - ER-5
+     - serious
+     - Spare cells change the cell area and power, and the ECO configuration
+       had no recorded figures, so the record check fails at the release
+       commit if the figures are recorded after it.
+     - Both configurations are recorded before the release commit, and the
+       clean-checkout runs must match those records.
+     - The record check of both release runs.

@@ -462,10 +462,11 @@ The ring segment is 128 bits on ``ring_clk``. In each cycle:
   snapshot is requested from the core domain.
 
 When the snapshot arrives, the segment loads bits 127:24 with the counters
-and sets bit 8, but only if neither ``ring_shift`` nor ``ring_capture`` has
-been high since the capture that requested it, the arrival cycle included.
-Otherwise the snapshot is discarded and the segment is not touched. Bits
-23:9 and 7:0 are never written by a snapshot.
+and bits 12:9 with the FIFO high-water mark, and sets bit 8, but only if
+neither ``ring_shift`` nor ``ring_capture`` has been high since the capture
+that requested it, the arrival cycle included. Otherwise the snapshot is
+discarded and the segment is not touched. Bits 23:13 and 7:0 are never
+written by a snapshot.
 
 The ring master must wait at least 8 ``ring_clk`` cycles after the cycle with
 ``ring_capture`` before it raises ``ring_shift``, and then read bit 8 in the
@@ -536,11 +537,17 @@ in reset, or within about 8 core cycles after its release, is not counted.
      - snapshot
      - 0
      - framing errors of the difference plane
-   * - 23:9
+   * - 23:13
      -
      - shift
      - 0
      - unused, shift only
+   * - 12:9
+     - FIFO high-water mark
+     - snapshot
+     - 0
+     - most patch FIFO slots in use since the core last loaded its
+       configuration, 0 to 10 (release 1.1, below)
    * - 8
      - snapshot valid
      - shift, capture
@@ -565,14 +572,113 @@ in reset, or within about 8 core cycles after its release, is not counted.
        0 discards them
 
 The reset column gives the segment after a ring reset (all zeros, so
-``ring_dout`` is low), and the counters' value after a core reset. The
-configuration register itself resets to capture enabled and tap identifier
-0, and an update straight after a ring reset loads zeros from the segment.
+``ring_dout`` is low), and the value of the counters and of the mark after a
+core reset. The configuration register itself resets to capture enabled and
+tap identifier 0, and an update straight after a ring reset loads zeros from
+the segment.
 
 The core uses a new configuration from at most 4 ``core_clk`` cycles after
 the ``ring_clk`` edge at which ``ring_update`` was taken. Capture enable
 applies to records taken from then on, and the tap identifier to patches
 dispatched from then on.
+
+FIFO high-water mark
+~~~~~~~~~~~~~~~~~~~~
+
+The high-water mark is a field of release 1.1. It is the largest number of
+patch FIFO slots in use since the core last loaded its configuration from the
+ring, or since the core reset if no load has followed it. It is kept in the
+core domain. A capture copies it with the counters and clears nothing, so a
+discarded snapshot, or a second capture, loses no peak.
+
+A slot is in use from the cycle after the dispatch that reserves it until the
+core has seen the read count step for its packet, at most 4 ``core_clk``
+cycles after the link takes the beat with ``m_axis_tlast``. At most 10 slots
+are in use. A patch lost to a link reset gives its slot back at the core's
+abort, and a patch still being cropped at a core reset gives it back with the
+reset.
+
+The mark moves only while the FIFO's core side runs, that is in the cycles in
+which it may dispatch. In such a cycle, when more slots are in use than the
+mark holds, the mark takes that number at the end of the cycle. A dispatch in
+cycle n therefore shows in the mark from cycle n+2. The snapshot copies the
+mark as it stands in the core cycle in which the counters are copied, so a
+dispatch in that cycle or the one before reaches only the next snapshot.
+
+The mark restarts at every configuration load in the core, with the number of
+slots in use in the load cycle, or with 0 when the core side is not running.
+The core loads its configuration:
+
+- within 4 ``core_clk`` cycles after the ``ring_clk`` edge that takes
+  ``ring_update``
+- after a ring reset, within 4 ``core_clk`` cycles after the third rising
+  edge of ``ring_clk`` after ``ring_rst_n`` rises, and, when the
+  configuration toggle stood at 1, also within 3 ``core_clk`` cycles of the
+  reset's assertion
+- after a core reset, when the configuration has arrived again, which is at
+  least 34 cycles after the release and before ``rec_ready`` rises
+
+A ``ring_update`` during a core reset, or in the 32 cycles after it, is not
+loaded at once. The load that answers the core's request after the reset
+carries it, and restarts the mark.
+
+In three states the core's slot count is not a number of slots in use, and
+the mark does not follow it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - State
+     - Slot count in the core
+     - Mark
+   * - core reset, and the first 8 cycles after its internal release
+     - The read count restarts from 0 and catches up 3 cycles after the
+       release, so the count can read 9 with 2 patches held.
+     - 0 from the assertion. From the run state, about 10 cycles after
+       ``core_rst_n`` rises, it takes the committed patches that are not yet
+       read.
+   * - link realignment, from the cycle in which the core sees the request
+       until its FIFO side runs again
+     - After the abort the reservations are 0 while the read count keeps its
+       old value until the link clears it, so the count can read 13 after
+       3 reads.
+     - Held, and not cleared by the link reset. A load in this state restarts
+       it at 0.
+   * - from power-on to the end of the first realignment
+     - Unknown, because the committed count is cleared only by a
+       realignment.
+     - 0 from the power-on reset. The core side goes from its settling
+       cycles into the realignment, because the link's reset raises the
+       request, and never runs on an unknown count.
+
+The mark and its snapshot therefore read 0 to 10 and are never unknown once
+the core reset has been asserted. After a reset of one domain alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Reset
+     - Mark and its snapshot
+   * - core
+     - The mark is 0 from the assertion. From the run state it holds the
+       committed patches that the link has not yet sent, and it restarts when
+       the configuration arrives. A capture during the reset, or in the 16
+       cycles after it, is copied once those 16 cycles have passed, before
+       the configuration arrives, and reads the largest count since the run
+       state began. The copy in the core has no reset, and the segment keeps
+       its bits.
+   * - link
+     - The mark keeps its value through the reset and the realignment, and
+       the FIFO starts again empty. A capture in the first cycle after the
+       reset reads the peak from before the reset, or a higher one reached
+       since.
+   * - ring
+     - Bits 12:9 of the segment read 0 until a snapshot is loaded. The
+       reset's configuration load restarts the mark. A capture in the first
+       cycle after the reset is copied after that load and reads the slots in
+       use at the load, or more if their number rose since.
 
 Pass-through
 ------------
@@ -695,6 +801,19 @@ Where requests meet
      - The snapshot holds the counts from before the cycle in which the
        core first sees the request. The event is counted and appears in the
        next snapshot.
+   * - configuration load and a dispatch in one core cycle
+     - The mark restarts at the slots in use before the dispatch. The
+       dispatch counts from the next cycle and raises the mark a cycle later
+       if the count is then above it.
+   * - configuration load and a step of the read count in one core cycle
+     - The mark restarts at the slots in use with the slot just read, which
+       leaves the count in the next cycle.
+   * - configuration load and the snapshot copy in one core cycle
+     - The snapshot takes the mark of the interval that the load ends. The
+       restarted mark reaches later snapshots only.
+   * - rise of the mark and the snapshot copy in one core cycle
+     - The snapshot takes the mark from before the rise, as it takes the
+       counters.
    * - ``ring_shift`` and ``ring_capture`` in one cycle
      - The segment shifts, then bit 8 is cleared. The shift does not cancel
        this capture's snapshot. The ring master should not rely on this.

@@ -80,7 +80,7 @@ neighbouring tap passes through the block from south to north.
      - ``dpc_patch_fifo``
      - core, link
      - four RM_IHPSG13_2P_512x32_c2_bm_bist, Gray counts, realignment,
-       link-side read
+       link-side read, high-water mark (release 1.1)
    * - stream output
      - ``dpc_axis_out``
      - link
@@ -88,7 +88,7 @@ neighbouring tap passes through the block from south to north.
    * - counters
      - ``dpc_counters``
      - core
-     - cumulative event counters, snapshot
+     - cumulative event counters, snapshot of the counters and the mark
    * - register ring
      - ``dpc_ring``, ``dpc_ring_config``
      - ring, core
@@ -232,7 +232,8 @@ Register ring and counters
 
 The 128-bit ring segment runs on ring_clk between ``ring_din`` and
 ``ring_dout``. It holds the configuration (capture enable and tap identifier)
-and, after a capture, a snapshot of the counters and a snapshot-valid bit.
+and, after a capture, a snapshot of the counters and of the FIFO high-water
+mark, and a snapshot-valid bit.
 The counters (records accepted, patches sent, late drops, invalid drops,
 patches lost to a link reset, framing errors per plane) live in the core
 domain, count from core reset and wrap. A capture copies them and clears
@@ -249,6 +250,23 @@ flips a toggle with every load of its configuration register, and the core
 loads the configuration when its synchronized copy of the toggle changes.
 After a core reset the core asks for the configuration again, and
 ``rec_ready`` stays low until it has arrived.
+
+Release 1.1 adds the FIFO high-water mark to the snapshot, in segment bits
+12:9. The release-1.0 RTL in ``rtl/`` stays as it was signed off, and the
+change is the patch ``eco/high_water/rtl.patch``, which the build applies to a
+copy, with the testbench and model changes in ``eco/high_water/bench.patch``.
+The FIFO's core side keeps the mark beside its own counts. It takes the
+reservation count minus its view of the read count (``in_use``) and raises the
+mark only in its run state (``CORE_RUN``), where that difference is a true
+number of slots in use. The core's configuration load in ``dpc_ring_config``
+(``cfg_load``) restarts the mark, ``dpc_counters`` copies it with the counters,
+and ``dpc_ring`` loads the copy into the segment with them, so it crosses as
+one more qualified snapshot word.
+
+We restart the mark with the configuration and not with the snapshot. A mark
+cleared by each copy would lose its peak whenever the ring discards that
+snapshot, after a second capture, a shift before the arrival or a ring reset
+during the handshake, and the core cannot tell which copies the ring kept.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -894,8 +912,8 @@ Core reset alone
 - The FIFO dispatches nothing for the first 8 cycles after the reset, while
   its synchronizers settle.
 - The pass-through valid stages clear.
-- The counters restart from zero, and the core answers no snapshot request
-  for 16 cycles.
+- The counters and the FIFO high-water mark restart from zero, and the core
+  answers no snapshot request for 16 cycles.
 
 Link reset alone
 ~~~~~~~~~~~~~~~~
@@ -921,18 +939,51 @@ Link reset alone
   dropped as late if it lasts too long.
 
 The read count is deliberately kept through the link reset, because the core
-counts the lost patches from it.
+counts the lost patches from it. The FIFO high-water mark keeps its value
+through the reset and the realignment.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 The segment clears and the configuration returns to its defaults (capture
 enabled, tap identifier 0). The toggle flips once after the reset, so the
-core takes the defaults through the crossing. Counters keep counting. Ring
-inputs at the first two rising edges after ``ring_rst_n`` rises are ignored.
-A capture in the first 4 cycles after the internal release, the first of
-them included, is held until the ring's snapshot handshake has settled and
-then served.
+core takes the defaults through the crossing, and that load restarts the FIFO
+high-water mark. Counters keep counting. Ring inputs at the first two rising
+edges after ``ring_rst_n`` rises are ignored. A capture in the first 4 cycles
+after the internal release, the first of them included, is held until the
+ring's snapshot handshake has settled and then served.
+
+High-water mark and the FIFO counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reservation count minus the read view is the number of slots in use only
+in the run state. In three other states it is not:
+
+- During a link realignment the abort clears the reservations while the read
+  view keeps its count until the link clears its read count and the cleared
+  count reaches the core. Three reads since the previous realignment give
+  0 - 3 = 13.
+- After a core reset the read view restarts from 0, while the reservations
+  are loaded from the committed count, which the reset keeps. With 9 patches
+  committed since the last realignment and 2 of them still unsent, the
+  difference is 9 until the read view catches up, three cycles after the
+  release.
+- Before the first realignment after power-on the committed count, and the
+  reservations loaded from it, are unknown.
+
+None of these states is the run state. The core settles for 8 cycles after
+its reset, longer than the read view needs. At power-on the link's reset
+raises the realign request before the core has settled, so the core goes
+into the realignment without running. The link clears its read count when it
+takes the acknowledge and drops its request one link cycle later, so the read
+view is 0 again before the core runs. In the run state the next dispatch is
+allowed only when the reservations, with a dispatch in the same cycle, minus
+the read view are below 10, and the read view only grows, so the difference
+stays between 0 and 10. The mark
+therefore takes only known values from 0 to 10, and an assertion in
+``dpc_patch_fifo`` checks in every cycle that the difference is at most 10 in
+the run state and that the mark is at most 10. What the mark shows in each
+state and after each reset is given in ``doc/interface.rst``.
 
 Snapshots across resets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1019,8 +1070,9 @@ The testbench (``tb/dpc_tb.sv``) is written from this specification and
    * - ``+test=burst``
      - three records per two lines for 16 lines, then none for 8, from
        reset, prints ``FIGURE burst_late_drops``
-   * - ``+test=random +seed=1``, ``+test=random +seed=2``
-     - random lines, records, ``m_axis_tready`` and captures
+   * - ``+test=random +seed=1 +parts=2``
+     - random lines, records, ``m_axis_tready`` and captures, with seed 1
+       and then seed 2, each part from a reset of all three domains
    * - ``+test=core_reset``
      - core reset alone in mid-traffic and mid-packet, a record in the first
        cycle after it, the detector restarting on ``rec_line0``
@@ -1048,10 +1100,54 @@ The testbench (``tb/dpc_tb.sv``) is written from this specification and
        reset
    * - ``+test=damaged_row``
      - one missing beat, only the record on the damaged row is lost
+   * - ``+test=high_water``
+     - the link held until all ten slots are in use, a capture in
+       mid-burst, a second capture that discards the first answer and a
+       capture that a shift discards, updates with slots held, in mid-drain
+       and during a long link reset, and a core, link and ring reset alone
+       in mid-traffic with patches held, each followed by a capture in the
+       first cycle after it
 
 Every run checks whole, correct and unduplicated packets against the model,
 the counter balance at rest (accepted = sent + late + invalid + lost, with
-nothing queued), the pass-through latency, and ``rec_line0``.
+nothing queued), the pass-through latency, ``rec_line0`` and the high-water
+mark of every snapshot. The bench keeps to twelve runs, the most that
+sign-off takes, so the two random seeds share one run. Each part draws
+exactly what a run of its seed alone would.
+
+The bench cannot see the FIFO's counts, so it judges the mark at the end of
+each run, once every record's fate is known, against bounds from port
+activity:
+
+- Upper bound. A record holds a slot at most from its acceptance until 50 ns
+  after its TLAST is taken. One that was never sent holds it until the first
+  link realignment or core reset after the run knows it was dispatched, or
+  else until the last one after its acceptance, since it may have waited in
+  the queue through the others. Records dropped as late, invalid or
+  discarded hold none.
+- Lower bound. A packet holds its slot from its first beat to TLAST, and
+  while ``m_axis_tready`` is held low the run knows how many dispatched
+  patches wait. A snapshot may not read less than an earlier one with no
+  restart between them.
+- Restarts and copies are placed in windows from the rules of
+  ``doc/interface.rst``. The lower bound counts from the latest time at which
+  the last restart before the copy can fall, and the upper bound from the
+  earliest.
+
+Each snapshot is printed as a ``MARK`` line with its value and bounds. The
+``+test=high_water`` run builds each of its cases so that the bounds meet, and
+fails as a bench error when they do not. It checks exactly 0 after an update
+on an idle FIFO, 10 with the link held, 10 again after the discarded captures
+and the drain, 4 after an update with four held and 7 after three more, 5,
+6 and 4 after the core, link and ring resets, and 0 after an update during a
+long link reset. Before the core reset and each link reset it sets the read
+count since the last realignment to 4 or 3, so that a mark that moved or
+restarted outside the run state would read 9 or 13. The mid-burst capture is
+only bounded (0 to 10), and so is the update in mid-drain, whose bounds lie
+at most one apart. In the other runs the bounds are wider, mostly
+1 to 10 under load and within 0 to 3 in the two ring runs. They still hold
+the mark to its range, to the slots that port activity allows, and to its
+earlier snapshots.
 
 The line counter wraps only after 65,536 lines, at least 36.5 ms of core
 time, so the wrap is reached by one run alone. The records run carries on
