@@ -312,6 +312,87 @@ foreach item [lsort -integer -decreasing -index 1 $order] {
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$best_distance / double($dbu)}]]
 }
 
+# FANOUT
+# A base net may not pass the Liberty's fanout limit of 8 with its new loads.
+# Where it would, a spare buffer beside the net's driver takes the new loads
+# and enough of the net's scan inputs, else reset pins, to bring the net back
+# to the limit. Both kinds of pin carry the same value through a buffer.
+set max_fanout 8
+set added [dict create]
+foreach name [dict keys $names] {
+  lassign [dict get $names $name] kind _ cell pins
+  foreach {pin source} $pins {
+    if {[info exists resolved($name,$pin)]} {
+      dict lappend added [$resolved($name,$pin) getName] [list $name $pin]
+    }
+  }
+}
+foreach entry $entries {
+  lassign $entry kind name cell source
+  if {$kind eq "pin"} {
+    lappend leaving([[[register_pin $name] getNet] getName]) $name
+  }
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set splits [dict create]
+dict for {net_name new_loads} $added {
+  set net [$block findNet $net_name]
+  set leaves [expr {[info exists leaving($net_name)] ? [llength $leaving($net_name)] : 0}]
+  set loads [expr {[load_count $net] - $leaves}]
+  if {$loads + [llength $new_loads] <= $max_fanout} {
+    continue
+  }
+  set moved {}
+  foreach wanted {SCD RESET_B} {
+    foreach iterm [$net getITerms] {
+      if {[llength $moved] >= $loads + 1 - $max_fanout} {
+        break
+      }
+      if {[[$iterm getMTerm] getName] eq $wanted && ![string match "spare_*" [[$iterm getInst] getName]]} {
+        lappend moved $iterm
+      }
+    }
+  }
+  if {[llength $moved] < $loads + 1 - $max_fanout} {
+    error "$net_name: $loads loads and [llength $new_loads] new, and too few scan or reset pins to move behind a buffer"
+  }
+  if {[llength $moved] + [llength $new_loads] > $max_fanout} {
+    error "$net_name: [llength $new_loads] new loads are more than one buffer may drive"
+  }
+  set driver [net_place $net]
+  lassign [mean $driver] aim_x aim_y
+  set best {}
+  foreach inst [dict get $free sg13g2_buf_4] {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "$net_name: no free spare sg13g2_buf_4 left"
+  }
+  set list [dict get $free sg13g2_buf_4]
+  dict set free sg13g2_buf_4 [lreplace $list [lsearch -exact $list $best] [lsearch -exact $list $best]]
+  dict set splits $net_name [list $best $moved]
+  lassign [$best getLocation] x y
+  puts $report [format "%-14s %-16s %-28s %9.1f %9.1f %8.1f" "split" sg13g2_buf_4 [$best getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$best_distance / double($dbu)}]]
+  puts $report [format "  %s: %d loads, %d new, %d moved behind the buffer" $net_name $loads \
+    [llength $new_loads] [llength $moved]]
+}
+
 # CONNECTIONS
 # The router's incremental mode records what is changed from here on.
 set_routing_layers -signal $routing_layers
@@ -332,6 +413,31 @@ proc touch {net} {
 # with that lifted and keep it afterwards.
 foreach name [dict keys $names] {
   $spare($name) setDoNotTouch 0
+}
+
+# Split nets: the buffer hangs on the base net and drives the moved pins.
+set split_net [dict create]
+dict for {net_name split} $splits {
+  lassign $split buffer moved
+  set base [$block findNet $net_name]
+  $buffer setDoNotTouch 0
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      touch [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $base
+    }
+  }
+  set out_net [odb::dbNet_create $block "eco_${change_name}_split_[dict size $split_net]"]
+  [output_of $buffer] connect $out_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $out_net
+  }
+  $buffer setDoNotTouch 1
+  dict set split_net $net_name $out_net
+  touch $base
+  touch $out_net
 }
 
 # Output nets first: a flop keeps its scan net, a gate gets a new net.
@@ -356,6 +462,9 @@ foreach name [dict keys $names] {
     }
     if {[info exists resolved($name,$pin)]} {
       set net $resolved($name,$pin)
+      if {[dict exists $split_net [$net getName]]} {
+        set net [dict get $split_net [$net getName]]
+      }
     } else {
       set net $net_of($source)
     }

@@ -52,11 +52,10 @@ gate next_0       sg13g2_mux2_1  S=hold_n A0=start_0 A1=mark_0
 gate next_1       sg13g2_mux2_1  S=hold_n A0=start_1 A1=mark_1
 gate next_2       sg13g2_mux2_1  S=hold_n A0=start_2 A1=mark_2
 gate next_3       sg13g2_mux2_1  S=hold_n A0=start_3 A1=mark_3
-gate mark_reset   sg13g2_buf_4   A=net:u_fifo.read_view[0]/RESET_B
-flop mark_0       core_clk       D=next_0 RESET_B=mark_reset
-flop mark_1       core_clk       D=next_1 RESET_B=mark_reset
-flop mark_2       core_clk       D=next_2 RESET_B=mark_reset
-flop mark_3       core_clk       D=next_3 RESET_B=mark_reset
+flop mark_0       core_clk       D=next_0 RESET_B=net:u_fifo.read_view[0]/RESET_B
+flop mark_1       core_clk       D=next_1 RESET_B=net:u_fifo.read_view[0]/RESET_B
+flop mark_2       core_clk       D=next_2 RESET_B=net:u_fifo.read_view[0]/RESET_B
+flop mark_3       core_clk       D=next_3 RESET_B=net:u_fifo.read_view[0]/RESET_B
 
 # SNAPSHOT COPY
 # Loaded with the counters' snapshot, and like it not reset.
