@@ -3,12 +3,13 @@ IHP SG13G2 baseline
 
 bellingham-dpc is our first block in IHP SG13G2, with about 26,600 logic
 cells and ten kit SRAMs placed flat, closing 115 MHz at the slow corner. Its kit
-set-up, cell lists, layer RC, margins and routing settings are the starting
-set for the next SG13G2 blocks. These notes say what each file holds, which
-values belong to the kit and can be taken as they are, and which were fitted
-on this block and must be fitted again. Figures are from the closing run, which
-signed off the released layout (commit ``6b3975f``'s content,
-``runs/13_closing.rst``), unless a row names another run.
+set-up, cell lists, layer RC, margins, routing settings, spare cells and ECO
+stage are the starting set for the next SG13G2 blocks. These notes say what
+each file holds, which values belong to the kit and can be taken as they are,
+and which were fitted on this block and must be fitted again. Figures are from
+the closing run, which signed off the layout of release 1.0 (commit
+``6b3975f``'s content, ``runs/13_closing.rst``), unless a row names another
+run.
 
 Kit set-up
 ----------
@@ -59,9 +60,10 @@ block's SRAMs.
 Cell lists
 ----------
 
-The lists are in ``flow/lists/``, one cell a line followed by its reason. The
-reasons are the kit's or the flow's, not this block's, so the lists carry over
-as they stand.
+The lists are in ``flow/lists/``, one cell a line followed by its reason.
+Apart from ``macros.txt`` and the counts of ``spare_cells.txt``, the reasons
+are the kit's or the flow's, not this block's, so the lists carry over as
+they stand.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +104,12 @@ as they stand.
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
        ``RM_IHPSG13_2P_512x32_c2_bm_bist``
      - this block's SRAMs. A new block lists its own.
+   * - ``spare_cells.txt``
+     - one spare group, with a count for each cell: inverters, a buffer,
+       NAND2, NOR2, AND2, AOI21, OAI21, MUX2, XOR2, XNOR2 and two scan flops
+       (``FLOP``)
+     - the cells of a metal-only change, placed after global placement
+       (below)
 
 ``hold_buffers.txt`` documents the cells that hold repair uses, and no stage
 restricts repair to it. The set-up checks the list and writes it into
@@ -111,6 +119,79 @@ closing run it added 584 ``sg13g2_buf_1``, 11 ``sg13g2_dlygate4sd1_1``, 68
 delay cells as well, so the routed netlist holds 49 ``sd1_1``, 110 ``sd2_1``
 and 338 ``sd3_1`` in all. A new block should check its own routed netlist
 against the list.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 ``flow/gplace_spares.tcl`` places spare groups after global
+placement and before the scan chains are stitched, so that a logic change
+after hand-off can be made in metal alone (``doc/spare_cells.rst``). Every
+group holds the cells of ``spare_cells.txt``, 18 gates and two flops, and
+``flow/settings.tcl`` sets how many groups there are and where they go. The
+stage checks that each listed cell is in the library. The set-up does not
+read the list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 12 28
+
+   * - Setting
+     - Value
+     - Scope
+     - Reason
+   * - group contents
+     - ``spare_cells.txt``, 3 MUX2 and 3 XOR2 among 18 gates
+     - flow
+     - a starting point. The mix suits a new status field or counter, and
+       the high-water mark of release 1.1 set the MUX2 and XOR2 counts
+   * - spare flop
+     - ``sg13g2_sdfrbpq_1`` (``spare_flop``)
+     - kit
+     - the scan twin of ``sg13g2_dfrbpq_1``, which the scan swap also
+       places
+   * - ties
+     - every input tied low, a flop's reset tied high, at most 8 inputs on
+       one tie cell
+     - kit
+     - 8 is the Liberty's default fanout limit
+   * - gates and ties
+     - kept from repair (dont-touch), outputs open
+     - flow
+     - placement repair, the tree, timing repair and routing leave them as
+       placed
+   * - spare flops
+     - on their domain's clock tree and in the scan chains from the base on
+     - flow
+     - an ECO then moves only a flop's data input and reset, and leaves
+       the trees and chains that sign-off freezes as they are
+   * - number of groups
+     - 34 (``spare_groups``), 680 cells, 2.6% of the 26,561 logic cells
+     - block
+     - bounded by the floorplan check's utilization band of 52 +- 1%
+       (``doc/spare_cells.rst``)
+   * - weights
+     - 4 for a register of ``u_fifo``, ``u_axis_out``, ``u_counters``,
+       ``u_ring``, ``u_ring_config`` or a port, 1.5 for the column between
+       the line buffers and the FIFO macros (``spare_register_weight``,
+       ``spare_register_units``, ``spare_column_weight``)
+     - block
+     - the registers and the column that a change at this block's
+       interfaces touches
+   * - groups for the slower clocks
+     - at least 2 with ``link_clk`` flops and 2 with ``ring_clk`` flops
+       (``spare_domain_groups``)
+     - block
+     - this block's clocks. A new block names its own.
+   * - tile
+     - 150 um (``spare_tile``)
+     - block
+     - the groups are shared out over tiles of this size, 16 by 12 on this
+       core
+
+A new block keeps the contents as a first set and changes the counts to
+the changes that it expects. It derives the number of groups from its own
+utilization margin and sets the weights from its own interfaces. The spare
+flops go on the tree and into the chains whatever the block.
 
 Layer RC
 --------
@@ -382,6 +463,43 @@ The SRAM clock offset follows from this block's read path (6.6 ns of SRAM
 access in the 8.695 ns period), but the way the pins are hung on an early
 tap is general. The kit's decap cells are left out because they break Metal1
 spacing (M1.b) next to some cells.
+
+ECO stage
+---------
+
+``flow/eco.tcl`` is the stage for a metal-only change after hand-off
+(``make eco``, ``doc/eco.rst``). It runs on the routed base database
+(``route.odb``) with a change list, and the final stage then takes over as it
+does for the base. The stage:
+
+- resolves every source of the list on the base before it changes anything,
+  registers by their RTL names and inputs by their port buffers,
+- finds the free spares by their tie nets and a spare flop's clock by
+  tracing its tree back to a port,
+- gives each new cell the nearest free spare of its kind to the mean place
+  of the base cells that it joins,
+- joins the spares between the start and the end of the router's
+  incremental global route, removes the wires of every net that gains or
+  loses a pin, and routes those nets again with the rest of the layout in
+  place,
+- stops on any DRC marker of the detailed router, and reports each entry's
+  spare and the worst paths through the changed cells.
+
+No cell is added, moved, resized or removed, and the fill stays as placed.
+The stage is general to the kit and the flow. It needs the spare groups of
+the base (above) and finds everything by query, so it carries over as it
+stands. Two things belong to each block and each change:
+
+- the capacity cuts of ``flow/groute.tcl`` are repeated in it, so a block
+  that changes them must change both,
+- the change list and the patches live in ``eco/NAME/``, and each change
+  has its own sign-off configuration, with the base frozen and new crossing
+  entries where its flops cross clocks.
+
+For the high-water mark of release 1.1 the stage joined 57 spares, 47 gates
+and 8 flops of the change list and 2 buffers for nets at their fanout limit,
+each at most 319 um from its aim, and the router left no DRC marker (``build/dpc_eco/reports/eco_high_water.rpt``,
+``runs/16_eco_high_water.rst``).
 
 Values of this block
 --------------------

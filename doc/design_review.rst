@@ -239,6 +239,11 @@ Release 1.1
        run state reads 9 or 13. The mark bounds in
        ``+test=core_reset``, ``+test=link_reset`` and ``+test=ring_reset``.
        RTL assertion in ``dpc_patch_fifo`` on the slot count and the mark.
+       Every run also passes in the project's four-state simulator, where an
+       unknown mark fails the compare of bits 12:9. The four-state reset
+       check of the ECO'd netlist (``make eco-checks``) finds every control
+       output known after reset, but it takes no snapshot, so it does not
+       read the mark itself.
    * - ER-3
      - serious
      - A mark cleared by each snapshot copy loses its peak when that

@@ -90,6 +90,13 @@ the base cells that it joins, or at the mean of its neighbours' aims where it
 joins only new cells, and takes the nearest free spare of its kind. Cells
 with the most base connections choose first.
 
+A base net that gains loads is held to the Liberty's fanout limit of 8.
+Where the change would pass it, the nearest free spare ``sg13g2_buf_4`` hangs
+on the net and drives the new loads together with enough of the net's scan
+inputs, else reset pins, to bring the net back to 8. Such pins carry the same
+value through a buffer, so only their timing moves. The stage stops if a net
+has too few such pins, or if the new loads alone are more than 8.
+
 The connections are made between ``global_route -start_incremental`` and
 ``-end_incremental``. Every net that gains or loses a pin loses its wires
 first, and the detailed router then routes those nets again, with the rest of

@@ -8,15 +8,34 @@ neighbour bus passes from each copy to the next by abutment. Ports and
 registers are specified in ``doc/interface.rst`` and the design in
 ``doc/spec.rst``.
 
-Figures are from the released layout and the closing run that signed it off
-(commit ``6b3975f``'s content, ``runs/13_closing.rst``, ``build/dpc/final.def``)
-unless a paragraph names another source. Figures marked as estimates rest on
-an abstract or a timing model of the block rather than on its extracted
-layout.
+These notes are for release 1.1. Its layout is built in two steps. The
+layout flow places spare cells in the base layers (1.1-base, ``build/dpc``),
+and a metal-only ECO on that base adds the patch FIFO high-water mark to the
+counter snapshot (``build/dpc_eco``). The ECO'd layout is the released one.
+Against release 1.0 the chip sees:
+
+- a new field in bits 12:9 of each copy's ring segment (Register ring, below),
+- 68 spare scan flops, which make every scan chain 8 or 9 flops longer and
+  load the clock trees, so the insertion delays have changed,
+- new timing views, taken from the released layout,
+- the same outline, pins, LEF abstract and supply feed points, so the chip's
+  floorplan does not change.
+
+Figures of release 1.0 come from the closing run that signed it off (commit
+``6b3975f``'s content, ``runs/13_closing.rst``) and are marked as 1.0
+figures. Figures of 1.1-base come from its sign-off
+(``runs/15_base_spares.rst``), which the recorded sign-off of release 1.1
+(``runs/17_release_1_1.rst``) repeated on the same layout with the same
+figures. Figures of the released layout come from the ECO run
+(``runs/16_eco_high_water.rst``), and its sign-off figures are those of the
+recorded sign-off of release 1.1. The two layouts of 1.1 share every cell and
+place, so a 1.1-base figure that does not depend on the changed wires holds
+for the release as well. Figures marked as estimates rest on an abstract or a
+timing model of the block rather than on its extracted layout.
 
 The hand-off views (GDS, LEF abstract, Liberty, netlist, SPEF and SDC) are
-described in ``doc/views.rst``. ``make views`` builds them into
-``build/views/``.
+described in ``doc/views.rst``. ``make views`` builds them from the released
+layout into ``build/views/``.
 
 Outline and abutment
 --------------------
@@ -27,9 +46,10 @@ and 11.34 um in from the south and north edges. The outline and the SRAM
 placement are fixed in ``flow/settings.tcl`` from commit ``818218f`` on, and
 the pass-through pins have fixed positions (below). The floorplan places every
 other pin within a fixed range of its edge, so these pins can move when the
-netlist changes. Between the layout of ``898b16d`` and the released one, for
-example, ``core_clk`` moved from y = 107.10 to 187.74 um. The chip must take
-the pin positions from the LEF of the released layout.
+netlist changes. Between the layout of ``898b16d`` and that of release 1.0,
+for example, ``core_clk`` moved from y = 107.10 to 187.74 um. Release 1.1
+keeps every pin of release 1.0, in 1.1-base and in the released layout. The
+chip must take the pin positions from the LEF of the released layout.
 
 The four copies are placed in R0 with their west edges at one x, each copy's
 south edge on the north edge of the copy below. The stack is
@@ -62,17 +82,18 @@ each copy keeps its own 0.261 ns of setup uncertainty, so the joined path
 meets the period while the upper copy's mean core_clk arrival is no more than
 about 0.16 ns earlier than the lower copy's.
 
-The Liberty views of the released layout show far more room (estimate). We
-timed two instances of the model in OpenSTA, joined pin to pin, with one
-core_clk edge reaching both clock ports at a slew of 0.1 ns. At the slow corner
-``pt_out_*`` switch at most 3.08 ns after the core_clk edge at the port, and
-``pt_in_*`` need their data at most 0.14 ns before the next edge, so the worst
-bit of the joined path keeps 5.49 ns of setup. At the fast corner
-``pt_out_*`` switch no earlier than 0.94 ns after the edge and ``pt_in_*``
-hold for up to 0.49 ns, and with the 0.05 ns hold uncertainty the worst bit
-keeps 0.43 ns of hold. The models carry the block's derates, so none was
-added. The chip must therefore deliver core_clk to the upper copy of each
-pair no more than about 0.43 ns later than to the lower one.
+The Liberty views of release 1.0 show far more room (estimate, 1.0
+figures). We timed two instances of the model in OpenSTA, joined pin to pin,
+with one core_clk edge reaching both clock ports at a slew of 0.1 ns. At the
+slow corner ``pt_out_*`` switch at most 3.08 ns after the core_clk edge at
+the port, and ``pt_in_*`` need their data at most 0.14 ns before the next
+edge, so the worst bit of the joined path keeps 5.49 ns of setup. At the fast
+corner ``pt_out_*`` switch no earlier than 0.94 ns after the edge and
+``pt_in_*`` hold for up to 0.49 ns, and with the 0.05 ns hold uncertainty the
+worst bit keeps 0.43 ns of hold. The models carry the block's derates, so
+none was added. The chip must therefore deliver core_clk to the upper copy
+of each pair no more than about 0.43 ns later than to the lower one. We have
+not repeated this with the views of release 1.1.
 
 Pins
 ----
@@ -85,10 +106,12 @@ south and north pins on Metal2 and Metal4, two tracks apart on each layer.
 Each pin is 0.2 um wide and reaches 0.72 um into the die from its edge.
 
 The table is the output of ``python3 scripts/pin_table.py build/dpc/final.def``
-on the released layout, pasted unchanged. Positions are pin centres in um
-from the lower left corner of the die. ``--format csv`` lists every pin with
-its layer and coordinates. The pins are placed at the floorplan and keep
-their positions through the later stages of a run.
+on the layout of release 1.0, pasted unchanged. The script gives the same
+table on 1.1-base, and ``--format csv``, which lists every pin with its layer
+and coordinates, gives the same list on 1.1-base and on the released layout
+(``build/dpc_eco/final.def``). Positions are pin centres in um from the lower
+left corner of the die. The pins are placed at the floorplan and keep their
+positions through the later stages of a run and through an ECO.
 
 .. Generated by scripts/pin_table.py from build/dpc/final.def; do not edit by hand.
 
@@ -366,26 +389,32 @@ Clocks
    * - ``core_clk``
      - west, y = 187.74
      - 115 MHz
-     - 1.567 / 1.007 / 0.686
-     - 0.067 over 539 registers
+     - 1.657 / 1.064 / 0.724
+     - 0.074 over 540 registers
    * - ``link_clk``
      - east, y = 887.46
      - 100 MHz
-     - 0.823 / 0.520 / 0.350
-     - 0.016 over 428 registers
+     - 0.853 / 0.547 / 0.371
+     - 0.023 over 428 registers
    * - ``ring_clk``
      - west, y = 221.34
      - 20 MHz
-     - 1.195 / 0.766 / 0.519
-     - 0.016 over 140 registers
+     - 1.140 / 0.733 / 0.500
+     - 0.006 over 140 registers
 
 The three clocks are asynchronous to each other in mission mode. The
 insertion delay is the mean clock arrival at the block's registers from the
 port, and the skew is the largest distance of a port register's arrival from
-that mean (sign-off ``clocks``, mode ``func``). The SRAM clock pins are
-clocked 0.315 to 0.420 ns ahead of the mean at the slow corner by design
-(``doc/spec.rst``, ``make clock-offsets`` on the extracted final layout), and
-the worst clock slew is 44 ps at the typical corner.
+that mean (sign-off ``clocks``, mode ``func``). The figures are those of the
+sign-off of 1.1-base (``runs/15``), whose trees also drive the 68 spare
+flops. The ECO keeps every tree as built. At release 1.0 the mean insertion
+delays were 1.567 / 1.007 / 0.686 ns on ``core_clk``, 0.823 / 0.520 /
+0.350 ns on ``link_clk`` and 1.195 / 0.766 / 0.519 ns on ``ring_clk``, so a
+chip timed with the 1.0 views must be timed again. The worst clock slew is
+44.5 ps at the typical corner on 1.1-base. The SRAM clock pins are clocked
+ahead of the mean by design (``doc/spec.rst``), by 0.315 to 0.420 ns at the
+slow corner in the 1.0 figures (``make clock-offsets`` on the extracted final
+layout).
 
 In scan shift the chip drives all three ports from one 25 MHz tester clock.
 The shift constraints time the three as edges that arrive at the three ports
@@ -483,13 +512,17 @@ chip must not derate the ``dpc`` cell again.
      - 25% of the period each way
      - the rest of the period, in both modes
 
-Every budget passed sign-off in both modes at the three corners. The worst
-setup path from a port has +1.923 ns at the slow corner, from ``rec_data[46]``
-into the record input register, against +1.555 ns for the block's worst path,
-an SRAM read into the line buffer's word register. The worst output has
-+2.699 ns of setup (``pt_out_data[67]``, slow) and +0.139 ns of hold
-(``m_axis_tdata[65]``, fast), and the worst input has +0.138 ns of hold
-(``pix_ref_data[26]``, fast).
+Every budget passed sign-off in both modes at the three corners, at release
+1.0 and on 1.1-base. In the 1.0 figures the worst setup path from a port has
++1.923 ns at the slow corner, from ``rec_data[46]`` into the record input
+register, against +1.555 ns for the block's worst path, an SRAM read into the
+line buffer's word register. The worst output has +2.699 ns of setup
+(``pt_out_data[67]``, slow) and +0.139 ns of hold (``m_axis_tdata[65]``,
+fast), and the worst input has +0.138 ns of hold (``pix_ref_data[26]``,
+fast). On 1.1-base (``runs/15``) the block's worst path is again an SRAM read
+into that register, with +1.599 ns, and the worst output has +2.726 ns of
+setup (``pt_out_data[68]``, slow) and +0.141 ns of hold (``m_axis_tdata[5]``,
+fast).
 ``scan_en`` and ``test_mode`` are held at constants in each mode and have no
 budget.
 
@@ -506,22 +539,53 @@ ring pins sit at y = 220.5 to 223.0 um on the west edge of each copy
 the west side of the stack. The ring master must keep the 8-cycle wait
 between ``ring_capture`` and ``ring_shift``.
 
-From the Liberty views (estimate, timed as above) ``ring_dout`` switches 1.06
-to 3.23 ns after the ``ring_clk`` edge at the port, from the fast corner to
-the slow one. ``ring_din`` takes data up to 0.46 ns after the edge at the
-slow corner and holds for up to 0.10 ns at the fast corner. A link between
-two copies therefore has about 44.8 ns of setup, and about 0.9 ns of hold less
-the ``ring_clk`` skew between the two copies, before the delay of the wire.
+From the Liberty views of release 1.0 (estimate, 1.0 figures, timed as above)
+``ring_dout`` switches 1.06 to 3.23 ns after the ``ring_clk`` edge at the
+port, from the fast corner to the slow one. ``ring_din`` takes data up to
+0.46 ns after the edge at the slow corner and holds for up to 0.10 ns at the
+fast corner. A link between two copies therefore has about 44.8 ns of setup,
+and about 0.9 ns of hold less the ``ring_clk`` skew between the two copies,
+before the delay of the wire.
+
+FIFO high-water mark
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 a snapshot also loads bits 12:9 of each copy's segment with
+the patch FIFO high-water mark, the most of the FIFO's ten patch slots that
+have been in use since the core last loaded its configuration. Bit 8 marks it
+valid together with the counters. In release 1.0 these bits were unused and
+no snapshot wrote them, so a ring master that kept anything of its own there
+must stop doing so. 1.1-base, which is not handed off, has no mark and
+behaves as release 1.0.
+
+The mark tells the chip how its link block keeps up. A slot stays in use
+until shortly after the link has taken the last beat of its packet, so the
+mark rises when the link block holds ``m_axis_tready`` low or drains more
+slowly than patches are dispatched. A mark of 10 means that the FIFO was full
+and dispatch waited for the link, and queued records may then have been
+dropped as late, which the late-drop counter shows. The stream itself is
+unchanged: no port, beat, packet or timing of the AXI4-Stream differs from
+release 1.0, so the link block needs no change.
+
+The mark restarts at every configuration load, so a ring master that wants
+the peak over a period must capture before it raises ``ring_update``.
+``doc/interface.rst`` (FIFO high-water mark) gives the exact behaviour, with
+the slots that count as in use, the loads that restart the mark and its value
+after each reset alone.
 
 Scan chains
 -----------
 
 Every flop of the block is a scan flop, stitched after the first global
-placement into eight chains by location. The order of each chain, from
-``scan_in[i]`` to ``scan_out[i]``, is in ``build/dpc/scan_chains.txt`` (one
-line per flop: chain, instance, clock domain), written when the chains are
-stitched. A new layout run can change the order, so the tester must take the
-file of the delivered build.
+placement into eight chains by location, and from release 1.1 the spare flops
+are stitched with them. The order of each chain, from ``scan_in[i]`` to
+``scan_out[i]``, is in ``build/dpc/scan_chains.txt`` (one line per flop:
+chain, instance, clock domain), written when the chains are stitched. The ECO
+leaves every chain as it is, so the file of the 1.1-base build holds for the
+released layout too. A new layout run of the base can change the order, so
+the tester must take the file of the delivered build. The ECO changes the
+logic between the flops, so test patterns must be generated again from the
+released netlist.
 
 .. list-table::
    :header-rows: 1
@@ -531,57 +595,98 @@ file of the delivered build.
      - Flops
      - Domains, first to last
      - Lockup latches
-   * - 0, 1, 2, 4, 6
-     - 1,096 each
+   * - 0, 2, 3
+     - 1,105 each
      - core_clk
      - none
-   * - 3
-     - 1,097
+   * - 1, 4, 6
+     - 1,104 each
      - core_clk
      - none
    * - 5
-     - 1,096
+     - 1,105
      - ring_clk, core_clk
      - 1
    * - 7
-     - 1,096
+     - 1,105
      - ring_clk, link_clk, core_clk
      - 2
 
-The lengths differ by 0.09%, and a full load takes 1,097 shift cycles, or
-43.9 us at 25 MHz. The chains hold all 8,769 flops. Every chain ends in the
-core_clk domain, because ``scan_out`` is timed on core_clk, and a
-synchronizer's first stage is always chained straight into its second stage.
-The lockup latches are sg13g2_dllrq_1.
+The table is that of 1.1-base. The chains hold 8,837 flops, the design's
+8,769 and the 68 spares. The lengths differ by 0.09%, and a full load takes
+1,105 shift cycles, or 44.2 us at 25 MHz. At release 1.0 the chains held
+1,096 or 1,097 flops each, in the same domains and with the same lockup
+latches. Every chain ends in the core_clk domain, because ``scan_out`` is
+timed on core_clk, and a synchronizer's first stage is always chained
+straight into its second stage. The lockup latches are sg13g2_dllrq_1.
 
 Shift runs in mode ``shift`` (``constraints/dpc_shift.sdc``), with all three
 clocks at 40 ns from one tester clock, ``scan_en`` and ``test_mode`` at 1 and
-a budget of 10 ns each way on every port, resets included. Sign-off timed it on
-the extracted layout at the three corners:
+a budget of 10 ns each way on every port, resets included. Sign-off timed it
+on the extracted layout at the three corners:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 62
+   :widths: 22 14 14 50
 
    * - Check
-     - Worst slack (ns)
-     - Path
+     - 1.0 (ns)
+     - 1.1-base (ns)
+     - Worst path on 1.1-base
    * - setup, slow
      - +17.048
-     - ``scan_lockup_5_0`` to the scan input of
-       ``u_crop.g_engine[1].u_engine.g_slot[2].g_lane[5].lane_data[3]``
+     - +17.017
+     - ``scan_lockup_7_0`` to the scan input of
+       ``u_axis_out.read_data[35]``
    * - hold, fast
      - +0.102
-     - a line buffer write data register into an SRAM data input
+     - +0.101
+     - a crop engine's lane register into an SRAM data input of the FIFO
+       (``u_fifo.u_ram2``)
    * - removal, fast
      - +0.046
-     - ``link_rst_n`` to the first stage of the link reset synchronizer
+     - +0.018
+     - ``core_rst_n`` to the first stage of the core reset synchronizer
 
-A simulation without cell delays (``make scan-shift``, netlist of global
-placement) shifted 128 or 129 bits through each chain with none wrong and
-none unknown. In the RTL ``scan_out`` is tied to 0, and in the netlist it
+The 1.1-base figures are from its sign-off (``runs/15``). At release 1.0 the
+worst removal was ``link_rst_n`` into its own synchronizer. A simulation
+without cell delays (``make scan-shift``, netlist of global placement)
+shifted 128 or 129 bits through each chain of release 1.0 with none wrong and
+none unknown, and ``make eco-checks`` runs it again on the netlist of the
+released layout. In the RTL ``scan_out`` is tied to 0, and in the netlist it
 carries the last flop of each chain. In mission mode the chip holds
 ``scan_en`` and ``test_mode`` at 0.
+
+Spare cells
+-----------
+
+The base layers of release 1.1 carry 34 spare groups of 20 cells, 680 cells
+in all (2.6% of the logic cells), so that a later change of logic can be made
+in metal alone. A group holds 18 small gates (inverters, a buffer, NAND, NOR,
+AND, AOI, OAI, MUX2, XOR and XNOR) and two scan flops. ``doc/spare_cells.rst``
+lists them and derives the count.
+
+The groups are placed after global placement where the logic lies, weighted
+toward the central column between the line buffers and the FIFO macros and
+toward the registers of the FIFO interface, the counters, the ring and the
+ports. Their 68 flops are clocked as follows:
+
+- 60 on ``core_clk``, in the other 30 groups,
+- 4 on ``ring_clk``, in the two groups of the 150 um tiles with the most
+  ring registers,
+- 4 on ``link_clk``, in the two groups of the tiles with the most link
+  registers, beside the stream outputs near the east edge.
+
+``build/dpc/reports/spare_cells.rpt`` gives each group's place and clock.
+Every spare flop is a sink of its domain's clock tree and a link of a scan
+chain from the base on, so the trees and chains above include all 68. Every
+input of an unused spare is tied low through a tie cell, a spare flop's reset
+is tied high, and a spare gate's output is left open. A spare flop drives
+only the scan input of the next flop in its chain.
+
+The ECO of release 1.1 uses 57 spares, 49 gates and 8 ``core_clk`` flops
+from nine groups (``build/dpc_eco/reports/eco_high_water.rpt``,
+``runs/16``), which leaves 623 for later changes.
 
 Power
 -----
@@ -605,10 +710,11 @@ layout into ``signoff/dpc_power.toml``. A chip grid with TopMetal2 straps
 further apart than 200 um for a net, or with fewer vias, voids the result
 below, and the check must then be run again with the chip's feed points.
 
-The workload draws 78.9 mW at the typical corner, 42.6 mW of it in the SRAMs
-(sign-off ``power``, activity of the workload run without cell delays, so
-glitches are left out). That is about 66 mA at 1.2 V, or 0.23 mA per VDD feed
-point on average.
+On 1.1-base the workload draws 79.04 mW at the typical corner, 42.6 mW of it
+in the SRAMs (sign-off ``power`` in ``runs/15``, activity of the workload run
+without cell delays, so glitches are left out), against 78.9 mW at release
+1.0. That is about 66 mA at 1.2 V, or 0.23 mA per VDD feed point on average.
+The ECO keeps the grid and the feed points.
 
 IR share
 ~~~~~~~~
@@ -626,18 +732,20 @@ chip's own budget must leave 3% per rail for the block.
      - Static drop
      - Worst point
    * - VDD
-     - 0.063% (0.76 mV)
-     - (1,189.0, 15.3) um, a cell in the lowest rows of the corridor
+     - 0.057% (0.69 mV)
+     - (1,212.0, 15.0) um, a cell in the lowest rows of the corridor
    * - VSS
-     - 0.091% (1.09 mV)
-     - (1,192.8, 18.7) um, beside it
+     - 0.103% (1.23 mV)
+     - (1,190.9, 18.7) um, near it
 
-The analysis sees the SRAMs only through their abstracts, so the drop inside
-the macros is not in these figures, which are estimates for the macros. The
-grid is also within the kit's DC current limits, with the worst Metal1 rail at
-22% of its limit and every via under 2% (``make current-density``). A
-chip that keeps our feed points may count the measured drop instead of the 3%
-share.
+The drops are those of the sign-off of 1.1-base (``runs/15``), against 0.063%
+on VDD and 0.091% on VSS at release 1.0. The analysis sees the SRAMs only
+through their abstracts, so the drop inside the macros is not in these
+figures, which are estimates for the macros. The grid is also within the
+kit's DC current limits, with the worst Metal1 rail at 22% of its limit and
+every via under 2% in the 1.0 figures (``make current-density``, which
+``make eco-checks`` repeats on the released layout). A chip that keeps our
+feed points may count the measured drop instead of the 3% share.
 
 Metal5 over the SRAMs
 ---------------------
@@ -647,21 +755,24 @@ extraction sees only substrate beneath them, because OpenRCX does not use the
 macros' obstructions. We bound the missing capacitance by a full Metal4 plane
 under every such wire (estimate): 0.056 fF/um from the kit's Metal5 to Metal4
 area and fringe values (0.063 fF/um at the slow corner), against 0.019 fF/um
-from the kit's extraction rules. On the released layout this adds 1.53 pF at
+from the kit's extraction rules. In the 1.0 figures this adds 1.53 pF at
 the slow corner to 66 nets with 24.3 mm of Metal5 over the macros, at most
 59 fF on one net. The worst setup slack through these nets goes from
 +2.008 ns to +1.998 ns in mission mode, and no path through them loses more
 than 0.36 ns. ``make m5-over-macros`` repeats the estimate on a new layout,
-and ``runs/12_metal5_over_srams.rst`` gives the derivation.
+and ``runs/12_metal5_over_srams.rst`` gives the derivation. We have not
+repeated it on the layouts of release 1.1.
 
 What the GDS leaves to the chip
 -------------------------------
 
 The block's GDS holds the kit's cell and SRAM layouts and our wiring and
 grid. It has no metal or active fill, no seal ring, no pads and nothing on
-TopMetal2. The closing run ran the kit's main DRC rules without the density
-rules, and the extra rules last ran on the layout of commit ``e861a01``
-(``runs/06_first_signoff.rst``).
+TopMetal2. Sign-off ran the kit's main DRC rules without the density rules,
+at release 1.0 and on 1.1-base (``runs/15``), and the sign-off configuration
+of the released layout does the same. The extra rules last passed on the
+layout of commit ``e861a01`` (``runs/06_first_signoff.rst``), and
+``make drc-extra-rules`` runs them on the released layout.
 
 Fill and density
 ~~~~~~~~~~~~~~~~
@@ -669,8 +780,10 @@ Fill and density
 Every metal layer of the block and its Activ lie below the kit's global
 density minimum, so the chip's fill must cover the block's area as well as
 its own. The densities below are the merged drawn shapes over the die area of
-the released ``build/dpc/final.gds``, read once with KLayout and not by a
-project script. The 800 x 800 um window rules were not measured.
+``build/dpc/final.gds`` of release 1.0 (1.0 figures), read once with KLayout
+and not by a project script. They were not measured again on release 1.1,
+whose spare cells and ECO wires add a little Activ, GatPoly and metal. The
+800 x 800 um window rules were not measured.
 
 .. list-table::
    :header-rows: 1
@@ -718,8 +831,9 @@ project script. The 800 x 800 um window rules were not measured.
      -
 
 The sign-off extraction had no fill, so the capacitance that fill adds to our
-wires is not in the block's timing. The worst setup slack at the slow corner
-is +1.791 ns on link_clk and +1.555 ns on core_clk.
+wires is not in the block's timing. In the 1.0 figures the worst setup slack
+at the slow corner is +1.791 ns on link_clk and +1.555 ns on core_clk. On
+1.1-base the worst setup slack is +1.599 ns, on core_clk (``runs/15``).
 
 Fill over the SRAMs
 ~~~~~~~~~~~~~~~~~~~
@@ -733,3 +847,29 @@ not filled the block or timed it with fill. Fill over the SRAMs on Metal5
 and the top metals lands among our Metal5 straps and the signal wires that the
 router ran over the macros on Metal5. Whether fill may go inside the macros'
 outlines on Metal1 to Metal4 is left to the chip.
+
+Metal-only changes
+------------------
+
+A later change of logic will be made as a metal-only ECO on the routed
+1.1-base layout, as the high-water mark was (``doc/eco.rst``). It joins spare
+cells to the logic and gives existing register pins new sources, and
+sign-off of the ECO holds the base layout frozen. Such an ECO keeps:
+
+- every cell, its place and its size, and the fill,
+- the pins and the outline,
+- the clock trees, with the spare flops on them, and the scan chains,
+- the supply grid on Metal1 to TopMetal1.
+
+It changes only signal wires on Metal1 to Metal5 and the vias between them.
+For the chip this means:
+
+- the LEF abstract, the pins and the supply feed points stay the same, so
+  the chip sees no change to its floorplan, its TopMetal2 straps or the
+  abutment of the copies,
+- the GDS, the netlist, the SPEF, the Liberty models and the hand-off SDC
+  change, and the chip's timing views must be taken again from the new
+  layout, since the new logic and its wires can move the timing at the
+  ports,
+- the scan chain file stays that of the base build, and the test patterns
+  must be generated again from the new netlist.

@@ -54,8 +54,9 @@ The mix follows what a change at this block's interfaces looks like. A new
 status field or counter is a few registers, each with a hold mux because the
 spare flops sit on the ungated tree, plus a compare or an increment, which is
 XOR and mux heavy. The change of release 1.1, a 4-bit high-water mark with its
-snapshot copy, needs 12 XOR, 17 MUX2, 10 AND2, 5 NOR2, 2 NAND2, one AOI and
-one buffer with 8 flops, and it set the counts of 3 MUX2 and 3 XOR per group.
+snapshot copy, needs 12 XOR, 17 MUX2, 10 AND2, 5 NOR2, 2 NAND2 and one AOI
+with 8 flops, and two buffers where it meets nets at their fanout limit
+(``runs/16``). It set the counts of 3 MUX2 and 3 XOR per group.
 
 Size
 ----

@@ -2,12 +2,19 @@ Hand-off views
 ==============
 
 The block ``dpc`` goes to chip integration as a hard macro, four copies per
-chip. ``make views`` writes its views from the signed-off database
-(``build/dpc/final.odb``, ``final.def`` and ``final.gds``) into
-``build/views/``. ``make views-check`` holds each view to the layout it came
-from, and ``make views-bad-inputs`` shows every check failing on a spoilt
-input. Each corner is written in a session of its own, because with several
-corners loaded the fast view takes the slow corner's clock-to-output delays.
+chip. ``make views`` writes its views from the signed-off database of the
+released layout into ``build/views/``. In release 1.1 that is the ECO'd
+layout (``build/dpc_eco/final.odb``, ``final.def`` and ``final.gds``), not
+1.1-base in ``build/dpc``. ``VIEW_FROM`` in the Makefile names the layout,
+and every view, check and script of ``mk/views.mk`` takes its database from
+there (``BUILD_DIR``). The views' work files, the checks' work files and the
+logs go into ``views/``, ``checks/views/`` and ``logs/`` of that layout's
+folder, so ``build/views/`` holds the views alone. ``make views-check`` holds
+each view to the layout it came from, and ``make views-bad-inputs`` shows
+every check failing on a spoilt input. ``make signoff`` builds the views and
+runs their checks after the sign-off of the released layout. Each corner is
+written in a session of its own, because with several corners loaded the
+fast view takes the slow corner's clock-to-output delays.
 
 Views
 -----
@@ -22,7 +29,7 @@ Views
    * - ``dpc.gds``
      - The routed layout with the kit's cell and SRAM layouts merged in, the
        very file that sign-off read
-     - a copy of ``build/dpc/final.gds``
+     - a copy of ``build/dpc_eco/final.gds``
    * - ``dpc.lef``
      - Outline, 686 signal pins, ``VDD`` and ``VSS`` on the TopMetal1 straps,
        obstructions
@@ -70,12 +77,12 @@ SPEF of its RC corner.
 Parasitics
 ~~~~~~~~~~
 
-The nominal file is OpenRCX's extraction of ``final.def`` with the kit's
-rules, as sign-off runs it, and came out identical to sign-off's typical file
-but for the date line. The slow and fast files differ from it only in their
-``*C_UNIT`` (1.12 and 0.88 pF), which is sign-off's own convention, so
-resistance is the same in all three. A reader must honour a scaled
-``*C_UNIT``, as OpenSTA does.
+The nominal file is OpenRCX's extraction of the released layout's
+``final.def`` with the kit's rules, as sign-off runs it. At release 1.0 it
+came out identical to sign-off's typical file but for the date line. The slow
+and fast files differ from it only in their ``*C_UNIT`` (1.12 and 0.88 pF),
+which is sign-off's own convention, so resistance is the same in all three.
+A reader must honour a scaled ``*C_UNIT``, as OpenSTA does.
 
 Abstract
 ~~~~~~~~
@@ -87,7 +94,9 @@ Metal1 to TopMetal1 are blocked over the whole outline, less a notch of one
 routing pitch round every pin shape. The cover that
 ``write_abstract_lef -bloat_occupied_layers`` draws runs over the pins as
 well, and a router cannot reach a pin under its own cell's obstruction, so
-``flow/views.tcl`` cuts the notches itself.
+``flow/views.tcl`` cuts the notches itself. The abstract follows from the
+outline, the pins and the straps alone, which a metal-only ECO keeps, so the
+ECO'd layout gives the abstract of 1.1-base.
 
 Netlist
 ~~~~~~~
@@ -107,10 +116,10 @@ Section headings and the reasons above exceptions are carried over. The
 result sources nothing and calls no procedure.
 
 That register differs from corner to corner. By sign-off's clock arrivals in
-the closing run, the register that comes nearest the mean at all three
-corners at once is still 4.2 ps off it for ``link_clk`` and 1.1 ps for
-``ring_clk`` at one of them, so every mode has one file for each corner. Use
-the file of the corner being timed.
+the closing run of release 1.0, the register that comes nearest the mean at
+all three corners at once is still 4.2 ps off it for ``link_clk`` and 1.1 ps
+for ``ring_clk`` at one of them, so every mode has one file for each corner.
+Use the file of the corner being timed.
 
 Timing model
 ------------
@@ -131,7 +140,7 @@ derate the ``dpc`` cell again. ``write_timing_model`` applies the derates to
 the input checks but leaves them out of the clock-to-output and clock tree
 arcs, so ``flow/views.tcl`` scales those tables by the SDC's 1.05 and 0.95.
 Without the scaling ``rec_ready`` would switch 0.14 ns too early at the slow
-corner of the released layout. Clock uncertainty is left to the chip.
+corner of the layout of release 1.0. Clock uncertainty is left to the chip.
 
 The model leaves out:
 
@@ -146,9 +155,9 @@ The model leaves out:
   hold check,
 - the load of a pin as wire and resistance. A pin is one capacitance, so a
   driver outside sees a lumped load. With sg13g2_buf_4 driving every input,
-  as the project's SDC has it, the ``link_clk`` arcs of the released layout
-  came out up to 8 ps off the flat block at the slow corner, the ``ring_clk``
-  arcs 7 ps and the ``core_clk`` arcs 4 ps,
+  as the project's SDC has it, the ``link_clk`` arcs of the layout of
+  release 1.0 came out up to 8 ps off the flat block at the slow corner, the
+  ``ring_clk`` arcs 7 ps and the ``core_clk`` arcs 4 ps,
 - path exceptions with ``-through`` or ``-to``, which the block does not use
   at its ports.
 
@@ -207,10 +216,13 @@ has no timed port.
 Results
 ~~~~~~~
 
-On the released layout (``build/dpc/final.odb`` of the closing run,
-commit ``6b3975f``'s content, ``runs/13_closing.rst``), ``make views`` took
-about a minute and ``make views-check`` another, with eight threads. Every
-item passed.
+The figures below are those of release 1.0 (``build/dpc/final.odb`` of the
+closing run, commit ``6b3975f``'s content, ``runs/13_closing.rst``), on which
+``make views`` took about a minute and ``make views-check`` another, with
+eight threads. Every item passed. The recorded sign-off of release 1.1
+(``runs/17_release_1_1.rst``) builds the views of the released layout and
+runs the same checks on them. The spare cells and the ECO change the counts
+of instances and nets, and the pins stay as they were.
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +251,8 @@ item passed.
        under 0.01 ps
 
 The flow's timer and sign-off's do not give the same absolute port slacks.
-With the same Liberty, SPEF and project SDC at the slow corner of the
-released layout, OpenROAD's timer gave output slacks 16 to 145 ps larger than
+With the same Liberty, SPEF and project SDC at the slow corner of the layout
+of release 1.0, OpenROAD's timer gave output slacks 16 to 145 ps larger than
 the flow's, where the delay counts from a reference pin, and hold slacks up
 to 39 ps larger at the high-fanout inputs (``pix_*_valid``, ``rec_valid``,
 ``ring_shift``, ``ring_update``). Both checks compare like with like in one

@@ -141,5 +141,35 @@ counts cells and macros over the core.
      - pass (main rules)
      - 57.7%
      - ``14_release``
+   * - ``9a54182``
+     - 3
+     - 1.1-base, spare cells (sign-off pass)
+     - +1.599 (core_clk)
+     - 0
+     - +0.018 (removal; hold +0.101)
+     - 0
+     - pass (main rules)
+     - 58.0%
+     - ``15_base_spares``
+   * - ``37f5ba1``
+     - 3
+     - ECO on 1.1-base, logic checks only (pass)
+     - +1.382 through the change (estimate)
+     - 0
+     - +0.186 through the change (estimate)
+     - 0
+     - 0 markers
+     - 58.0%
+     - ``16_eco_high_water``
+   * - ``17a0fad``
+     - 3
+     - release 1.1, ECO'd layout (sign-off pass, recorded)
+     - +1.599 (core_clk)
+     - 0
+     - +0.018 (removal; hold +0.101)
+     - 0
+     - pass (main rules)
+     - 58.0%
+     - ``17_release_1_1``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.

@@ -1,16 +1,31 @@
 name,figure,value
 dpc,bench_burst_late_drops,0
 dpc,bench_patches_per_kline,1135
-dpc,cell_area_um2,853799
+dpc,cell_area_um2,865667
 dpc,core_area_um2,4.08414e+06
 dpc,die_area_um2,4.17335e+06
 dpc,excepted_endpoints,272
 dpc,exceptions,18
-dpc,hold_slack_ns,0.046019
+dpc,hold_slack_ns,0.018225
 dpc,max_delays_ns,68.695
 dpc,period_ns,8.695
-dpc,power_mw,78.8564
-dpc,setup_slack_ns,1.55492
+dpc,power_mw,79.04
+dpc,setup_slack_ns,1.59895
 dpc,synth_cells,28652
-dpc,timed_endpoints,38463
-dpc,wire_length_um,3.36465e+06
+dpc,timed_endpoints,38599
+dpc,wire_length_um,3.37602e+06
+dpc_eco,bench_burst_late_drops,0
+dpc_eco,bench_patches_per_kline,1135
+dpc_eco,cell_area_um2,865667
+dpc_eco,core_area_um2,4.08414e+06
+dpc_eco,die_area_um2,4.17335e+06
+dpc_eco,excepted_endpoints,280
+dpc_eco,exceptions,18
+dpc_eco,hold_slack_ns,0.018267
+dpc_eco,max_delays_ns,68.695
+dpc_eco,period_ns,8.695
+dpc_eco,power_mw,79.0433
+dpc_eco,setup_slack_ns,1.59893
+dpc_eco,synth_cells,28754
+dpc_eco,timed_endpoints,38623
+dpc_eco,wire_length_um,3.38824e+06
