@@ -92,3 +92,77 @@ judge the flow's stages and ran on 1.1-base only (0 of 28,323 endpoints).
 ``make views`` built every view from the released layout, and all 13 view
 checks passed (GDS, LEF, netlist, SPEF, three timing models, six hand-off SDC
 files).
+
+Extra DRC rules
+---------------
+
+``make drc-extra-rules`` ran sign-off's DRC with the kit's extra rules on the
+released layout of commit ``17a0fad``, in
+``build/signoff/dpc_eco_extra_rules``. The extra rules ran on one core, and
+the run took 65 minutes beside the other runs of the session:
+
+::
+
+   PASS  drc          3 of 3 items passed, 3927 s
+     gds/wires 0 shapes of the database are missing from the GDS
+     gds/cells 0 cells differ between the GDS and the database
+     deck ran 862 KLayout rules; markers in build/signoff/dpc_eco_extra_rules/drc
+     note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+     note: density was not checked
+
+No rule found a marker. The clean checkout of the release commit (below)
+built a GDS whose records differ from the checked one only in the creation
+dates of the library and its cells, and whose DEF and netlist are identical,
+so the result holds for the released GDS. An earlier extra-rule run on the
+ECO'd layout before the fanout fix also passed (56 minutes), and was
+superseded. Density was not checked, as in release 1.0: it is left to the
+chip's fill.
+
+Release runs
+------------
+
+Release 1.1 is commit ``d4004ae``. We cloned it into an empty folder, with
+``build/`` a link to an empty folder, and ran there:
+
+- ``make signoff THREADS=8``: the whole flow from synthesis, the ECO, the
+  views, sign-off of both configurations, the project's checks on both
+  layouts and the views' checks, 89 minutes.
+- ``signoff run signoff/dpc.toml --release`` and then
+  ``signoff run signoff/dpc_eco.toml --release`` on the same build, 33 and
+  30 minutes.
+
+Every run ends in the same figures as the recorded runs above, so the
+``record`` check of both configurations passed against ``runs/signoff.csv``:
+
+::
+
+   make signoff, 1.1-base:  SIGNOFF PASS dpc: 31 passed; not applicable: frozen, rebuilt, levels
+   make signoff, released:  SIGNOFF PASS dpc_eco: 32 passed; not applicable: rebuilt, levels
+   --release, 1.1-base:     SIGNOFF PASS dpc: 31 passed; not applicable: frozen, rebuilt, levels
+   --release, released:     SIGNOFF PASS dpc_eco: 32 passed; not applicable: rebuilt, levels
+
+The outputs are ``runs/signoff_d4004ae.txt``, ``runs/signoff_d4004ae_eco.txt``,
+``runs/signoff_d4004ae_release.txt`` and
+``runs/signoff_d4004ae_eco_release.txt``. The release runs list nothing as
+open. They left out the kit's extra DRC rules, as a release above 10,000
+cells does; those ran once on the released layout (above).
+
+The layouts of the clean checkout equal those of the recorded runs: the
+DEFs and netlists of both layouts are identical, and the GDS files differ
+only in the creation dates of the library and its cells.
+
+The project's checks after ``make signoff`` gave the results of the recorded
+runs on both layouts: scan shift, the four-state reset, the SRAM clock
+offsets and the grid's current density passed on each, the guard bands on
+1.1-base, and the RC check failed only in capacitance, which
+``signoff/pending`` lists. Sign-off does not run that check, so the release
+verdicts do not show it. All 13 view checks passed on the views of the
+released layout.
+
+Open at the release
+-------------------
+
+- The capacitance part of the RC fit (``rc_fit_capacitance`` in
+  ``signoff/pending``, ``runs/10``).
+- The density rules, which the chip's fill must meet
+  (``doc/integration.rst``).

@@ -171,5 +171,15 @@ counts cells and macros over the core.
      - pass (main rules)
      - 58.0%
      - ``17_release_1_1``
+   * - ``d4004ae``
+     - 3
+     - release 1.1, clean checkout, both configurations (pass)
+     - +1.599 (core_clk)
+     - 0
+     - +0.018 (removal; hold +0.101)
+     - 0
+     - pass (main rules; extra rules on the released layout)
+     - 58.0%
+     - ``17_release_1_1``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.

@@ -51,7 +51,7 @@ released one.
 | about 30,000 cells | 26,561 logic cells with `NUM_ENGINES` = 3 ([runs/01](runs/01_engine_count.rst)), and 680 spare cells; locked ceiling 60,000 |
 | spare cells and a metal-only ECO | 34 groups of 20 cells in the base ([doc/spare_cells.rst](doc/spare_cells.rst)); the ECO took 57 of them, with 0 cells added, removed, resized or moved, base layers, pins, outline and tree unchanged (sign-off `frozen`), 124 nets rerouted ([runs/16](runs/16_eco_high_water.rst)) |
 | FIFO high-water mark (release 1.1) | equivalence of the ECO'd layout with the resynthesized changed RTL and the RTL check pass; `+test=high_water` and the 11 other runs pass |
-| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the extra rules on the released layout in [runs/17](runs/17_release_1_1.rst) |
+| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) |
 | coverage 90% of lines and branches | 99.5% of lines, 99.5% of branches (changed RTL) |
 | mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 |
 | Metal5 over the SRAMs (estimate, no target) | 1.0 figure: a full Metal4 plane beneath costs at most 0.36 ns ([runs/12](runs/12_metal5_over_srams.rst)); not measured again on 1.1 |
@@ -61,11 +61,16 @@ released one.
 | | |
 |---|---|
 | version | 1.1 |
-| commit | the commit that records both configurations' figures in runs/signoff.csv |
-| verdict | the clean-checkout sign-off of both configurations and their release runs are recorded in [runs/17](runs/17_release_1_1.rst) |
+| commit | `d4004ae` |
+| verdict | `make signoff` on a clean checkout: `SIGNOFF PASS dpc: 31 passed` (1.1-base) and `SIGNOFF PASS dpc_eco: 32 passed` (released layout); `signoff run --release` on that build: `SIGNOFF PASS dpc: 31 passed` and `SIGNOFF PASS dpc_eco: 32 passed`, nothing listed as open ([runs/17](runs/17_release_1_1.rst)) |
+| figures | equal to the recorded runs' in the table above; the `record` check of both configurations passed against [runs/signoff.csv](runs/signoff.csv) |
+| extra DRC rules | `make drc-extra-rules` on the released layout: 862 rules, no marker |
 | changed from 1.0 | 680 spare cells in the base layers (34 groups with 68 scan flops on the three clocks' trees and in the chains); the patch FIFO high-water mark in ring segment bits 12:9, made as a metal-only ECO on 57 of the spares; an ECO stage and configuration; views taken from the ECO'd layout |
 | views | built by `make views` from the released layout, checked by `make views-check` |
 | open items | RC fit, capacitance part (47.4% against 90%), listed in [signoff/pending](signoff/pending); sign-off does not run this project check, so the release verdicts do not show it |
+
+The commit after `d4004ae` adds only the release record, this table and the
+extra-rule DRC result.
 
 ## Release 1.0
 
@@ -92,6 +97,8 @@ Closed in this round:
   `signoff/dpc_eco.toml` with its `[frozen]` table, and the high-water mark
   as a metal-only change ([doc/eco.rst](doc/eco.rst),
   [runs/16](runs/16_eco_high_water.rst)).
+- The kit's extra DRC rules pass on the released layout
+  ([runs/17](runs/17_release_1_1.rst)).
 - The mark is specified as a field of release 1.1 in
   [doc/interface.rst](doc/interface.rst), with its own run
   (`+test=high_water`) and the existing runs' snapshot check changed for bits
