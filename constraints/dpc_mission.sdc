@@ -1,6 +1,6 @@
 # CLOCKS
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
-set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup [expr {round(30.0 * $core_period) / 1000.0}] [get_clocks core_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks core_clk]
 
 create_clock -name link_clk -period 10.0 [get_ports link_clk]
@@ -30,7 +30,7 @@ set_input_delay {*}$core -min 0.0 [get_ports {pt_in_valid pt_in_data*}]
 set_output_delay {*}$core -max 4.3 [get_ports {pt_out_valid pt_out_data*}]
 set_output_delay {*}$core -min 0.0 [get_ports {pt_out_valid pt_out_data*}]
 
-set test_budget [expr {0.25 * 8.695}]
+set test_budget [expr {0.25 * $core_period}]
 set_input_delay {*}$core -max $test_budget [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max $test_budget [get_ports scan_out*]
@@ -55,7 +55,7 @@ set_output_delay {*}$ring -min 0.0 [get_ports ring_dout]
 # RESETS
 # The reset ports are asynchronous outside scan. Each must reach its synchronizer, and through the test_mode
 # bypass every register of its domain, within one period of that domain, and has no hold check to keep.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Link reset, bounded by one link_clk period for the same reason.

@@ -29,6 +29,8 @@ foreach clock [all_clocks] {
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] getName] in $kit_macros} {
         lappend sram_pins [list $iterm [get_name $clock]]
+        lassign $sram_advance([sram_clock_group [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]) \
+          offset_min($iterm) offset_aim($iterm) offset_max($iterm)
         $iterm disconnect
       }
     }
@@ -42,7 +44,7 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 # builder drew chains 30 levels deep with 3.9 ns of latency, against 1.8 ns
 # unbounded. The smallest clock buffer is left out because its leaves reached
 # 112 ps of slew and added 0.1 ns of latency.
-set cts_max_skew 0.15
+set cts_max_skew $cts_skew_bound
 set cts_buffer_distance 1000.0
 set cts_buffers [lsearch -all -inline -not -exact $kit_clock_cells sg13g2_buf_2]
 # Only the root nets take the double-spaced rule. With half the levels on it
@@ -76,9 +78,6 @@ foreach clock [all_clocks] {
 estimate_parasitics -placement
 
 # SRAM CLOCK TAPS
-set sram_offset_min 0.30
-set sram_offset_max 0.60
-set sram_offset_aim 0.45
 set sram_tap_cells(trunk) $kit_clock_root_buffer
 set sram_tap_cells(pin) sg13g2_buf_8
 set sram_tap_trials 6
@@ -192,7 +191,7 @@ proc place_sram_pin {iterm clock {trials 0}} {
   if {$trials == 0} {
     set trials $::sram_tap_trials
   }
-  set aim [expr {[mean_leaf_latency $clock] - $::sram_offset_aim}]
+  set aim [expr {[mean_leaf_latency $clock] - $::offset_aim($iterm)}]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set ranked {}
   foreach candidate [tap_candidates $clock] {
@@ -214,8 +213,8 @@ proc place_sram_pin {iterm clock {trials 0}} {
       foreach row [sram_offsets] {
         if {[lindex $row 5] eq $iterm} {
           set offset [lindex $row 4]
-          set error [expr {abs($offset - $::sram_offset_aim)}]
-          if {$offset < $::sram_offset_min + 0.03 || $offset > $::sram_offset_max - 0.03} {
+          set error [expr {abs($offset - $::offset_aim($iterm))}]
+          if {$offset < $::offset_min($iterm) + 0.03 || $offset > $::offset_max($iterm) - 0.03} {
             set error [expr {$error + 1.0}]
           }
         }
@@ -243,7 +242,7 @@ for {set round 0} {$round < 3} {incr round} {
   set moved 0
   foreach row [sram_offsets] {
     lassign $row pin clock arrival mean offset iterm
-    if {$offset < $sram_offset_min || $offset > $sram_offset_max} {
+    if {$offset < $offset_min($iterm) || $offset > $offset_max($iterm)} {
       unhang_sram_pin $iterm
       place_sram_pin $iterm $clock [expr {$sram_tap_trials * ($round + 2)}]
       incr moved
@@ -352,10 +351,10 @@ puts $clock_report ""
 set sram_failed 0
 puts $clock_report [format "%-44s %-9s %8s %8s %8s" "SRAM clock pin" clock arrival leaves offset]
 foreach row [sram_offsets] {
-  lassign $row pin clock arrival mean offset
+  lassign $row pin clock arrival mean offset iterm
   set verdict ""
-  if {$offset < $sram_offset_min || $offset > $sram_offset_max} {
-    set verdict "outside $sram_offset_min to $sram_offset_max"
+  if {$offset < $offset_min($iterm) || $offset > $offset_max($iterm)} {
+    set verdict "outside $offset_min($iterm) to $offset_max($iterm)"
     incr sram_failed
   }
   puts $clock_report [format "%-44s %-9s %8.3f %8.3f %8.3f %s" $pin $clock $arrival $mean $offset $verdict]

@@ -20,6 +20,10 @@ set guard_band_groute 0.80
 # 0.08 ns of the margin back, so every endpoint is repaired to 0.1 ns.
 set hold_margin 0.10
 
+if {$grade_dir ne ""} {
+  source $grade_dir/margins.tcl
+}
+
 # Writes the worst setup slack and every endpoint whose setup slack is under
 # the band, one line each, worst first.
 proc report_guard_band {stage band file} {

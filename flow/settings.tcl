@@ -52,6 +52,7 @@ set through_region_height 200.0      ;# each pass-through stage, a quarter of th
 set pin_layers_hor {Metal3 Metal5}
 set pin_layers_ver {Metal2 Metal4}
 set pin_pitch_tracks 2
+set slot_pins ""                     ;# a slot reference whose pins the layout takes, if any
 
 # SCAN
 set scan_twins $kit_scan_twins
@@ -83,6 +84,27 @@ set top1_width 6.0
 set top1_pitch 75.6
 set top1_offset 20.0
 
+# SRAM CLOCK ADVANCE
+# Each group of SRAM clock pins hangs on a tap this far ahead of the mean
+# register leaf of its clock: min, aim and max in ns, slow corner. The advance
+# lends a macro's read path its time and takes it from the macro's inputs.
+set sram_advance(line_buffer_a) {0.30 0.45 0.60}
+set sram_advance(fifo_a) {0.30 0.45 0.60}
+set sram_advance(fifo_b) {0.30 0.45 0.60}
+
+proc sram_clock_group {master pin} {
+  if {$master eq $::lb_master} {
+    return line_buffer_a
+  }
+  if {$master eq $::fifo_master} {
+    return [expr {$pin eq "A_CLK" ? "fifo_a" : "fifo_b"}]
+  }
+  error "sram_clock_group: no group for $master/$pin"
+}
+
+# CLOCK TREE
+set cts_skew_bound 0.15              ;# ns, 1.7% of the core period
+
 # GLOBAL PLACEMENT
 set place_density 0.55
 set routing_layers Metal2-Metal5
@@ -91,3 +113,11 @@ set routing_layers Metal2-Metal5
 set derate_early 0.95
 set derate_late 1.05
 set picture_width 800
+
+# GRADE
+# A speed grade other than the 115 MHz one restates its figures in a folder
+# of its own, read last.
+set grade_dir [setting_from_env GRADE_DIR ""]
+if {$grade_dir ne ""} {
+  source $grade_dir/settings.tcl
+}

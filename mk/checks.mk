@@ -4,6 +4,7 @@
 # bands. Each check also runs on its bad inputs in tests/cases.
 
 CHECKS := $(OUT)/checks
+MARGINS ?= flow/margins.tcl
 SHIFT_STAGE ?= gplace
 RESET_STAGES ?= synth gplace
 CLOCK_STAGE ?= final
@@ -97,7 +98,7 @@ $(CHECKS)/slacks_final.tsv: $(OUT)/$(RC_STAGE).odb $(CHECKS)/rc/openrcx_slow.spe
 	CHECK_DB=$< SLACK_PARASITICS=$(CHECKS)/rc/openrcx_slow.spef SLACK_OUT=$@ $(PNR_CMD) scripts/endpoint_slacks.tcl
 
 guard-bands: $(foreach stage,place cts groute final,$(CHECKS)/slacks_$(stage).tsv)
-	python3 scripts/guard_bands.py --final $(CHECKS)/slacks_final.tsv --margins flow/margins.tcl \
+	python3 scripts/guard_bands.py --final $(CHECKS)/slacks_final.tsv --margins $(MARGINS) \
 	  $(foreach stage,place cts groute,--stage $(stage)=$(CHECKS)/slacks_$(stage).tsv) 2>&1 | tee $(LOGS)/guard_bands.log
 
 project-checks: scan-shift reset-check clock-offsets current-density rc-check guard-bands

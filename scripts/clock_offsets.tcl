@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
-set offset_min 0.3                   ;# SRAM clock pin ahead of the mean register leaf (ns)
-set offset_max 0.6
+# Each group of SRAM clock pins has its window of advance over the mean
+# register leaf (ns), from the settings of the layout's grade.
 
 set layout_db [setting_from_env CHECK_DB $build_dir/cts.odb]
 set layout_def [setting_from_env CHECK_DEF ""]
@@ -127,8 +127,11 @@ foreach name $macro_names {
       continue
     }
     set ahead [expr {[dict get $means $clock] - $time}]
+    set group [sram_clock_group [get_property [get_cells -of_objects $pin] ref_name] [get_property $pin lib_pin_name]]
+    lassign $sram_advance($group) offset_min offset_aim offset_max
     result offset/$pin_name [expr {$ahead >= $offset_min && $ahead <= $offset_max}] \
-      [format "%.3f ns, %.3f ns ahead of the mean leaf of %s (%.1f to %.1f)" $time $ahead $clock $offset_min $offset_max]
+      [format "%.3f ns, %.3f ns ahead of the mean leaf of %s (%s, %.2f to %.2f)" $time $ahead $clock $group \
+        $offset_min $offset_max]
   }
 }
 result offset/pins [expr {$pins > 0}] "$pins SRAM clock pins on $corner"
