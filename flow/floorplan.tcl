@@ -265,34 +265,41 @@ proc edge_range {low high} {
   return [format "%.2f-%.2f" $low $high]
 }
 
-foreach plane $lb_planes {
-  lassign [dict get $channels $plane] y0 y1
-  set_io_pin_constraint -pin_names [port_names pix_${plane}_*] -region left:[edge_range [expr {$y0 + 2}] [expr {$y1 - 2}]]
-}
-set west_south [port_names {rec_* ring_* core_clk core_rst_n ring_clk ring_rst_n scan_* test_mode}]
-set_io_pin_constraint -pin_names $west_south -region left:[edge_range [expr {$core_y0 + 10}] [expr {$lb_bottom - $macro_halo}]]
-set_io_pin_constraint -pin_names [port_names {m_axis_* link_clk link_rst_n}] -region right:[edge_range [expr {$stream_y0 + 5}] [expr {$stream_y1 - 5}]]
+# A grade that drops into a shipped slot takes every pin from the slot's
+# reference; otherwise the pins are placed from the netlist.
+if {$slot_pins ne ""} {
+  source flow/slot/pins.tcl
+  place_slot_pins $slot_pins
+} else {
+  foreach plane $lb_planes {
+    lassign [dict get $channels $plane] y0 y1
+    set_io_pin_constraint -pin_names [port_names pix_${plane}_*] -region left:[edge_range [expr {$y0 + 2}] [expr {$y1 - 2}]]
+  }
+  set west_south [port_names {rec_* ring_* core_clk core_rst_n ring_clk ring_rst_n scan_* test_mode}]
+  set_io_pin_constraint -pin_names $west_south -region left:[edge_range [expr {$core_y0 + 10}] [expr {$lb_bottom - $macro_halo}]]
+  set_io_pin_constraint -pin_names [port_names {m_axis_* link_clk link_rst_n}] -region right:[edge_range [expr {$stream_y0 + 5}] [expr {$stream_y1 - 5}]]
 
-# Pass-through pins are placed bit by bit at the same x on both edges, so that
-# stacked taps abut. Bits alternate between Metal2 and Metal4.
-set through_in pt_in_valid
-for {set bit 0} {$bit < [llength [get_ports pt_in_data*]]} {incr bit} {
-  lappend through_in "pt_in_data\[$bit\]"
-}
-set through_width [expr {[llength $through_in] * $site_width}]
-set through_x0 [snap_down [expr {$corridor_x - $through_width / 2.0}] $site_width]
-set index 0
-foreach in_port $through_in {
-  set out_port [string map {pt_in pt_out} $in_port]
-  set x [expr {$through_x0 + $index * $site_width}]
-  set layer [lindex $pin_layers_ver [expr {$index % 2}]]
-  place_pin -pin_name $in_port -layer $layer -location [list $x 0] -force_to_die_boundary
-  place_pin -pin_name $out_port -layer $layer -location [list $x $die_y1] -force_to_die_boundary
-  incr index
-}
+  # Pass-through pins are placed bit by bit at the same x on both edges, so that
+  # stacked taps abut. Bits alternate between Metal2 and Metal4.
+  set through_in pt_in_valid
+  for {set bit 0} {$bit < [llength [get_ports pt_in_data*]]} {incr bit} {
+    lappend through_in "pt_in_data\[$bit\]"
+  }
+  set through_width [expr {[llength $through_in] * $site_width}]
+  set through_x0 [snap_down [expr {$corridor_x - $through_width / 2.0}] $site_width]
+  set index 0
+  foreach in_port $through_in {
+    set out_port [string map {pt_in pt_out} $in_port]
+    set x [expr {$through_x0 + $index * $site_width}]
+    set layer [lindex $pin_layers_ver [expr {$index % 2}]]
+    place_pin -pin_name $in_port -layer $layer -location [list $x 0] -force_to_die_boundary
+    place_pin -pin_name $out_port -layer $layer -location [list $x $die_y1] -force_to_die_boundary
+    incr index
+  }
 
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver \
-  -min_distance $pin_pitch_tracks -min_distance_in_tracks -corner_avoidance 20
+  place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver \
+    -min_distance $pin_pitch_tracks -min_distance_in_tracks -corner_avoidance 20
+}
 
 # SAVE
 write_db $build_dir/floorplan.odb
