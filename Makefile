@@ -21,8 +21,15 @@ include tools/tools.mk
 include mk/checks.mk
 include mk/views.mk
 include mk/eco.mk
+include mk/grade.mk
+include mk/slot.mk
 
 export DESIGN NUM_ENGINES THREADS KIT_DIR EQUIV_WALL_S
+
+# A speed grade's own settings and constraints enter only its own stamps.
+GRADE_DIR ?=
+GRADE_STAMP ?=
+export GRADE_DIR
 export BUILD_DIR := $(OUT)
 export FLOW_SDC := constraints/dpc_flow.sdc
 export PDK_ROOT ?= /opt/pdk
@@ -30,7 +37,8 @@ export PDK_ROOT ?= /opt/pdk
 # INPUTS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_SDC := constraints/dpc_func.sdc constraints/dpc_shift.sdc
-FLOW_SDC_FILES := $(filter-out $(SIGNOFF_SDC),$(wildcard constraints/*.sdc))
+# The 130 MHz grade's files (constraints/dpc_130_*.sdc) enter only its own stamps.
+FLOW_SDC_FILES := $(filter-out $(SIGNOFF_SDC) constraints/dpc_130_%,$(wildcard constraints/*.sdc))
 
 # Layout stages in order, each with the stage it reads. A script that only one
 # stage sources is named flow/STAGE_*.tcl. Every other flow script counts for
@@ -66,7 +74,7 @@ setup: $(KIT_DIR)/kit.tcl
 
 # SYNTHESIS
 $(STAMPS)/synth.sha: $(KIT_DIR)/kit.tcl FORCE | $(BUILD)
-	@scripts/stamp.sh $@ NUM_ENGINES=$(NUM_ENGINES) $(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(FLOW_SDC_FILES) flow/rc.tcl $(KIT_OUTPUTS)
+	@scripts/stamp.sh $@ NUM_ENGINES=$(NUM_ENGINES) $(RTL_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(FLOW_SDC_FILES) flow/rc.tcl $(KIT_OUTPUTS) $(GRADE_STAMP)
 
 $(OUT)/synth.v: $(STAMPS)/synth.sha
 	mkdir -p $(LOGS)
@@ -79,7 +87,7 @@ input_of = $(if $(filter synth,$(previous_$(1))),$(OUT)/synth.v,$(OUT)/$(previou
 
 define layout_stage
 $(STAMPS)/$(1).sha: $(call input_of,$(1)) $(KIT_DIR)/kit.tcl FORCE
-	@scripts/stamp.sh $$@ $(call input_of,$(1)) flow/$(1).tcl $$(wildcard flow/$(1)_*.tcl flow/$(1)_*.py) $$(FLOW_COMMON) $$(FLOW_SDC_FILES) tools/tools.mk $$(KIT_OUTPUTS)
+	@scripts/stamp.sh $$@ $(call input_of,$(1)) flow/$(1).tcl $$(wildcard flow/$(1)_*.tcl flow/$(1)_*.py) $$(FLOW_COMMON) $$(FLOW_SDC_FILES) tools/tools.mk $$(KIT_OUTPUTS) $$(GRADE_STAMP)
 
 $(OUT)/$(1).odb: $(STAMPS)/$(1).sha
 	mkdir -p $(LOGS)
@@ -132,10 +140,14 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_512x32_c2_bm_bist.v)
 
+# The bench runs at the core period of the design file's clocks.
+DESIGN_JSON ?= design.json
+SIM_PERIOD = $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "core_clk"))')
+
 sim:
 	mkdir -p $(OUT)/sim
 	$(SIM_CMD) $(SIM_RTL_FLAGS) $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v $(RTL_FILES) $(BENCH_FILES) \
-	  --top dpc_tb --seed $(SEED) +test=$(TEST) +period_ns=8.695 2>&1 | tee $(OUT)/sim/$(TEST).log
+	  --top dpc_tb --seed $(SEED) +test=$(TEST) +period_ns=$(SIM_PERIOD) 2>&1 | tee $(OUT)/sim/$(TEST).log
 	tail -n 1 $(OUT)/sim/$(TEST).log | grep -q '^BENCH PASS'
 
 # CI AND SIGN-OFF
@@ -154,16 +166,20 @@ ci-flow: gplace
 	$(MAKE) equiv STAGE=gplace
 	$(MAKE) early checks check-cases
 
-# Both configurations: 1.1-base, then the ECO'd layout that is released.
-# The project's own checks run on each layout after its sign-off, whose IR
-# analysis gives the grid currents, and whatever its verdict. The views come
-# from the released layout.
-signoff: final eco views
+# Three configurations: 1.1-base, the ECO'd layout released as 1.1, and the
+# 130 MHz grade. The project's own checks run on each layout after its
+# sign-off, whose IR analysis gives the grid currents, and whatever its
+# verdict. The 1.1 views come from the released layout, the grade's from its
+# own. Then every layout against the slot, and 1.1 against its release.
+signoff: final eco views grade grade-views
 	status=0; \
 	signoff run signoff/dpc.toml $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k project-checks || status=1; \
 	signoff run signoff/dpc_eco.toml $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k eco-checks views-check || status=1; \
+	signoff run signoff/dpc_130.toml $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) -k grade-checks grade-views-check || status=1; \
+	$(MAKE) -k slot-check release-compare || status=1; \
 	exit $$status
 
 # The kit's DRC with its extra rules, once on the released layout. At this
@@ -178,6 +194,6 @@ drc-extra-rules: eco
 	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/$(DESIGN)_eco_extra_rules
 
 clean:
-	rm -rf $(OUT) $(ECO_OUT) $(BUILD)/eco $(KIT_DIR) $(VIEWS)
+	rm -rf $(OUT) $(ECO_OUT) $(BUILD)/eco $(KIT_DIR) $(VIEWS) $(GRADE_OUT) $(BUILD)/grade_$(GRADE) $(GRADE_VIEWS)
 
 FORCE:

@@ -286,6 +286,48 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $tree_cells clock network cells kept as built"
 
+# RESET SYNCHRONIZER INPUTS
+# In scan shift a reset port's budget counts from the mean register leaf, so
+# its removal at a synchronizer on a late leaf rests on the wire from the
+# port. A delay cell beside the synchronizer sets that margin by design.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+foreach {port pattern} $reset_sync_inputs {
+  set stages 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      set iterm [$inst findITerm RESET_B]
+      dict lappend nets [[$iterm getNet] getName] $iterm
+      incr stages
+    }
+  }
+  if {!$stages} {
+    error "no synchronizer $pattern for $port"
+  }
+  # One cell for each net that reaches the stages, beside its loads.
+  set index 0
+  dict for {net iterms} $nets {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      lappend pins [get_pins [escaped [[$iterm getInst] getName]]/RESET_B]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / double($dbu) / [llength $iterms]}]
+      set y [expr {$y + $pin_y / double($dbu) / [llength $iterms]}]
+    }
+    insert_buffer -buffer_cell $reset_sync_delay_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name ${port}_sync_delay_$index -net_name ${port}_sync_delay_$index
+    incr index
+  }
+  puts "cts: $port reaches $stages synchronizer stages through $index $reset_sync_delay_cell"
+}
+if {[llength $reset_sync_inputs]} {
+  detailed_placement
+}
+
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival, so the constraints are
 # read again now that the tree is built.
@@ -294,7 +336,7 @@ read_sdc $flow_sdc
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup -setup_margin $guard_band_cts
+repair_timing -setup -setup_margin $repair_setup_cts
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

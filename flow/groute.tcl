@@ -48,11 +48,11 @@ proc worst_slack {delay} {
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 puts [format "groute: worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
-if {$setup_before < $guard_band_groute || $hold_before < 0.0} {
+if {$setup_before < $repair_setup_groute || $hold_before < 0.0} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $guard_band_groute
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $repair_setup_groute
+  repair_timing -hold -hold_margin $repair_hold_groute
   detailed_placement
   file delete $congestion_report
   global_route -end_incremental -congestion_report_file $congestion_report

@@ -20,6 +20,12 @@ set guard_band_groute 0.80
 # 0.08 ns of the margin back, so every endpoint is repaired to 0.1 ns.
 set hold_margin 0.10
 
+# REPAIR TARGETS
+# The tree stage repairs setup to its band, and so does global routing.
+set repair_setup_cts $guard_band_cts
+set repair_setup_groute $guard_band_groute
+set repair_hold_groute $hold_margin
+
 if {$grade_dir ne ""} {
   source $grade_dir/margins.tcl
 }

@@ -105,6 +105,12 @@ proc sram_clock_group {master pin} {
 # CLOCK TREE
 set cts_skew_bound 0.15              ;# ns, 1.7% of the core period
 
+# RESET SYNCHRONIZERS
+# Reset ports whose synchronizer's first stages take the port through a delay
+# cell placed beside them (port, instance pattern), and the cell.
+set reset_sync_inputs {}
+set reset_sync_delay_cell ""
+
 # GLOBAL PLACEMENT
 set place_density 0.55
 set routing_layers Metal2-Metal5

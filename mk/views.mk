@@ -15,6 +15,12 @@ rc_fast := min
 capacitance_max := 1.12
 capacitance_min := 0.88
 
+# The project's constraints of each mode, and the files they read. A grade
+# names its own.
+VIEW_SDC_func ?= constraints/$(DESIGN)_func.sdc
+VIEW_SDC_shift ?= constraints/$(DESIGN)_shift.sdc
+VIEW_SDC_DEPS ?= $(SIGNOFF_SDC) $(FLOW_SDC_FILES)
+
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
   $(foreach rc,$(VIEW_RC_CORNERS),$(VIEWS)/$(DESIGN)_$(rc).spef) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
@@ -52,9 +58,9 @@ $(VIEWS)/$(DESIGN)_max.spef $(VIEWS)/$(DESIGN)_min.spef: $(VIEWS)/$(DESIGN)_%.sp
 # that register differs by corner, so every mode has one file a corner.
 define view_corner
 $(VIEWS)/$(DESIGN)_$(2)_$(1).sdc: $(VIEW_FROM)/final.odb $(VIEWS)/$(DESIGN)_$(rc_$(1)).spef scripts/handoff_sdc.tcl \
-  $(wildcard constraints/$(DESIGN)_*.sdc) $(KIT_DIR)/kit.tcl
+  $(VIEW_SDC_$(2)) $(VIEW_SDC_DEPS) $(KIT_DIR)/kit.tcl
 	mkdir -p $(VIEW_FROM)/logs
-	BUILD_DIR=$(VIEW_FROM) VIEW_MODE=$(2) VIEW_CORNER=$(1) VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(rc_$(1)).spef VIEW_SDC=$$@ \
+	BUILD_DIR=$(VIEW_FROM) VIEW_MODE=$(2) VIEW_CORNER=$(1) VIEW_PROJECT_SDC=$(VIEW_SDC_$(2)) VIEW_SPEF=$(VIEWS)/$(DESIGN)_$(rc_$(1)).spef VIEW_SDC=$$@ \
 	  $$(PNR_CMD) scripts/handoff_sdc.tcl 2>&1 | tee $(VIEW_FROM)/logs/views_sdc_$(2)_$(1).log
 	test -s $$@
 endef
@@ -101,7 +107,7 @@ views-check: views
 	    --work $(VIEW_CHECKS)/lib_$$corner 2>&1 | tee $(VIEW_FROM)/logs/check_view_lib_$$corner.log || status=1; \
 	  for mode in $(VIEW_MODES); do \
 	    python3 scripts/check_view_sdc.py --handoff $(VIEWS)/$(DESIGN)_$${mode}_$$corner.sdc \
-	      --project constraints/$(DESIGN)_$$mode.sdc --corner $$corner --spef $(VIEWS)/$(DESIGN)_$$rc.spef \
+	      --project $$(case $$mode in func) echo $(VIEW_SDC_func);; *) echo $(VIEW_SDC_shift);; esac) --corner $$corner --spef $(VIEWS)/$(DESIGN)_$$rc.spef \
 	      --pnr "$(PNR_CMD)" --work $(VIEW_CHECKS)/sdc_$${mode}_$$corner \
 	      2>&1 | tee $(VIEW_FROM)/logs/check_view_sdc_$${mode}_$$corner.log || status=1; \
 	  done; \
