@@ -182,16 +182,23 @@ signoff: final eco views grade grade-views
 	$(MAKE) -k slot-check release-compare || status=1; \
 	exit $$status
 
-# The kit's DRC with its extra rules, once on the released layout. At this
-# size sign-off runs the main rules only, so a copy of the ECO configuration
-# turns the extra ones on and runs that check alone, in a folder of its own.
-DRC_EXTRA_CONFIG := $(BUILD)/eco/$(DESIGN)_eco_extra_rules.toml
-.PHONY: drc-extra-rules
-drc-extra-rules: eco
+# The kit's DRC with its extra rules, once on a released layout. At this size
+# sign-off runs the main rules only, so a copy of the layout's configuration
+# turns the extra ones on and runs that check alone, in a folder of its own:
+# make drc-extra-rules for release 1.1, make grade-drc-extra-rules for the
+# 130 MHz grade.
+DRC_EXTRA_NAME ?= $(DESIGN)_eco
+DRC_EXTRA_LAYOUT ?= eco
+DRC_EXTRA_CONFIG = $(BUILD)/eco/$(DRC_EXTRA_NAME)_extra_rules.toml
+.PHONY: drc-extra-rules grade-drc-extra-rules
+drc-extra-rules: $(DRC_EXTRA_LAYOUT)
 	mkdir -p $(dir $(DRC_EXTRA_CONFIG))
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN)_eco.toml >$(DRC_EXTRA_CONFIG)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DRC_EXTRA_NAME).toml >$(DRC_EXTRA_CONFIG)
 	grep -qx 'extra_rules = true' $(DRC_EXTRA_CONFIG)
-	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/$(DESIGN)_eco_extra_rules
+	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(BUILD)/signoff/$(DRC_EXTRA_NAME)_extra_rules
+
+grade-drc-extra-rules:
+	$(MAKE) drc-extra-rules DRC_EXTRA_NAME=$(GRADE_NAME) DRC_EXTRA_LAYOUT=grade
 
 clean:
 	rm -rf $(OUT) $(ECO_OUT) $(BUILD)/eco $(KIT_DIR) $(VIEWS) $(GRADE_OUT) $(BUILD)/grade_$(GRADE) $(GRADE_VIEWS)

@@ -6,9 +6,11 @@ no part in it and were given only the requirements and the plan. They worked
 concrete cases through it and reported only faults they could show. The
 first review gave DR-1 to DR-12, the second R2-1 to R2-6. The change of
 release 1.1 was reviewed in the same way, with the released interface as
-well, and gave ER-1 to ER-5. Each finding is covered by a testbench run
-(named by its plusargs), an assertion in the RTL, a layout run or a sign-off
-check.
+well, and gave ER-1 to ER-5. The 130 MHz grade of release 1.2 was reviewed
+with the released project and release 1.1's extracted sign-off timing, and
+gave SG-1 to SG-4. Each finding is covered by a testbench run (named by its
+plusargs), an assertion in the RTL, a layout run, a sign-off check or a
+check of the project's own.
 
 First review
 ------------
@@ -275,3 +277,108 @@ Release 1.1
      - Both configurations are recorded before the release commit, and the
        clean-checkout runs must match those records.
      - The record check of both release runs.
+
+Release 1.2: the 130 MHz grade
+------------------------------
+
+The Status column says what is in the project now and what runs at the
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 22 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - SG-1
+     - serious
+     - The pin placer can move pins from one netlist to the next. A grade
+       that copied its pins from 1.1-base rebuilt in the same run would pass
+       sign-off's ``frozen`` check by construction: a change in a shared
+       script or constraint that moved a pin of 1.1-base would move the
+       grade's with it, and neither would match the LEF that the chip holds.
+       A pending entry for a layer that the check does not compare would
+       leave the run open, never passing.
+     - The grade takes its pins from a committed reference of the slot of
+       release 1.1 (``flow/slot/dpc_slot.txt``: die area, pins with their
+       layers, shapes and order, TopMetal1 straps), which
+       ``scripts/slot_reference.py`` wrote from the released layout.
+       ``scripts/check_slot.py`` compares all three layouts with it.
+       ``frozen`` stays as a second check, with no pending entry. The locked
+       die-area goal is bounded from both sides.
+     - ``make slot-check`` on 1.1-base, released 1.1 and the grade.
+       ``make slot-cases``, in which ``tests/cases/slot_moved_pin.def`` (a
+       pin one track off) and ``slot_moved_strap.def`` (a strap one track
+       off) must fail. Sign-off ``frozen`` (pins, pin order, outline,
+       TopMetal1) and ``goals`` (die area 4,173,354 to 4,173,355 um2) on the
+       grade.
+     - Landed: the reference, the check and its cases. Both layouts of the
+       release 1.1 build (``runs/17``) pass, and all five slot cases give
+       their expected result. Run at release 1.2: the check on the grade's
+       layout, and sign-off of the grade.
+   * - SG-2
+     - serious
+     - Recording ``dpc`` and ``dpc_eco`` again at the release would make
+       their ``record`` checks compare the rebuild with itself. A record
+       also holds a slack only to within 2% of the period (0.174 ns), so a
+       refactored 115 MHz constraint set that moved a crossing bound would
+       go unseen.
+     - Only the grade is recorded at release 1.2, and the rows of release
+       1.1 stay in ``runs/signoff.csv``. Sign-off's effective constraints of
+       ``dpc`` and ``dpc_eco``, in both modes and at every corner, are
+       compared once with those of release 1.1 and the result is recorded.
+     - The ``record`` checks of ``dpc`` and ``dpc_eco`` against release
+       1.1's rows in ``runs/signoff.csv``. The comparison of sign-off's
+       ``effective.sdc`` of both configurations, modes ``func`` and
+       ``shift``, three corners, with release 1.1's, recorded in ``runs/``.
+     - Run at release 1.2: both.
+   * - SG-3
+     - serious
+     - The SRAM clock advance was chosen from the line buffers' inputs,
+       which had over 5 ns of setup to spare, but one aim served all 14 SRAM
+       clock pins. FIFO port A's ``A_DIN`` had +2.27 ns at 8.695 ns, about
+       +1.3 ns at 7.692 ns less up to 0.25 ns for Metal5 over the macros,
+       and the block's worst hold (+0.101 ns). An advance raised by 1.0 ns
+       would leave about +0.05 ns there, and port A cannot take a register
+       because of the 10-cycle record bound.
+     - The advance is a window per group of SRAM clock pins (line-buffer
+       ``A_CLK``, FIFO ``A_CLK``, FIFO ``B_CLK``), chosen from the slack on
+       both sides of the macros. The offset check judges each pin against
+       its group's window, and the specification's sentence on the inputs'
+       spare setup is corrected (``doc/spec.rst``, Clock structure).
+     - The SRAM clock offset check per group (``scripts/clock_offsets.tcl``
+       with the windows of ``flow/grade_130/settings.tcl``, in
+       ``make grade-checks``). Sign-off ``slack`` at the slow and fast
+       corners on the grade.
+     - Landed: the windows per group, read by the tree stage and the offset
+       check, and the grade's windows. Run at release 1.2: both checks on
+       the grade's layout.
+   * - SG-4
+     - serious
+     - The bench takes its period from the grade's generated
+       ``design.json``, which the lock does not cover, and nothing compared
+       it with the locked 7.692 ns. Left at 8.695 ns the bench prints 1,135,
+       every goal passes, and power, IR drop and current density are judged
+       at 79 mW instead of about 89 mW.
+     - The locked workload goal is held from both sides, 1,000 to 1,010
+       patches per 1,000 lines, since at 7.692 ns the link drains at most
+       1.0047 patches per line. ``scripts/grade_sources.py`` fails unless
+       the core clock's ``period_ns`` and ``target_ns`` are 7.692.
+     - Sign-off ``goals`` on the grade.
+       ``scripts/check_grade_sources_cases.sh``, in which
+       ``tests/cases/grade_sources_8695.json`` (a period of 8.695 ns) and
+       ``grade_sources_target.json`` (a target of 8.695 ns) must fail.
+     - Landed: the goal in ``signoff/dpc_130.limits.toml``, the script and
+       its cases, both of which it catches. Run at release 1.2: sign-off
+       ``goals`` on the grade.
+
+The review also left two points to the design. The specification's FIFO
+sizing and link-rate figures follow the ratio of the core and link clocks,
+and are now given for each grade (``doc/spec.rst``, Throughput and FIFO
+sizing). The grade's margin of 0.47% in link drain needs a stated tolerance
+between core_clk and link_clk, which ``doc/integration.rst`` gives under
+Speed grades.

@@ -8,11 +8,12 @@ neighbour bus passes from each copy to the next by abutment. Ports and
 registers are specified in ``doc/interface.rst`` and the design in
 ``doc/spec.rst``.
 
-These notes are for release 1.1. Its layout is built in two steps. The
-layout flow places spare cells in the base layers (1.1-base, ``build/dpc``),
-and a metal-only ECO on that base adds the patch FIFO high-water mark to the
-counter snapshot (``build/dpc_eco``). The ECO'd layout is the released one.
-Against release 1.0 the chip sees:
+These notes are for release 1.1, and for the 130 MHz grade that release 1.2
+adds in the same slot (Speed grades, at the end). The layout of release 1.1
+is built in two steps. The layout flow places spare cells in the base layers
+(1.1-base, ``build/dpc``), and a metal-only ECO on that base adds the patch
+FIFO high-water mark to the counter snapshot (``build/dpc_eco``). The ECO'd
+layout is the released one. Against release 1.0 the chip sees:
 
 - a new field in bits 12:9 of each copy's ring segment (Register ring, below),
 - 68 spare scan flops, which make every scan chain 8 or 9 flops longer and
@@ -567,6 +568,11 @@ dropped as late, which the late-drop counter shows. The stream itself is
 unchanged: no port, beat, packet or timing of the AXI4-Stream differs from
 release 1.0, so the link block needs no change.
 
+In the 130 MHz grade the link drains only 0.47% more than one patch per
+line, so a burst of records can fill the FIFO while ``m_axis_tready`` stays
+high (``doc/spec.rst``, FIFO sizing). A mark of 10 in that grade therefore
+does not by itself mean that the link block held the stream.
+
 The mark restarts at every configuration load, so a ring master that wants
 the peak over a period must capture before it raises ``ring_update``.
 ``doc/interface.rst`` (FIFO high-water mark) gives the exact behaviour, with
@@ -873,3 +879,108 @@ For the chip this means:
   ports,
 - the scan chain file stays that of the base build, and the test patterns
   must be generated again from the new netlist.
+
+Speed grades
+------------
+
+The block comes in two grades that fill the same slot of the chip. The
+115 MHz grade is release 1.1, the ECO'd layout that the notes above
+describe. The 130 MHz grade has the same function, release 1.1's RTL with
+the high-water mark, and is synthesized and laid out anew for a core_clk of
+7.692 ns (``doc/grade_130.rst``). Both grades run link_clk at 10 ns,
+ring_clk at 50 ns and scan shift at 25 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 115 MHz grade
+     - 130 MHz grade
+   * - core_clk period, setup uncertainty
+     - 8.695 ns, 0.261 ns
+     - 7.692 ns, 0.231 ns
+   * - test pins' budget in mission mode, a quarter of the period
+     - 2.174 ns
+     - 1.923 ns
+   * - netlist and layout
+     - ``build/dpc_eco``, the ECO on 1.1-base
+     - ``build/dpc_130``, synthesized and laid out on their own
+   * - views
+     - ``build/views/``, ``dpc*``
+     - ``build/views_130/``, ``dpc*`` (the top is ``dpc`` in both)
+   * - mission constraints
+     - ``constraints/dpc_func.sdc``
+     - ``constraints/dpc_130_func.sdc``
+   * - workload power, typical corner
+     - 79.04 mW (``runs/15``)
+     - about 89 mW (estimate)
+
+Each grade has its own netlist and layout, so its Liberty models, SPEF,
+hand-off SDC, clock insertion delays and timing at the ports are its own,
+and a chip timed with the views of one grade must be timed again for the
+other. The scan chain order (``scan_chains.txt`` of the grade's build) and
+the test patterns also belong to each grade. The power estimate scales the
+79.04 mW of 1.1-base by 8.695 / 7.692, which is high, because the link and
+ring domains keep their clocks. That is about 74 mA at 1.2 V, and the static
+IR drop grows with it from the 0.103% of 1.1-base, still far inside the 3%
+share. The grade's own figures are recorded with its sign-off
+(``doc/grade_130.rst``).
+
+The chip sees the same slot in both grades:
+
+- the outline and die area, 2,410.56 x 1,731.28 um,
+- every pin's name, direction, layer, shape and place, and the order of the
+  pins along each edge, so the pin table above holds for both grades,
+- the TopMetal1 straps, which are the supply pins, and so the feed points
+  where the chip's TopMetal2 crosses them,
+- every port budget in ns (Timing at the boundary), so that only the rest of
+  the period that is left to the chip shrinks at 130 MHz.
+
+The grade takes its pins and straps from a reference written from the
+released layout of 1.1 (``flow/slot/dpc_slot.txt``), and
+``make slot-check`` compares each layout with it.
+
+Between abutting copies of the 130 MHz grade the pass-through budgets leave
+more room than at 115 MHz. The lower copy's output is valid at the latest
+7.692 - 0.231 - 4.3 = 3.16 ns after its core_clk edge, and the upper copy
+takes it up to 4.3 ns after its own, so the upper copy's mean core_clk
+arrival may be up to about 1.14 ns earlier than the lower copy's, against
+0.16 ns at 115 MHz.
+
+Clock ratio
+~~~~~~~~~~~
+
+The link drains one patch per line only while a patch's 49 link cycles fit
+in the shortest line of 64 core cycles, 49 x T_link <= 64 x T_core, that is
+while f_link / f_core >= 49 / 64 = 0.765625.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 115 MHz grade
+     - 130 MHz grade
+   * - f_link / f_core at nominal
+     - 8.695 / 10 = 0.8695
+     - 7.692 / 10 = 0.7692
+   * - link drain, patches per line
+     - 1.1357 (bench: 1,135 per 1,000 lines)
+     - 1.0047
+   * - link_clk slow relative to core_clk, at most
+     - 11.9%
+     - 0.46%
+   * - core_clk fast relative to link_clk, at most
+     - 13.6%
+     - 0.47%
+
+At 115 MHz the margin is large, and any usual clock source meets it. The
+130 MHz grade needs the two clocks held to within 0.46% of their nominal
+ratio. A 0.5% down-spread of link_clk alone takes it 0.5% below nominal at
+the bottom of each sweep, where the link drains 0.9996 patches per line,
+less than one. Over a triangular sweep link_clk runs 0.25% slow on average
+and still drains 1.0022 patches per line, but that leaves only 0.21% for
+every other difference between the clocks. Both clocks should therefore come
+from one reference, or any spread should be applied to both alike, which
+keeps the ratio.

@@ -8,7 +8,10 @@ the blob and sends it to the link block on a 128-bit AXI4-Stream. The chip
 holds four copies, one per tap. The block is built flat in IHP SG13G2 with
 ten SRAM macros of the kit and about 30,000 standard cells (28,761 at the
 first synthesis with three crop engines, ``runs/01_engine_count.rst``), and
-closes core_clk at 115 MHz at the slow corner.
+closes core_clk at 115 MHz at the slow corner. The 130 MHz grade is a second
+layout of the same function in the same slot, with core_clk at 7.692 ns
+(``doc/grade_130.rst``). Figures that follow the core clock are given below
+for both grades.
 
 Port and register behaviour is specified in ``doc/interface.rst``, and the
 notes for chip integration are in ``doc/integration.rst``.
@@ -290,8 +293,8 @@ Clocks, modes and resets
      - Domain
    * - core_clk
      - west
-     - 8.695
-     - 0.261
+     - 8.695 (115 MHz), 7.692 (130 MHz)
+     - 0.261, 0.231
      - writers, banks, queue, engines, packer, FIFO port A, counters,
        pass-through, configuration copy
    * - link_clk
@@ -317,7 +320,7 @@ everywhere, and 5% OCV applies to cells and nets.
      - Clocks
      - Pins
    * - ``func``
-     - ``constraints/dpc_func.sdc``
+     - ``constraints/dpc_func.sdc``, ``constraints/dpc_130_func.sdc``
      - the three clocks above, asynchronous to each other
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
@@ -326,11 +329,18 @@ everywhere, and 5% OCV applies to cells and nets.
      - ``scan_en`` = 1, ``test_mode`` = 1, a quarter of the period on every
        port
 
-The layout flow reads ``constraints/dpc_flow.sdc``, which leaves
-``scan_en`` and ``test_mode`` free so that repair sees the shift paths and the
-reset bypass together with the mission paths. ``constraints/dpc_mission.sdc``
-holds what ``func`` and the flow share, and ``constraints/dpc_common.sdc``
-the derates, drivers and loads.
+The layout flow reads ``constraints/dpc_flow.sdc`` (``dpc_130_flow.sdc`` for
+the 130 MHz grade), which leaves ``scan_en`` and ``test_mode`` free so that
+repair sees the shift paths and the reset bypass together with the mission
+paths. The core period stands only in ``constraints/dpc_period.sdc`` and
+``constraints/dpc_130_period.sdc``. The mode and flow files of each grade read
+its period file and then the shared rules (``dpc_func_rules.sdc`` or
+``dpc_flow_rules.sdc``), which derive the core setup uncertainty, the crossing
+bounds, the test pins' budget and the core reset bound from it.
+``constraints/dpc_mission.sdc`` holds what ``func`` and the flow share, and
+``constraints/dpc_common.sdc`` the derates, drivers and loads. Both grades
+use ``constraints/dpc_shift.sdc``, because shift does not follow the core
+period.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -380,12 +390,54 @@ keeps hold at zero on these paths so that repair fixes it.
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The SRAMs read in 6.6 ns of the 8.695 ns period at the slow corner and need
-up to 1.05 ns of hold on their inputs (kit Liberty). Their clock pins (A_CLK
-of all ten macros and B_CLK of the four FIFO macros) are therefore clocked
-0.3 to 0.6 ns ahead of the mean register leaf of their clock, aiming at
-0.45 ns. This lends the read path time and shortens the hold fix on the
-inputs, whose setup has over 5 ns to spare.
+The SRAMs read in 6.6 ns at the slow corner, of a period of 8.695 ns at
+115 MHz and 7.692 ns at 130 MHz, and need up to 1.05 ns of hold on their
+inputs (kit Liberty). Their clock pins (A_CLK of all ten macros and B_CLK of
+the four FIFO macros) are therefore clocked ahead of the mean register leaf
+of their clock. The advance lends a macro's read path time and shortens the
+hold fix on its inputs, and it takes the same time from the setup of those
+inputs. It is therefore set for each group of clock pins, from the slack on
+both sides of its macros, as a window with an aim (``sram_advance`` in
+``flow/settings.tcl``, restated for the 130 MHz grade in
+``flow/grade_130/settings.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 16 38
+
+   * - Group
+     - Pins
+     - 115 MHz, min / aim / max (ns)
+     - 130 MHz, min / aim / max (ns)
+     - Setup of the macros' inputs
+   * - line buffers, A_CLK
+     - 6
+     - 0.30 / 0.45 / 0.60
+     - 0.45 / 0.60 / 0.75
+     - over 5 ns to spare at both periods
+   * - FIFO port A, A_CLK
+     - 4
+     - 0.30 / 0.45 / 0.60
+     - 0.30 / 0.40 / 0.50
+     - ``A_DIN`` +2.27 ns at 8.695 ns, about +1.3 ns at 7.692 ns less up to
+       0.25 ns for the Metal5 wires over the macros
+   * - FIFO port B, B_CLK
+     - 4
+     - 0.30 / 0.45 / 0.60
+     - 0.30 / 0.45 / 0.60
+     - over 5 ns to spare on link_clk
+
+Only the line buffers' inputs and port B's have over 5 ns of setup to spare
+(+6.73 and +5.61 ns in the sign-off of release 1.1, ``runs/17``). The line
+buffers' read path binds the 130 MHz grade, so that grade raises their
+window by 0.15 ns. Port A only writes, so its advance lends no read path
+anything. Its ``A_DIN`` pins are driven from the engines with no register
+between, which the 10-cycle record bound leaves no room for, and they have
+the block's worst hold slack (+0.101 ns at the fast corner). Their window
+therefore ends at 0.50 ns in the 130 MHz grade, and their hold is left to
+hold repair. Port B's clock and its read into the stream output keep the
+period of link_clk, so its window is the same in both grades. The figures
+behind each window are in ``doc/grade_130.rst``.
 
 The clock tree stage (``flow/cts.tcl``) takes the 14 SRAM clock pins off the
 clock nets, builds the register trees without them, and then hangs each pin
@@ -393,18 +445,18 @@ on an early tap of its own clock's tree, above every clock gate. A buffer
 beside the tap drives the wire to the macro. Each pin is tried on the six
 taps whose arrival comes nearest the aim, with that buffer alone and with a
 second buffer beside the clock pin, and keeps the try whose measured offset
-comes nearest 0.45 ns among those with a clock slew of at most 0.15 ns at
-the slow corner. A pin that ends outside the window, because later taps
-loaded its net, is placed again. Every cell that drives a clock net is then
-frozen, so that timing repair cannot move the offsets.
+comes nearest its group's aim among those with a clock slew of at most
+0.15 ns at the slow corner. A pin that ends outside its window, because
+later taps loaded its net, is placed again. Every cell that drives a clock
+net is then frozen, so that timing repair cannot move the offsets.
 
 The trees use sg13g2_buf_16 and sg13g2_buf_8 only, with at most 8 sinks per
-leaf buffer and a skew bound of 0.15 ns. Leaves of sg13g2_buf_2 reached
-112 ps of slew and added about 0.1 ns of latency (``runs/03``). Only the root
-nets take the tree's double-spaced rule, and the SRAM clock wires route at
-the default rule. With the rule on more levels, trunks and stubs overflowed
-the vertical tracks at the SRAM pin rows by one or two
-(``runs/04_pin_row_overflow.rst``).
+leaf buffer and a skew bound of 0.15 ns (1.7% of the core period at
+115 MHz, 2.0% at 130 MHz). Leaves of sg13g2_buf_2 reached 112 ps of slew and
+added about 0.1 ns of latency (``runs/03``). Only the root nets take the
+tree's double-spaced rule, and the SRAM clock wires route at the default
+rule. With the rule on more levels, trunks and stubs overflowed the vertical
+tracks at the SRAM pin rows by one or two (``runs/04_pin_row_overflow.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -426,13 +478,19 @@ the vertical tracks at the SRAM pin rows by one or two
      - fast
      - placement estimate
      - 0.10 to 0.22
+   * - release 1.1, released layout, ``runs/17``
+     - slow
+     - extracted
+     - 0.35 to 0.49
 
-The window is judged at the slow corner, by the clock tree stage, which fails
-outside it, and by the clock offset check in ``mk/checks.mk``. At the fast
-corner every delay of the tree shrinks, and the offsets shrink with the
-latency, to about half. We expect this and accept it. The read path binds
-only at the slow corner, where the offset lends it time. At the fast corner
-the SRAM access is far shorter, and setup had +3.32 ns of slack in the run of
+Each pin's window is judged at the slow corner, by the clock tree stage,
+which fails outside it, and by the clock offset check
+(``scripts/clock_offsets.tcl``, ``make clock-offsets``), which takes the
+windows from the settings of the layout's grade. At the fast corner every
+delay of the tree shrinks, and the offsets shrink with the latency, to about
+half. We expect this and accept it. The read path binds only at the slow
+corner, where the offset lends it time. At the fast corner the SRAM access
+is far shorter, and setup had +3.32 ns of slack in the run of
 ``runs/04`` trial e (estimated from the global routes). Hold into the SRAM
 inputs is repaired at the fast corner with the offsets as they are there, so
 the smaller offset costs hold buffers and not a failure (fast hold +0.043 ns
@@ -526,6 +584,10 @@ is driven by sg13g2_buf_4 and every output sees 10 fF.
      - 25% of the period
      - 25% of the period
 
+The budgets in ns are the same in both grades. Only the test pins' quarter
+of the period follows the core clock: 2.174 ns at 115 MHz and 1.923 ns at
+130 MHz in mode ``func`` and in the layout flow, and 10 ns in ``shift``.
+
 Every output leaves from a register (``rec_ready``, ``rec_line0``,
 ``pt_out_*``, ``m_axis_*``, ``ring_dout``), so the record budget also gives
 the detector a registered ready. Inputs reach their first register through at
@@ -590,9 +652,11 @@ The outline is fixed in ``flow/settings.tcl`` (``core_size``) from commit
 ``818218f`` on, so later netlists move neither the outline nor the macros.
 The pins stay on their edges and within their ranges, but the pin placer may
 shift them along the edge from one netlist to the next, so the chip takes
-their positions from the released LEF. The floorplan
-reports the utilization of each netlist against it (52.0% at the RTL freeze,
-commit ``3aad8c4``).
+their positions from the released LEF. The 130 MHz grade takes every pin
+from the slot reference of release 1.1 (``flow/slot/dpc_slot.txt``) instead
+of the pin placer, so that its pins are those of the released LEF. The
+floorplan reports the utilization of each netlist against it (52.0% at the
+RTL freeze, commit ``3aad8c4``).
 
 Placement
 ~~~~~~~~~
@@ -770,27 +834,40 @@ apart, and ``m_axis_tready`` is high.
   1,000 patches per 1,000 lines (``runs/01``). With two engines one can read
   while the other waits, and the read slot stays busy in both halves of the
   line.
-- The FIFO write port then sets the limit. It takes 64 beats per 64-cycle
-  line, and a patch is 49 beats, so it writes 64 / 49 = 1.31 patches per
-  line.
-- The link drains 49 beats in 490 ns against a line of at least
-  64 x 8.695 = 556.5 ns, so it sustains 556.5 / 490 = 1.13 patches per line,
-  above the goal of one.
+- On the core side the FIFO write port then sets the limit. It takes 64
+  beats per 64-cycle line, and a patch is 49 beats, so it writes
+  64 / 49 = 1.31 patches per line in either grade.
+- The link drains a patch, 49 beats of 10 ns, in 490 ns. At 115 MHz a line
+  is at least 64 x 8.695 = 556.5 ns, so the link sustains
+  556.5 / 490 = 1.13 patches per line. At 130 MHz a line is at least
+  64 x 7.692 = 492.3 ns, so the link sustains at most
+  492.3 / 490 = 1.0047 patches per line, 0.47% above the goal of one. The
+  link sets the limit in both grades.
 - Three patches offered in two lines need 3 x 49 = 147 write cycles against
   2 x 64 = 128, so the third of a burst finishes 19 cycles into the third
   line. Over the 16 lines of a burst this delay grows to
-  8 x 19 = 152 cycles, or 2.4 lines.
+  8 x 19 = 152 cycles, or 2.4 lines. These counts are in core cycles and
+  hold in both grades.
 - A record arrives at most 4 lines after its bottom row, and its late limit
   is bottom row + 15, so it can wait 11 lines. The 2.4 lines of a burst
   stay well inside that margin.
 
 The workload run offers three records per two lines and prints
 ``FIGURE patches_per_kline``, the patches delivered per 1,000 lines in steady
-state, with a goal of at least 1,000. The link limits it near 1,130, and
-two and three engines gave 1,135 (``runs/01``). The
-burst run offers three records per two lines for 16 lines and then none for
-8, each record 4 lines after its bottom row, and prints
-``FIGURE burst_late_drops``, with a goal of 0.
+state, with a goal of at least 1,000. At 115 MHz the link limits it near
+1,130, and two and three engines gave 1,135 (``runs/01``). At 130 MHz the
+link limits it to 1,004.7. The run counts whole packets over 400 lines, 401
+or 402 at that rate, so it can print only 1,003 or 1,005 there. The 130 MHz
+grade's locked goal therefore also has an upper bound of 1,010, which a
+bench run at the 115 MHz period (1,135) fails. The burst run offers three
+records per two lines for 16 lines and then none for 8, each record 4 lines
+after its bottom row, and prints ``FIGURE burst_late_drops``, with a goal
+of 0.
+
+.. figure from the grade's bench run
+
+At 130 MHz the bench at ``+period_ns=7.692`` gives 1,005 patches per 1,000
+lines (``+test=workload``) and no late drop (``+test=burst``).
 
 Late limit
 ~~~~~~~~~~
@@ -862,17 +939,31 @@ The FIFO holds floor(512 / 49) = 10 slots of 49 beats, using 490 of the 512
 beats. Ten slots fit the 4-bit counts, since reserved minus read never
 exceeds 10 of 16.
 
-In the burst run, 16 lines at 1.5 records per line offer 24 records. The
-link drains 16 x 1.13 = 18 patches in the same lines, so about 6 patches
-wait at the end of the burst. With up to ``NUM_ENGINES`` patches being
-written, at most about 6 + 3 = 9 of the 10 slots are in use with three
+In the burst run, 16 lines at 1.5 records per line offer 24 records. At
+115 MHz the link drains 16 x 1.13 = 18 patches in the same lines, so about 6
+patches wait at the end of the burst. With up to ``NUM_ENGINES`` patches
+being written, at most about 6 + 3 = 9 of the 10 slots are in use with three
 engines. The FIFO therefore never holds back a dispatch in the burst run,
 which gave no late drops (``runs/01``). The 8 idle lines drain 9 patches,
 which empties it before the next burst.
 
-In the workload run the offered rate is above the link rate, so the FIFO and
-then the queue fill, and records beyond the link rate are dropped as late.
-That run measures the delivered rate, not the drops.
+At 130 MHz the link drains 16 x 1.0047 = 16.1 patches in the 16 lines, so
+24 - 16.1 = 7.9, about 8 patches, wait at the end of the burst, and the same
+count gives about 8 + 3 = 11 slots, one more than the FIFO holds. In that
+grade the FIFO can therefore be full near the end of a burst, and a dispatch
+then waits until the link frees a slot, which it does every 490 ns. With one
+patch over, a record that finds the FIFO full is dispatched about one line
+later. Together with the 2.4 lines of the write port that stays well inside
+the 11 lines of late margin, so no record goes late. The 8 idle lines drain
+8 x 1.0047 = 8.04 patches, about as many as wait. Over a whole burst period
+of 24 lines the link drains 24 x 1.0047 = 24.1 patches against 24 offered,
+so what is left at the end of a burst does not grow from one burst to the
+next.
+
+In the workload run the offered rate, 1.5 patches per line, is above the
+link rate of either grade, so the FIFO and then the queue fill, and records
+beyond the link rate are dropped as late. That run measures the delivered
+rate, not the drops.
 
 Special cases
 -------------
@@ -1044,7 +1135,9 @@ the next record. Two and three engines deliver the same 1,135, the link's
 rate of 1.13 patches per line derived under Throughput. We therefore set
 ``NUM_ENGINES`` to 3, the value nearest 30,000 cells, and it is the default
 in ``rtl/dpc.sv`` and the ``Makefile``. The third engine adds about 4,600
-cells and no throughput in these two runs.
+cells and no throughput in these two runs. The count was chosen at 115 MHz
+and is kept in the 130 MHz grade, where the link's 1.0047 patches per line
+sets the workload figure.
 
 The registers are about 50% above the 5,700 that the plan expected. The
 three row slots of each engine (3 x 3 x 128 bits) and the queue
@@ -1055,7 +1148,11 @@ Verification
 
 The testbench (``tb/dpc_tb.sv``) is written from this specification and
 ``doc/interface.rst``, and checks the block against the reference model in
-``model/dpc_model_pkg.sv``. Its runs are selected by plusargs.
+``model/dpc_model_pkg.sv``. Its runs are selected by plusargs. The core
+period comes from ``+period_ns``, which make takes from the design file:
+8.695 ns from ``design.json`` and 7.692 ns from the 130 MHz grade's copy,
+which ``scripts/grade_sources.py`` writes and checks against the grade's
+locked limits.
 
 .. list-table::
    :header-rows: 1
@@ -1150,10 +1247,10 @@ the mark to its range, to the slots that port activity allows, and to its
 earlier snapshots.
 
 The line counter wraps only after 65,536 lines, at least 36.5 ms of core
-time, so the wrap is reached by one run alone. The records run carries on
-with lines every 64 cycles and no records up to line 65488, with the link and
-ring clocks stopped and the pass-through idle to save simulation time. Around
-the wrap it then sends:
+time at 115 MHz and 32.3 ms at 130 MHz, so the wrap is reached by one run
+alone. The records run carries on with lines every 64 cycles and no records
+up to line 65488, with the link and ring clocks stopped and the
+pass-through idle to save simulation time. Around the wrap it then sends:
 
 - records on rows 65485 to 65535 and 0 to 20, and the windows of bottom rows
   0 to 14 reach back across the wrap
@@ -1174,7 +1271,9 @@ that has already failed skips it.
 
 The block is one level, ``dpc``, placed flat. ``signoff/dpc.toml`` includes the
 locked ``signoff/dpc.limits.toml``, and sign-off's timing is already flat, so
-no separate flat-timing script is needed. Modes are ``func`` and ``shift``,
+no separate flat-timing script is needed. The 130 MHz grade has its own
+configuration, ``signoff/dpc_130.toml``, which includes the locked
+``signoff/dpc_130.limits.toml``. Modes are ``func`` and ``shift``,
 corners the kit's slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. What
 sign-off does not measure is left to the project's own scripts in
 ``scripts/``: utilization and outline, pin sides, macro orientation and

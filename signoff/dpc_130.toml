@@ -102,6 +102,13 @@ from = ["u_counters.snap_data"]
 to = ["u_ring.segment"]
 reason = "snapshot held by the core until the request drops, and loaded into the segment only on the synchronized acknowledge"
 
+# The mark's snapshot copy, synthesized from the changed RTL in this grade.
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snap_high_water"]
+to = ["u_ring.segment"]
+reason = "snapshot copy of the high-water mark, loaded with the counter snapshot and held until the request drops, and loaded into segment bits 12:9 only on the synchronized acknowledge"
+
 # SCAN CELLS
 [[allow]]
 what = "latch"

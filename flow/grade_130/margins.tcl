@@ -18,13 +18,14 @@ set hold_margin 0.10
 
 # REPAIR TARGETS
 # The binding SRAM reads (A_DOUT into bank_word) sit under both bands at
-# 7.692 ns, and no repair lifts them past the macro's clock-to-output. At
-# global route, sizing took them from +0.53 to +0.72 ns in its first pass;
-# the rest of a repair to the 0.80 ns band resized 2,384 gates and added 275
-# buffers for no gain, and left the east column one track over. The same
-# reads gain about 0.3 ns from the global-route estimate to extraction
-# (1.1: +1.303 to +1.599 ns). Setup is repaired to 0.60 ns at both stages;
-# the bands above still judge each stage.
+# 7.692 ns, and no repair lifts them past the macro's clock-to-output, so the
+# tree stage repairs setup to 0.60 ns. At global route the estimate read the
+# sorted insert (into u_dispatch.u_queue) at +0.148 ns, which sign-off's
+# extraction put at +1.359 ns, and the reads at +0.53 ns (+0.719 extracted).
+# A repair there to 0.60 ns resized 1,153 gates and buffered 150 nets, and
+# left the east column beside the FIFO one or two tracks over, with a full
+# reroute too. Global route repairs setup only where the estimate reads under
+# 0.10 ns; the bands above still judge each stage.
 set repair_setup_cts 0.60
 set repair_setup_groute 0.10
 
