@@ -66,7 +66,12 @@ GRADE_VIEWS := $(BUILD)/views_$(GRADE)
 GRADE_VIEW_VARS = VIEW_FROM=$(GRADE_OUT) VIEWS=$(GRADE_VIEWS) VIEW_SDC_func=constraints/$(GRADE_NAME)_func.sdc \
   VIEW_SDC_DEPS="$(SIGNOFF_SDC) $(FLOW_SDC_FILES) $(GRADE_SDC)"
 
-.PHONY: grade-views grade-views-check
+.PHONY: grade-views grade-views-check grade-picture
+# The committed picture of the grade's routed layout, beside release 1.1's.
+grade-picture: $(GRADE_OUT)/final.odb
+	PICTURE_DEF=$(GRADE_OUT)/final.def PICTURE_PNG=doc/images/layout_130.png QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+
 grade-views: $(GRADE_SRC)/design.json
 	$(MAKE) views $(GRADE_VARS) $(GRADE_VIEW_VARS)
 
