@@ -914,18 +914,20 @@ ring_clk at 50 ns and scan shift at 25 MHz.
      - ``constraints/dpc_130_func.sdc``
    * - workload power, typical corner
      - 79.04 mW (``runs/15``)
-     - about 89 mW (estimate)
+     - 79.43 mW (``runs/18``)
 
 Each grade has its own netlist and layout, so its Liberty models, SPEF,
 hand-off SDC, clock insertion delays and timing at the ports are its own,
 and a chip timed with the views of one grade must be timed again for the
 other. The scan chain order (``scan_chains.txt`` of the grade's build) and
-the test patterns also belong to each grade. The power estimate scales the
-79.04 mW of 1.1-base by 8.695 / 7.692, which is high, because the link and
-ring domains keep their clocks. That is about 74 mA at 1.2 V, and the static
-IR drop grows with it from the 0.103% of 1.1-base, still far inside the 3%
-share. The grade's own figures are recorded with its sign-off
-(``doc/grade_130.rst``).
+the test patterns also belong to each grade. The grade's workload power,
+from sign-off's power check of ``signoff/dpc_130.toml`` on the recorded run
+(``runs/18``), is 79.43 mW at the typical corner, 40.5 mW of it in the SRAMs
+and 11.4 mW in the clock trees: 0.5% over 1.1-base, far less than the ratio
+of the core periods (13%), because the workload moves the same data through
+the SRAMs and the link, and link_clk and ring_clk keep their clocks. That is
+about 66 mA at 1.2 V, and the static IR drop of the grade is 0.087% (VDD)
+at the same feed points, inside the 3% share.
 
 The chip sees the same slot in both grades:
 

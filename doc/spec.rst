@@ -864,10 +864,9 @@ records per two lines for 16 lines and then none for 8, each record 4 lines
 after its bottom row, and prints ``FIGURE burst_late_drops``, with a goal
 of 0.
 
-.. figure from the grade's bench run
-
 At 130 MHz the bench at ``+period_ns=7.692`` gives 1,005 patches per 1,000
-lines (``+test=workload``) and no late drop (``+test=burst``).
+lines (``+test=workload``) and no late drop (``+test=burst``), in sign-off's
+bench check of ``signoff/dpc_130.toml`` on the recorded run (``runs/18``).
 
 Late limit
 ~~~~~~~~~~

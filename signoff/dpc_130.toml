@@ -29,8 +29,9 @@ lef = [
 ]
 
 # DECKS
-# Above 10,000 cells a release runs the main rules only. The extra rules ran
-# in full on the layout of commit e861a01 and found nothing (runs/06).
+# Above 10,000 cells a release runs the main rules only. The extra rules run
+# in full once on this layout, by make grade-drc-extra-rules; runs/18 gives
+# where and what they found.
 [decks]
 extra_rules = false
 

@@ -41,8 +41,9 @@ lef = [
 ]
 
 # DECKS
-# Above 10,000 cells a release runs the main rules only. The extra rules ran
-# in full on the layout of commit e861a01 and found nothing (runs/06).
+# Above 10,000 cells a release runs the main rules only. The extra rules last
+# ran in full on the released layout of 1.1 (commit 17a0fad, make
+# drc-extra-rules) and found nothing (runs/17).
 [decks]
 extra_rules = false
 
