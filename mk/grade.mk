@@ -92,6 +92,18 @@ release-compare-cases:
 	scripts/expect_case.sh tests/cases/release_compare_changed python3 scripts/release_compare.py \
 	  --build tests/cases/release_compare_changed/build --manifest tests/cases/release_compare_changed/manifest.sha256
 
+# Worst slack by path class and clock from sign-off's endpoint tables, for
+# the run records; its cases are seen to fail on unreadable tables.
+.PHONY: timing-summary timing-summary-cases
+TIMING_TABLES ?= $(wildcard $(BUILD)/signoff/$(GRADE_NAME)/timing/*/*/sta.tsv)
+timing-summary:
+	python3 scripts/timing_summary.py $(TIMING_TABLES)
+
+timing-summary-cases:
+	for case in tests/cases/timing_summary_*.tsv; do \
+	  scripts/expect_case.sh $$case python3 scripts/timing_summary.py $$case || exit 1; \
+	done
+
 .PHONY: grade-sources-cases
 grade-sources-cases:
 	scripts/check_grade_sources_cases.sh
