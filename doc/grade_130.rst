@@ -377,4 +377,16 @@ shift with ``constraints/dpc_shift.sdc`` as it stands.
 Results
 -------
 
-The grade's figures are recorded in ``runs/18_grade_130.rst``.
+The grade's recorded sign-off (``signoff run signoff/dpc_130.toml --record``
+on the build of commit ``f2ff8f1``) gave ``SIGNOFF PASS dpc_130: 31
+passed``. Its worst setup is the line buffers' SRAM read, +0.719 ns
+(``u_diff_odd`` ``A_DOUT[63]`` into ``bank_word[383]``), with the line
+buffers' clocks 0.468 to 0.600 ns ahead; next come ``rec_valid`` into
+``u_dispatch.rec_ready`` (+0.983 ns), the sorted insert (+1.360 ns) and the
+FIFO's port A ``A_DIN`` (+1.396 ns), whose clocks are 0.314 to 0.482 ns
+ahead. The worst hold is +0.083 ns (a line buffer's ``A_DIN``, fast corner,
+both modes) and the worst removal +0.107 ns (``core_rst_n``, mode
+``shift``). The guard bands held (no endpoint meeting the global-route band
+failed after extraction, worst +0.698 ns), and so did the RC fit's delay part
+(worst +1.19%). Every figure beside 1.1-base's is in
+``runs/18_grade_130.rst``.

@@ -924,8 +924,10 @@ the test patterns also belong to each grade. The grade's workload power,
 from sign-off's power check of ``signoff/dpc_130.toml`` on the recorded run
 (``runs/18``), is 79.43 mW at the typical corner, 40.5 mW of it in the SRAMs
 and 11.4 mW in the clock trees: 0.5% over 1.1-base, far less than the ratio
-of the core periods (13%), because the workload moves the same data through
-the SRAMs and the link, and link_clk and ring_clk keep their clocks. That is
+of the core periods (13%). The link limits the grade's workload run to 1,005
+patches per 1,000 lines against 1,135, so its SRAMs draw less (40.5 against
+42.6 mW) while its clock trees and registers draw more, and link_clk and
+ring_clk keep their clocks. That is
 about 66 mA at 1.2 V, and the static IR drop of the grade is 0.087% (VDD)
 at the same feed points, inside the 3% share.
 

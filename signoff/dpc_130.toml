@@ -29,9 +29,9 @@ lef = [
 ]
 
 # DECKS
-# Above 10,000 cells a release runs the main rules only. The extra rules run
-# in full once on this layout, by make grade-drc-extra-rules; runs/18 gives
-# where and what they found.
+# Above 10,000 cells a release runs the main rules only. The extra rules ran
+# in full on this layout (commit f2ff8f1's build, make grade-drc-extra-rules)
+# and found nothing (runs/18).
 [decks]
 extra_rules = false
 
