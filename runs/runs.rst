@@ -181,5 +181,36 @@ counts cells and macros over the core.
      - pass (main rules; extra rules on the released layout)
      - 58.0%
      - ``17_release_1_1``
+   * - ``dd25921`` (working tree)
+     - 3
+     - 130 MHz grade, global route with setup repaired to 0.60 ns (two
+       runs, not routed further)
+     - not recorded
+     -
+     - +0.072 (stream outputs, after hold repair)
+     - 1 to 2 (east column beside the FIFO)
+     -
+     -
+     - ``18_grade_130``
+   * - ``dd25921``
+     - 3
+     - 130 MHz grade, sign-off (failed ``crossings`` only)
+     - +0.720 (core_clk)
+     - 0
+     - +0.083 (removal +0.107)
+     - 0
+     - pass (main rules)
+     - 58.0%
+     - ``18_grade_130``
+   * - ``f2ff8f1``
+     - 3
+     - 130 MHz grade (sign-off pass, recorded; extra DRC rules pass)
+     - +0.720 (core_clk)
+     - 0
+     - +0.083 (removal +0.107)
+     - 0
+     - pass (main and extra rules)
+     - 58.0%
+     - ``18_grade_130``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.
