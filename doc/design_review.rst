@@ -316,10 +316,10 @@ release.
        off) must fail. Sign-off ``frozen`` (pins, pin order, outline,
        TopMetal1) and ``goals`` (die area 4,173,354 to 4,173,355 um2) on the
        grade.
-     - Landed: the reference, the check and its cases. Both layouts of the
-       release 1.1 build (``runs/17``) pass, and all five slot cases give
-       their expected result. Run at release 1.2: the check on the grade's
-       layout, and sign-off of the grade.
+     - Landed and run: the reference, the check and its cases (all five
+       give their expected result). ``make slot-check`` passed on 1.1-base,
+       the released 1.1 and the grade, and the grade's sign-off passed
+       ``frozen`` and ``goals`` (``runs/18``).
    * - SG-2
      - serious
      - Recording ``dpc`` and ``dpc_eco`` again at the release would make
@@ -354,9 +354,11 @@ release.
        with the windows of ``flow/grade_130/settings.tcl``, in
        ``make grade-checks``). Sign-off ``slack`` at the slow and fast
        corners on the grade.
-     - Landed: the windows per group, read by the tree stage and the offset
-       check, and the grade's windows. Run at release 1.2: both checks on
-       the grade's layout.
+     - Landed and run: on the grade's layout every SRAM clock pin lies in
+       its group's window (line buffers 0.468 to 0.600 ns, FIFO ``A_CLK``
+       0.314 to 0.482 ns, ``B_CLK`` 0.381 to 0.436 ns), and sign-off
+       ``slack`` passed (setup +0.719 ns, ``A_DIN`` setup +1.396 ns, hold
+       +0.083 ns) (``runs/18``).
    * - SG-4
      - serious
      - The bench takes its period from the grade's generated
@@ -372,9 +374,11 @@ release.
        ``scripts/check_grade_sources_cases.sh``, in which
        ``tests/cases/grade_sources_8695.json`` (a period of 8.695 ns) and
        ``grade_sources_target.json`` (a target of 8.695 ns) must fail.
-     - Landed: the goal in ``signoff/dpc_130.limits.toml``, the script and
-       its cases, both of which it catches. Run at release 1.2: sign-off
-       ``goals`` on the grade.
+     - Landed and run: the goal in ``signoff/dpc_130.limits.toml``, the
+       script and its cases, both of which it catches. Sign-off ``goals``
+       on the grade passed with 1,005 patches per 1,000 lines, the bench's
+       runs at 7.692 ns; the grade's power at that period is 79.43 mW, not
+       the 89 mW that the finding estimated (``runs/18``).
 
 The review also left two points to the design. The specification's FIFO
 sizing and link-rate figures follow the ratio of the core and link clocks,

@@ -16,6 +16,17 @@ runs their checks after the sign-off of the released layout. Each corner is
 written in a session of its own, because with several corners loaded the
 fast view takes the slow corner's clock-to-output delays.
 
+The 130 MHz grade (``doc/grade_130.rst``) has views of its own, written by
+``make grade-views`` from its own database (``build/dpc_130``) into
+``build/views_130/`` with the grade's mode ``func`` constraints
+(``constraints/dpc_130_func.sdc``), and held to that layout by
+``make grade-views-check`` with the same checks. The files have the same
+names and the top is ``dpc`` in both grades. On the grade's recorded build
+(``runs/18_grade_130.rst``) all 13 checks passed: the GDS, LEF, netlist and
+SPEF checks, and at each corner the timing model (every interface within
+-1.5 to +0.2 ps of the flat block, limit 10 ps) and both modes' hand-off SDC
+(0.00 ps apart).
+
 Views
 -----
 
