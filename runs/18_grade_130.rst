@@ -331,3 +331,48 @@ beside the recorded run and took 75 minutes:
 
 No rule found a marker. Density was not checked, as on release 1.1: it is
 left to the chip's fill.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``501c894``. It was cloned into an empty folder, with
+``build/`` a link to an empty folder, and ``make signoff THREADS=8`` ran
+there: the whole flow from synthesis for 1.1-base, the ECO, the
+grade, both grades' views, sign-off of the three configurations, the
+project's checks on each layout, the views' checks of both grades, the slot
+check and the comparison with release 1.1, 111 minutes. Its outputs are
+``runs/signoff_501c894.txt``, ``runs/signoff_501c894_eco.txt``,
+``runs/signoff_501c894_130.txt`` and ``runs/release_compare_501c894.txt``.
+
+::
+
+   make signoff, 1.1-base:  SIGNOFF PASS dpc: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   make signoff, released:  SIGNOFF PASS dpc_eco: 32 passed; not applicable: rebuilt, levels
+   make signoff, grade:     SIGNOFF PASS dpc_130: 32 passed; not applicable: rebuilt, levels
+
+The ``record`` check of each configuration passed (17 of 17 figures): those
+of ``dpc`` and ``dpc_eco`` against release 1.1's rows in
+``runs/signoff.csv``, which this release does not write again, and that of
+``dpc_130`` against the grade's recorded run. The first of the three runs
+did not compare the lock (``lock`` not applicable), because the clone's
+folder had no lock folder beside it; one was linked there before the second
+run, and the lock check passed on ``dpc_eco`` and ``dpc_130`` in the same
+clone and on all three release runs below.
+
+The layouts of the clean checkout equal those of the recorded build: the
+final DEFs and netlists of 1.1-base, the released 1.1 and the grade, and
+the grade's Liberty views, have the same hashes. ``make release-compare``
+found the final DEFs and netlists of 1.1-base and the released 1.1, and
+sign-off's ``effective.sdc`` of ``dpc`` and ``dpc_eco`` in modes ``func``
+and ``shift`` at all three corners, equal to release 1.1's (16 of 16 files
+against ``runs/release_1_1.sha256``). ``make slot-check`` found all three
+layouts equal to the slot reference.
+
+The project's checks gave the figures of the tables above on each layout:
+scan shift, the four-state reset, the SRAM clock offsets in each grade's
+windows, the grid's current density and the guard bands passed, and the RC
+check failed only in capacitance (47.4% of 7,757 nets on 1.1-base, 47.4% of
+7,806 on the released 1.1, 48.5% of 8,000 on the grade), which
+``signoff/pending`` lists. Sign-off does not run that check, so the verdicts
+do not show it, and ``make signoff`` ends with an error from it. All 26 view
+checks passed, 13 on each grade's views.
