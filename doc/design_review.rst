@@ -335,7 +335,11 @@ release.
        1.1's rows in ``runs/signoff.csv``. The comparison of sign-off's
        ``effective.sdc`` of both configurations, modes ``func`` and
        ``shift``, three corners, with release 1.1's, recorded in ``runs/``.
-     - Run at release 1.2: both.
+     - Run at release 1.2 (``runs/18``): the ``record`` checks of ``dpc``
+       and ``dpc_eco`` passed against release 1.1's rows in ``make
+       signoff`` on a clean checkout of ``501c894`` and in both release
+       runs, and ``make release-compare`` found all 12 ``effective.sdc``
+       files, and 1.1's final DEFs and netlists, equal to release 1.1's.
    * - SG-3
      - serious
      - The SRAM clock advance was chosen from the line buffers' inputs,

@@ -376,3 +376,30 @@ check failed only in capacitance (47.4% of 7,757 nets on 1.1-base, 47.4% of
 ``signoff/pending`` lists. Sign-off does not run that check, so the verdicts
 do not show it, and ``make signoff`` ends with an error from it. All 26 view
 checks passed, 13 on each grade's views.
+
+Then ``signoff run signoff/dpc.toml --release``, ``signoff run
+signoff/dpc_eco.toml --release`` and ``signoff run signoff/dpc_130.toml
+--release`` ran in turn on the same build, 26, 35 and 35 minutes:
+
+::
+
+   --release, 1.1-base:  SIGNOFF PASS dpc: 31 passed; not applicable: frozen, rebuilt, levels
+   --release, released:  SIGNOFF PASS dpc_eco: 32 passed; not applicable: rebuilt, levels
+   --release, grade:     SIGNOFF PASS dpc_130: 32 passed; not applicable: rebuilt, levels
+
+Every ``record`` check passed (17 of 17), and so did every ``lock`` check.
+The release runs list nothing as open. They left out the kit's extra DRC
+rules, as a release above 10,000 cells does; those ran once on each grade's
+released layout (``runs/17`` and above). The outputs are
+``runs/signoff_501c894_release.txt``,
+``runs/signoff_501c894_eco_release.txt`` and
+``runs/signoff_501c894_130_release.txt``. The bench's twelve runs took 52 to
+78 s across the six runs of the release.
+
+Open at the release
+-------------------
+
+- The capacitance part of the RC fit on both grades (``rc_fit_capacitance``
+  in ``signoff/pending``, ``runs/10``).
+- The density rules, which the chip's fill must meet
+  (``doc/integration.rst``).

@@ -212,5 +212,15 @@ counts cells and macros over the core.
      - pass (main and extra rules)
      - 58.0%
      - ``18_grade_130``
+   * - ``501c894``
+     - 3
+     - release 1.2, clean checkout, three configurations (pass)
+     - +1.599 (1.1), +0.720 (grade)
+     - 0
+     - +0.018 (1.1 removal), +0.083 (grade hold)
+     - 0
+     - pass (main rules)
+     - 58.0%
+     - ``18_grade_130``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.

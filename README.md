@@ -7,54 +7,87 @@ planes around each blob that the detector reports, and sends the patches on a
 128-bit AXI4-Stream to the link block. It also carries the neighbouring tap's
 136-bit bus through its outline in exactly two cycles and sits on the chip's
 register ring. The block is built flat in IHP SG13G2 with ten kit SRAMs and
-three crop engines, and closes at 115 MHz at the slow corner.
+three crop engines, and closes at 115 MHz at the slow corner, and at 130 MHz
+in the speed grade of release 1.2.
 
 Release 1.1 carries 680 spare cells in its base layers and adds a patch FIFO
 high-water mark to the ring's counter snapshot, made as a metal-only ECO on
 those spares ([doc/spare_cells.rst](doc/spare_cells.rst),
 [doc/eco.rst](doc/eco.rst)).
 
-![Routed layout of release 1.1](doc/images/layout.png)
+Release 1.2 adds a 130 MHz grade: release 1.1's function, synthesized and laid
+out anew for a core clock of 7.692 ns in the slot of release 1.1 (the same
+outline, pins, pin order and TopMetal1 grid), with its own sign-off
+configuration, views and records ([doc/grade_130.rst](doc/grade_130.rst)).
+link_clk, ring_clk and scan shift keep their clocks. Release 1.1 stays as
+released and is signed off beside it.
+
+| 115 MHz, release 1.1 (ECO'd layout) | 130 MHz grade |
+|---|---|
+| ![Routed layout of release 1.1](doc/images/layout.png) | ![Routed layout of the 130 MHz grade](doc/images/layout_130.png) |
 
 ## Targets and results
 
-Figures of release 1.1's recorded sign-off: `make signoff SIGNOFF_ARGS=--record`
-on commit `a1ef2ea` for 1.1-base (`signoff/dpc.toml`), and `signoff run
-signoff/dpc_eco.toml --record` on commit `17a0fad` for the released ECO'd
-layout, whose figures the table gives ([runs/17](runs/17_release_1_1.rst),
-figures of both in [runs/signoff.csv](runs/signoff.csv)). Sign-off times the
-slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for
-hold, with extracted parasitics scaled 1.12 and 0.88 and 5% OCV. The
-project's own checks ran on each layout, and the views' checks on the
-released one.
+The 115 MHz column gives release 1.1's recorded sign-off: `make signoff
+SIGNOFF_ARGS=--record` on commit `a1ef2ea` for 1.1-base (`signoff/dpc.toml`),
+and `signoff run signoff/dpc_eco.toml --record` on commit `17a0fad` for the
+released ECO'd layout, whose figures the column gives
+([runs/17](runs/17_release_1_1.rst)). The 130 MHz column gives the grade's
+recorded sign-off, `signoff run signoff/dpc_130.toml --record` on the build of
+commit `f2ff8f1`, and `make grade-checks` and `make grade-views-check` on
+that build ([runs/18](runs/18_grade_130.rst)). The figures of all three
+configurations are in [runs/signoff.csv](runs/signoff.csv). Sign-off times
+the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
+-40 C) for hold, with extracted parasitics scaled 1.12 and 0.88 and 5% OCV.
 
-| target (specification) | result |
+| target (specification) | 115 MHz, release 1.1 | 130 MHz grade |
+|---|---|---|
+| core_clk 115 MHz (8.695 ns) or 130 MHz (7.692 ns), setup uncertainty 3% | setup slack +1.599 ns, hold slack +0.101 ns | setup slack +0.720 ns (SRAM read into `u_line_buffer.u_read_path.bank_word`), hold slack +0.083 ns |
+| link_clk 100 MHz, ring_clk 20 MHz, asynchronous | setup of both clocks and every crossing bound at least +1.599 ns; port skew 0.024 and 0.006 ns | link_clk setup at least +1.832 ns, ring_clk +3.186 ns; port skew 0.020 and 0.010 ns |
+| hold 50 ps uncertainty, both modes, slow and fast corners | worst hold +0.101 ns (fast, both modes); worst removal +0.018 ns (`core_rst_n` into its synchronizer, mode `shift`) | worst hold +0.083 ns (fast, both modes); worst removal +0.107 ns (`core_rst_n`, mode `shift`), with a delay cell beside each synchronizer |
+| port budgets (pixels 3.5, records 3.9, pass-through 4.3, stream 5.0, ring 20 ns) | sign-off `sdc`, `clocks` and `slack` pass; port skew at most 0.074 ns | the same checks pass; `rec_valid` into `u_dispatch.rec_ready` +0.983 ns; port skew at most 0.085 ns |
+| scan shift at 25 MHz, eight chains within 5% | chains of 1,104 to 1,105 flops (0.09%), each shifted through in simulation on both layouts; 3 lockup latches | chains of 1,105 to 1,106 flops (0.09%), shifted through on the placed and the final netlist; 3 lockup latches |
+| clock gating | 188 clock gates (`sg13g2_slgcp_1`) | 188 clock gates |
+| SRAM clocks ahead of the registers, a window per group | 0.346 to 0.492 ns at the slow corner, extracted (one window, 0.30 to 0.60 ns) | line buffers 0.468 to 0.600 ns (window 0.45 to 0.75), FIFO port A 0.314 to 0.482 ns (0.30 to 0.50), port B 0.381 to 0.436 ns (0.30 to 0.60) |
+| 1.4:1 outline at 52% starting utilization | core 2,390.4 x 1,708.6 um (1.40), die 4,173,354 um2 (goal at most 4,173,355), 52.9% placed with the spares, 58.0% routed | the slot of release 1.1: die area 4,173,354 um2 (goal 4,173,354 to 4,173,355), sign-off `frozen` (pins, pin order, outline, TopMetal1) and `make slot-check` pass; 57% placed, 58% routed |
+| pins: pixels, records, ring west; stream east; pass-through south to north | floorplan check passes (`make checks`); pins, outline and macros as in 1.0 | all 688 pins from the committed slot reference `flow/slot/dpc_slot.txt`; macros as in 1.1 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes; no wire on TopMetal1 or TopMetal2 | the same |
+| static IR drop at most 3% per rail | 0.103% (1.23 mV, VSS) at the assumed feed points, 79.0 mW | 0.087% (1.05 mV, VDD) at the same feed points, 79.4 mW |
+| grid within the kit's DC current limits | worst Metal1 at 21.0% of its limit, every via under 2% | worst Metal1 at 27.3% of its limit, every via at most 2.4% |
+| RC fit: 90% of nets over 100 um within 10% | 47.4% of 7,806 nets, **open** ([runs/10](runs/10_rc_classes.rst)) | 48.5% of 8,000 nets, **open** |
+| RC fit: 100 worst setup paths within 5% | 100 of 100, worst +2.25% | 100 of 100, worst +1.19% |
+| guard band per stage, none of the global-route band failing after extraction | 0 of 28,323 endpoints on 1.1-base; bands 1.80 / 0.85 / 0.80 ns ([runs/11](runs/11_corner_rc.rst)) | 0 of 28,297 endpoints; the same bands (worst after extraction +0.698 ns) |
+| at least 1,000 patches per 1,000 lines (grade: 1,000 to 1,010) | 1,135 (`+test=workload`) | 1,005 at `+period_ns=7.692` |
+| no late drops in the burst run | 0 (`+test=burst`) | 0 |
+| record to first row beat at most 10 cycles | 10, or 9 for two-word rows (RTL assertion) | the same RTL |
+| about 30,000 cells | 26,561 logic cells with `NUM_ENGINES` = 3 ([runs/01](runs/01_engine_count.rst)), and 680 spare cells; locked ceiling 60,000 | 26,848 logic cells (the mark synthesized from the RTL), 8,777 registers, and the 680 spare cells of 1.1-base |
+| spare cells and a metal-only ECO | 34 groups of 20 cells in the base ([doc/spare_cells.rst](doc/spare_cells.rst)); the ECO took 57 of them, with 0 cells added, removed, resized or moved, base layers, pins, outline and tree unchanged (sign-off `frozen`), 124 nets rerouted ([runs/16](runs/16_eco_high_water.rst)) | the same 34 groups in the grade's base layers |
+| FIFO high-water mark (release 1.1) | equivalence of the ECO'd layout with the resynthesized changed RTL and the RTL check pass; `+test=high_water` and the 11 other runs pass | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs |
+| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on the grade's layout ([runs/18](runs/18_grade_130.rst)) |
+| coverage 90% of lines and branches | 99.5% of lines, 99.5% of branches (changed RTL) | 99.5% of lines, 99.5% of branches |
+| mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| hand-off views, checked against the flat block | 13 view checks pass (`make views-check`) | 13 view checks pass (`make grade-views-check`) |
+| Metal5 over the SRAMs (estimate, no target) | 1.0 figure: a full Metal4 plane beneath costs at most 0.36 ns ([runs/12](runs/12_metal5_over_srams.rst)); not measured again on 1.1 | not measured on the grade |
+
+## Release 1.2
+
+| | |
 |---|---|
-| core_clk 115 MHz (8.695 ns), setup uncertainty 3% | setup slack +1.599 ns, hold slack +0.101 ns |
-| link_clk 100 MHz, ring_clk 20 MHz, asynchronous | setup of both clocks and every crossing bound at least +1.599 ns (the block's worst); port skew 0.024 and 0.006 ns |
-| hold 50 ps uncertainty, both modes, slow and fast corners | worst hold +0.101 ns (fast, both modes); worst removal +0.018 ns (`core_rst_n` into its synchronizer, mode `shift`, fast) |
-| port budgets (pixels 3.5, records 3.9, pass-through 4.3, stream 5.0, ring 20 ns) | sign-off `sdc`, `clocks` and `slack` pass; port skew at most 0.074 ns |
-| scan shift at 25 MHz, eight chains within 5% | chains of 1,104 to 1,105 flops (0.09%) with the spare flops, each shifted through in simulation on both layouts; 3 lockup latches |
-| clock gating | 188 clock gates (`sg13g2_slgcp_1`) |
-| SRAM clocks 0.3 to 0.6 ns ahead of the registers | 0.346 to 0.492 ns at the slow corner, extracted |
-| 1.4:1 outline at 52% starting utilization | core 2,390.4 x 1,708.6 um (1.40), die 4,173,354 um2 (goal at most 4,173,355), 52.9% placed with the spares, 58.0% routed |
-| pins: pixels, records, ring west; stream east; pass-through south to north | floorplan check passes (`make checks`); pins, outline and macros as in 1.0 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes; no wire on TopMetal1 or TopMetal2 |
-| static IR drop at most 3% per rail | 0.103% (1.23 mV, VSS) at the assumed feed points, 79.0 mW |
-| grid within the kit's DC current limits | worst Metal1 at 21.0% of its limit, every via under 2% |
-| RC fit: 90% of nets over 100 um within 10% | 47.4% of 7,806 nets, **open** ([runs/10](runs/10_rc_classes.rst)) |
-| RC fit: 100 worst setup paths within 5% | 100 of 100, worst +2.25% |
-| guard band per stage, none of the global-route band failing after extraction | 0 of 28,323 endpoints on 1.1-base; bands 1.80 / 0.85 / 0.80 ns ([runs/11](runs/11_corner_rc.rst)) |
-| at least 1,000 patches per 1,000 lines | 1,135 (`+test=workload`) |
-| no late drops in the burst run | 0 (`+test=burst`) |
-| record to first row beat at most 10 cycles | 10, or 9 for two-word rows (RTL assertion) |
-| about 30,000 cells | 26,561 logic cells with `NUM_ENGINES` = 3 ([runs/01](runs/01_engine_count.rst)), and 680 spare cells; locked ceiling 60,000 |
-| spare cells and a metal-only ECO | 34 groups of 20 cells in the base ([doc/spare_cells.rst](doc/spare_cells.rst)); the ECO took 57 of them, with 0 cells added, removed, resized or moved, base layers, pins, outline and tree unchanged (sign-off `frozen`), 124 nets rerouted ([runs/16](runs/16_eco_high_water.rst)) |
-| FIFO high-water mark (release 1.1) | equivalence of the ECO'd layout with the resynthesized changed RTL and the RTL check pass; `+test=high_water` and the 11 other runs pass |
-| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) |
-| coverage 90% of lines and branches | 99.5% of lines, 99.5% of branches (changed RTL) |
-| mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 |
-| Metal5 over the SRAMs (estimate, no target) | 1.0 figure: a full Metal4 plane beneath costs at most 0.36 ns ([runs/12](runs/12_metal5_over_srams.rst)); not measured again on 1.1 |
+| version | 1.2 |
+| commit | `501c894` |
+| grades | 115 MHz: release 1.1 as released, 1.1-base (`signoff/dpc.toml`) and the ECO'd layout (`signoff/dpc_eco.toml`); 130 MHz: the grade (`signoff/dpc_130.toml`) |
+| verdict | `make signoff` on a clean checkout: `SIGNOFF PASS dpc: 30 passed` (lock not compared in that first run, see [runs/18](runs/18_grade_130.rst)), `SIGNOFF PASS dpc_eco: 32 passed`, `SIGNOFF PASS dpc_130: 32 passed`; `signoff run --release` on that build: `SIGNOFF PASS dpc: 31 passed`, `SIGNOFF PASS dpc_eco: 32 passed`, `SIGNOFF PASS dpc_130: 32 passed`, nothing listed as open |
+| figures | equal to the recorded runs': the `record` checks of `dpc` and `dpc_eco` passed against release 1.1's rows in [runs/signoff.csv](runs/signoff.csv), and that of `dpc_130` against the grade's recorded run |
+| release 1.1 unchanged | `make release-compare`: 1.1-base's and the released 1.1's final DEFs and netlists, and sign-off's effective constraints of `dpc` and `dpc_eco` (both modes, three corners), equal to release 1.1's, 16 of 16 files |
+| slot | `make slot-check`: all three layouts equal to the slot reference (die area, 688 pins and their order, 123 TopMetal1 segments); sign-off `frozen` on the grade: no change to pins, pin order, outline and TopMetal1 |
+| extra DRC rules | `make grade-drc-extra-rules` on the grade's layout: 862 rules, no marker |
+| changed from 1.1 | the 130 MHz grade (sources, constraints, settings, layout, configuration, views, checks and record); the core period in one constraint file per grade; SRAM clock advance as a window per group; the slot reference and check; the comparison with release 1.1; no change to release 1.1's layouts, netlists or effective constraints |
+| views | 115 MHz: `make views` from the released layout into `build/views`; 130 MHz: `make grade-views` from the grade's layout into `build/views_130`; 13 checks pass on each |
+| open items | RC fit, capacitance part (47.4% on release 1.1, 48.5% on the grade, against 90%), listed in [signoff/pending](signoff/pending); sign-off does not run this project check, so the release verdicts do not show it |
+
+The commits after `501c894` add only the release records, the README and
+the documents' figures from the recorded runs, the timing summary script
+with its cases, and the `[decks]` comment of the grade's configuration.
 
 ## Release 1.1
 
@@ -81,39 +114,52 @@ high-water mark.
 
 ## Status
 
-Both layouts of release 1.1 pass sign-off, 1.1-base
-(`SIGNOFF PASS dpc: 30 passed`) and the released ECO'd layout
-(`SIGNOFF PASS dpc_eco: 31 passed`). The block is still not complete, because
-the specification asks both correlation results to hold on the signed-off
-run, and the capacitance part of the RC fit does not. It is listed in
-[signoff/pending](signoff/pending) with its best figure and cause.
+Release 1.2 (commit `501c894`) holds both grades. Sign-off passes on all
+three layouts in the release runs: 1.1-base (`SIGNOFF PASS dpc: 31 passed`),
+the released 1.1 (`SIGNOFF PASS dpc_eco: 32 passed`) and the 130 MHz grade
+(`SIGNOFF PASS dpc_130: 32 passed`). The block is still not
+complete, because the specification asks both correlation results to hold on
+the signed-off run, and the capacitance part of the RC fit does not, on
+either grade. It is listed in [signoff/pending](signoff/pending) with its best
+figures and cause.
 
 Closed in this round:
 
-- Spare cells in the base layers, placed by weight over the logic, with their
-  flops on the trees and in the chains ([doc/spare_cells.rst](doc/spare_cells.rst),
-  [runs/15](runs/15_base_spares.rst)).
-- The ECO stage `flow/eco.tcl` and its change list, the ECO configuration
-  `signoff/dpc_eco.toml` with its `[frozen]` table, and the high-water mark
-  as a metal-only change ([doc/eco.rst](doc/eco.rst),
-  [runs/16](runs/16_eco_high_water.rst)).
-- The kit's extra DRC rules pass on the released layout
-  ([runs/17](runs/17_release_1_1.rst)).
-- The mark is specified as a field of release 1.1 in
-  [doc/interface.rst](doc/interface.rst), with its own run
-  (`+test=high_water`) and the existing runs' snapshot check changed for bits
-  12:9 only.
+- The 130 MHz grade: where its time goes and what it does about it
+  ([doc/grade_130.rst](doc/grade_130.rst)), its constraints with the core
+  period in one file per grade, its sources made by
+  `scripts/grade_sources.py`, its layout in the slot of release 1.1, its
+  sign-off configuration `signoff/dpc_130.toml` with the locked
+  `signoff/dpc_130.limits.toml`, its project and view checks, its views, and
+  its record ([runs/18](runs/18_grade_130.rst)).
+- The slot reference `flow/slot/dpc_slot.txt` and the slot check
+  (`make slot-check`), seen to fail on a moved pin and a moved strap
+  (`make slot-cases`).
+- SRAM clock advance as a window per group of clock pins, read by the tree
+  stage and the offset check.
+- Reset synchronizers placed and sized by design in the grade: the worst
+  removal is +0.107 ns (1.1: +0.018 ns).
+- Release 1.1 unchanged: both 1.1 layouts and their effective constraints
+  equal release 1.1's (`make release-compare`), and their `record` checks
+  pass against release 1.1's rows.
 
 Open:
 
-- RC fit, capacitance: 47.4% of the nets over 100 um within 10% of OpenRCX,
-  against 90%. A wire's capacitance follows its coupling share in the
-  detailed route, which no value priced on global routes can follow
-  ([runs/10](runs/10_rc_classes.rst)). `make signoff` ends with an error from
-  this check although sign-off passes.
+- RC fit, capacitance: 47.4% of the nets over 100 um within 10% of OpenRCX
+  on release 1.1 and 48.5% on the grade, against 90%. A wire's capacitance
+  follows its coupling share in the detailed route, which no value priced on
+  global routes can follow ([runs/10](runs/10_rc_classes.rst)).
+  `make signoff` ends with an error from this check although sign-off
+  passes.
 
 Known weaknesses that pass their checks:
 
+- The grade's throughput rests on a margin of 0.47%: at 7.692 ns the link
+  drains at most 1.0047 patches per line, so link_clk must not run more
+  than that much slower than core_clk's ratio allows
+  ([doc/integration.rst](doc/integration.rst), Speed grades). At 130 MHz a
+  burst can fill the FIFO near its end, as the specification's FIFO sizing
+  states for each grade.
 - Five mutants survive within the sign-off bars (23, 28, 92, 104, 107); four
   change no promised output and one shows only in four-state simulation
   ([runs/08](runs/08_mutants.rst)). The draw puts no mutant in the mark's
@@ -125,11 +171,14 @@ Known weaknesses that pass their checks:
 - The four-state reset check takes no snapshot, so it does not read the
   mark. The mark's four-state behaviour rests on the bench's runs in the
   four-state simulator.
-- The bench's twelve runs take 47 to 77 s, over sign-off's 40 s aim, since
-  the records run idles through 65,536 lines.
-- The worst hold-type figure is a removal check of `core_rst_n` into its
-  synchronizer in mode `shift` (+0.018 ns), which moved with the placement
-  of the port's input buffer.
+- The bench's twelve runs take 52 to 78 s in the release's sign-off runs,
+  over sign-off's 40 s aim, since the records run idles through 65,536
+  lines.
+- 1.1's worst hold-type figure stays the removal of `core_rst_n` into its
+  synchronizer in mode `shift` (+0.018 ns), since release 1.1 is not laid
+  out again; the grade places a delay cell there.
+- The Metal5-over-SRAM loss was estimated on 1.0 and not measured on the
+  grade, whose FIFO port A inputs have +1.396 ns.
 - Density rules are left to the chip's fill
   ([doc/integration.rst](doc/integration.rst)).
 
@@ -156,14 +205,20 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's lock, design and bench checks, the floorplan and view checks on their failing cases, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check |
+| `bash .ci/run` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's and the 130 MHz grade's lock, design and bench checks, the floorplan, view, slot, grade-source, release-comparison and timing-summary scripts on their failing cases, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check |
 | `make final` | synthesis, floorplan, grid, placement, clock tree, routing and the GDS (`build/dpc/final.*`) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for three corners, netlist, SPEF for three RC corners and SDC per mode and corner |
 | `make views-check` | each view against the layout or the flat block's timing; `make views-bad-inputs` runs their failing cases |
-| `make signoff` | everything above, the whole sign-off of both configurations (1.1-base and the released ECO'd layout), the project's own checks on both layouts and the views' checks |
+| `make signoff` | everything above and below that builds, the whole sign-off of the three configurations (1.1-base, the released ECO'd layout and the 130 MHz grade), the project's own checks on each layout, the views' checks of both grades, the slot check and the comparison of 1.1 with its release |
 | `make project-checks` | scan shift, four-state reset, SRAM clock offsets, grid current density, RC fit and stage guard bands |
 | `make check-bad-inputs` | each project check against the failing cases in `tests/cases/` (the lockup and Metal5 cases need a signed-off build) |
 | `make eco` | the ECO of `eco/high_water` on the routed base into `build/dpc_eco`, and the synthesis of the changed RTL; `make eco-sources` applies the patches to a copy, `make eco-checks` runs the project's checks on the ECO'd layout |
 | `make drc-extra-rules` | the kit's DRC with its extra rules on the released layout |
 | `make lockup-paths`, `make m5-over-macros` | lockup-latch paths in mode `shift`, and the Metal5-over-SRAM bound, on sign-off's extraction |
 | `make sim TEST=workload` | one testbench run in the simulator |
+| `make grade-sources`, `make grade` | the 130 MHz grade's sources (release 1.1's RTL and bench with the mark's patches, core clock at 7.692 ns) in `build/grade_130/src`, and its layout from synthesis to GDS in `build/dpc_130` |
+| `make grade-checks`, `make grade-views`, `make grade-views-check` | the project's checks on the grade's layout with its windows and bands; its views in `build/views_130` and their checks |
+| `make grade-sim TEST=workload` | one bench run of the grade's sources at 7.692 ns |
+| `make slot-check`, `make slot-cases` | the three layouts against the slot reference `flow/slot/dpc_slot.txt`, and the check's failing cases |
+| `make release-compare` | 1.1-base's and the released 1.1's final DEFs and netlists and sign-off's effective constraints against release 1.1's (`runs/release_1_1.sha256`) |
+| `make grade-drc-extra-rules`, `make grade-picture` | the kit's extra DRC rules on the grade's layout, and its committed picture |
