@@ -461,7 +461,10 @@ this block's timing set.
 
 The SRAM clock offset follows from this block's read path (6.6 ns of SRAM
 access in the 8.695 ns period), but the way the pins are hung on an early
-tap is general. The kit's decap cells are left out because they break Metal1
+tap is general. Since release 1.2 the advance is a window of minimum, aim
+and maximum for each group of SRAM clock pins (``sram_advance`` in
+``flow/settings.tcl``, read by the tree stage and the offset check), so that
+a block can trade an SRAM's read against its inputs per group. The kit's decap cells are left out because they break Metal1
 spacing (M1.b) next to some cells.
 
 ECO stage
@@ -500,6 +503,32 @@ For the high-water mark of release 1.1 the stage joined 57 spares, 47 gates
 and 8 flops of the change list and 2 buffers for nets at their fanout limit,
 each at most 319 um from its aim, and the router left no DRC marker (``build/dpc_eco/reports/eco_high_water.rpt``,
 ``runs/16_eco_high_water.rst``).
+
+Speed grades and a fixed slot
+-----------------------------
+
+Release 1.2 lays the same function out again at a faster core clock into the
+slot of the first layout. The pieces carry over to any block that needs a
+second grade or a fixed outline:
+
+- the core period in one constraint file per grade
+  (``constraints/dpc_period.sdc``, ``constraints/dpc_130_period.sdc``), from
+  which the mode and flow files derive every figure that follows it (setup
+  uncertainty, crossing bounds, test-pin budget, reset bound);
+- a grade's settings folder (``flow/grade_130/``), which ``flow/settings.tcl``
+  and ``flow/margins.tcl`` read last, so that a grade restates each figure
+  that follows the period with its reason, and whose files enter only the
+  grade's build stamps;
+- a slot reference written once from the released layout
+  (``scripts/slot_reference.py``, ``flow/slot/dpc_slot.txt``), from which the
+  floorplan takes every pin instead of the pin placer
+  (``flow/slot/pins.tcl``), and a check of any layout against it
+  (``scripts/check_slot.py``);
+- delay cells beside reset synchronizer stages (``reset_sync_inputs``), which
+  the flow's constraints otherwise leave to placement.
+
+What binds the faster grade, and the reason for each of its figures, is in
+``doc/grade_130.rst``.
 
 Values of this block
 --------------------

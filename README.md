@@ -190,8 +190,9 @@ in [doc/interface.rst](doc/interface.rst), chip integration is covered in
 [doc/integration.rst](doc/integration.rst) and the hand-off views in
 [doc/views.rst](doc/views.rst). The flow files as a starting set for later
 SG13G2 blocks are described in [doc/baseline.rst](doc/baseline.rst), the
-spare cells in [doc/spare_cells.rst](doc/spare_cells.rst) and the ECO flow in
-[doc/eco.rst](doc/eco.rst). The design review and its covering tests are in
+spare cells in [doc/spare_cells.rst](doc/spare_cells.rst), the ECO flow in
+[doc/eco.rst](doc/eco.rst) and the 130 MHz grade in
+[doc/grade_130.rst](doc/grade_130.rst). The design review and its covering tests are in
 [doc/design_review.rst](doc/design_review.rst), and every run that decided
 something is recorded in [runs/](runs/runs.rst).
 
