@@ -59,12 +59,14 @@ does is in ``doc/grade_130.rst``. The runs that decided it:
   with hold buffers on the stream outputs down to +0.072 ns. The grade
   repairs at global route only below +0.10 ns of setup, which no endpoint
   reached, so that stage repairs nothing, as in 1.1.
-- The tree stage's setup repair target of 0.85 ns worked in vain on the
-  SRAM reads, which the macro's clock-to-output decides; at 0.60 ns it stops
-  short of them.
+- The tree stage repairs setup to 0.60 ns rather than 1.1's 0.85 ns: at
+  7.692 ns the SRAM reads lie under the 0.85 ns band, and no repair moves
+  an endpoint that the macro's clock-to-output decides
+  (``doc/grade_130.rst``). This was set from that reasoning; no run of the
+  grade compared the two targets.
 - The reset synchronizers' delay cells took the worst removal from
-  +0.018 ns (1.1-base) to +0.107 ns, with no loss on recovery (+7.10 ns at
-  the slow corner in ``func``).
+  +0.018 ns (1.1-base) to +0.107 ns, while the recovery check of the same
+  ports keeps +7.10 ns at the slow corner in ``func``.
 - The SRAM clock windows per group: the line buffers' advance came out at
   0.468 to 0.600 ns, against 0.406 to 0.446 ns in 1.1-base, and the worst
   read ended 0.09 ns above the projection of ``doc/grade_130.rst`` on
