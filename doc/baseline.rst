@@ -301,9 +301,17 @@ margin. The clock tree and global routing repair setup to their bands
 placement only reports its band, and every stage lists the endpoints below
 its band. ``make guard-bands`` (``scripts/guard_bands.py``) times the
 extracted final layout with the nominal extraction scaled by 1.12, as
-sign-off does, and holds it to the rule that no endpoint that meets its
-global-route band fails after extraction. The same script proposes a band for
-each stage from the 1,000 worst endpoints.
+sign-off does, and holds the bands to two rules:
+
+- no endpoint that meets its global-route band fails after extraction
+- among the 1,000 endpoints worst after extraction, no endpoint loses more
+  slack than the stage's band, the loss being its slack at that stage less
+  its slack after extraction
+
+An endpoint of those 1,000 that a stage did not time fails that stage's
+table, because its loss cannot be known. The same script proposes a band for
+each stage from the same endpoints and prints the three largest losses on one
+line.
 
 .. list-table::
    :header-rows: 1

@@ -261,7 +261,9 @@ At 7.692 ns the SRAM reads are projected below the clock-tree band, and
 repair cannot move an endpoint that the macro's access decides. The tree
 stage lists them under its band. The guard-band check of
 ``make grade-checks`` (no endpoint that meets the global-route band fails
-after extraction) shows whether the bands still hold on the grade.
+after extraction, and no stage loses more than its band at the 1,000
+endpoints worst after extraction) shows whether the bands still hold on the
+grade.
 
 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~
@@ -386,7 +388,9 @@ buffers' clocks 0.468 to 0.600 ns ahead; next come ``rec_valid`` into
 FIFO's port A ``A_DIN`` (+1.396 ns), whose clocks are 0.314 to 0.482 ns
 ahead. The worst hold is +0.083 ns (a line buffer's ``A_DIN``, fast corner,
 both modes) and the worst removal +0.107 ns (``core_rst_n``, mode
-``shift``). The guard bands held (no endpoint meeting the global-route band
-failed after extraction, worst +0.698 ns), and so did the RC fit's delay part
-(worst +1.19%). Every figure beside 1.1-base's is in
+``shift``). No endpoint meeting the global-route band failed after extraction
+(worst +0.698 ns), and the RC fit's delay part held (worst +1.19%). The
+loss judgment added in release 1.3 finds the tree's band short on the grade:
+0.930 ns lost from the tree to extraction at an engine lane register,
+against 0.85 ns, with 1.383 ns left after extraction (``runs/19``). Every figure beside 1.1-base's is in
 ``runs/18_grade_130.rst``.

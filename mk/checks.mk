@@ -65,8 +65,11 @@ rc-compare: $(CHECKS)/rc/openrcx.spef
 	CHECK_DB=$(OUT)/$(RC_STAGE).odb RC_DIR=$(CHECKS)/rc $(PNR_CMD) scripts/rc_compare.tcl 2>&1 | tee $(LOGS)/rc_compare.log
 	CHECK_DB=$(OUT)/$(RC_STAGE).odb RC_DIR=$(CHECKS)/rc $(PNR_CMD) scripts/rc_probe.tcl 2>&1 | tee $(LOGS)/rc_probe.log
 
+# RC_VALUES names the script that the layout was built with.
+RC_VALUES ?= flow/rc.tcl
 rc-fit: rc-compare
-	python3 scripts/rc_fit.py --dir $(CHECKS)/rc --rc flow/rc.tcl --out $(CHECKS)/rc/rc_fit.tcl 2>&1 | tee $(LOGS)/rc_fit.log
+	python3 scripts/rc_fit.py --dir $(CHECKS)/rc --rc $(RC_VALUES) --out $(CHECKS)/rc/rc_fit.tcl \
+	  $(if $(RC_FIT_SOURCE),--source "$(RC_FIT_SOURCE)") 2>&1 | tee $(LOGS)/rc_fit.log
 
 rc-check: rc-compare
 	python3 scripts/rc_check.py --dir $(CHECKS)/rc 2>&1 | tee $(LOGS)/rc_check.log
@@ -77,8 +80,9 @@ rc-classes: rc-compare
 	  2>&1 | tee $(LOGS)/rc_classes.log
 
 # GUARD BANDS
-# Placement and clock tree slacks only feed the proposal; the global route
-# band is judged against the extracted final layout.
+# Each stage's band must cover the largest loss of slack, from that stage to
+# the extracted final layout, among the 1,000 endpoints worst after
+# extraction. No endpoint that meets the global-route band may fail there.
 $(CHECKS)/slacks_place.tsv: $(OUT)/place.odb
 	CHECK_DB=$< SLACK_CLOCKS=ideal SLACK_PARASITICS=placement SLACK_OUT=$@ $(PNR_CMD) scripts/endpoint_slacks.tcl
 
@@ -98,7 +102,8 @@ $(CHECKS)/slacks_final.tsv: $(OUT)/$(RC_STAGE).odb $(CHECKS)/rc/openrcx_slow.spe
 	CHECK_DB=$< SLACK_PARASITICS=$(CHECKS)/rc/openrcx_slow.spef SLACK_OUT=$@ $(PNR_CMD) scripts/endpoint_slacks.tcl
 
 guard-bands: $(foreach stage,place cts groute final,$(CHECKS)/slacks_$(stage).tsv)
-	python3 scripts/guard_bands.py --final $(CHECKS)/slacks_final.tsv --margins $(MARGINS) \
+	python3 scripts/guard_bands.py --final $(CHECKS)/slacks_final.tsv --margins flow/margins.tcl \
+	  $(if $(filter-out flow/margins.tcl,$(MARGINS)),--margins $(MARGINS)) \
 	  $(foreach stage,place cts groute,--stage $(stage)=$(CHECKS)/slacks_$(stage).tsv) 2>&1 | tee $(LOGS)/guard_bands.log
 
 project-checks: scan-shift reset-check clock-offsets current-density rc-check guard-bands
@@ -136,7 +141,7 @@ check-bad-inputs: $(KIT_DIR)/kit.tcl
 	done; \
 	for case in tests/cases/guard_bands_*; do \
 	  scripts/expect_case.sh $$case python3 scripts/guard_bands.py --final $$case/final.tsv \
-	    --stage groute=$$case/groute.tsv --margins $$case/margins.tcl || wrong=$$((wrong + 1)); \
+	    --stage groute=$$case/groute.tsv --judge groute --margins $$case/margins.tcl || wrong=$$((wrong + 1)); \
 	done; \
 	for case in tests/cases/lockup_*.sdc; do \
 	  CHECK_DB=$(OUT)/final.odb CHECK_CORNER=slow CHECK_LIBS="$(call signoff_libs,slow,shift)" SPEF_DIR=$(SPEF_DIR) CHECK_SDC=$$case \

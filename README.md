@@ -57,6 +57,7 @@ the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 | RC fit: 90% of nets over 100 um within 10% | 47.4% of 7,806 nets, **open** ([runs/10](runs/10_rc_classes.rst)) | 48.5% of 8,000 nets, **open** |
 | RC fit: 100 worst setup paths within 5% | 100 of 100, worst +2.25% | 100 of 100, worst +1.19% |
 | guard band per stage, none of the global-route band failing after extraction | 0 of 28,323 endpoints on 1.1-base; bands 1.80 / 0.85 / 0.80 ns ([runs/11](runs/11_corner_rc.rst)) | 0 of 28,297 endpoints; the same bands (worst after extraction +0.698 ns) |
+| guard band per stage: largest loss among the 1,000 worst endpoints within the band | place 2.121 ns against 1.80, **open**; tree 0.773 against 0.85; global route 0.621 against 0.80 (1.1-base, [runs/19](runs/19_compact.rst)) | place 1.781 against 1.80; tree 0.930 against 0.85, **open**; global route 0.565 against 0.80 |
 | at least 1,000 patches per 1,000 lines (grade: 1,000 to 1,010) | 1,135 (`+test=workload`) | 1,005 at `+period_ns=7.692` |
 | no late drops in the burst run | 0 (`+test=burst`) | 0 |
 | record to first row beat at most 10 cycles | 10, or 9 for two-word rows (RTL assertion) | the same RTL |
