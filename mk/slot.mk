@@ -6,17 +6,44 @@
 # from it. The layouts are checked as they stand and are not rebuilt here.
 
 SLOT_REFERENCE := flow/slot/dpc_slot.txt
-SLOT_FROM ?= $(BUILD)/dpc_eco/final.def
+SLOT_RELEASED := $(BUILD)/dpc_eco/final.def
+SLOT_FROM ?= $(SLOT_RELEASED)
+SLOT_OUT ?= $(SLOT_REFERENCE)
 SLOT_LAYOUTS ?= $(BUILD)/dpc/final.def $(BUILD)/dpc_eco/final.def $(BUILD)/dpc_130/final.def
 
-.PHONY: slot-reference slot-check slot-cases
+# COMPACT DERIVATIVE
+# Its smaller die has a slot reference of its own, written from its final
+# layout and committed, and its signal pins keep release 1.1's order along
+# every edge. SLOT_PARTS=release checks the three layouts of release 1.1 alone.
+COMPACT_SLOT_LAYOUT ?= $(BUILD)/dpc_compact/final.def
+COMPACT_SLOT_REFERENCE := signoff/dpc_compact_slot.txt
+SLOT_PARTS ?= release compact
 
+.PHONY: slot-reference compact-slot-reference slot-check slot-check-release slot-check-compact slot-cases
+
+# Release 1.1's reference comes from the released layout only, because the
+# slot cases are written again from it.
 slot-reference:
-	python3 scripts/slot_reference.py --def $(SLOT_FROM) --out $(SLOT_REFERENCE)
+ifeq ($(SLOT_OUT),$(SLOT_REFERENCE))
+	$(if $(filter-out $(SLOT_RELEASED),$(SLOT_FROM)),$(error $(SLOT_REFERENCE) is written from $(SLOT_RELEASED) only: set SLOT_OUT for another layout))
+	python3 scripts/slot_reference.py --def $(SLOT_FROM) --out $(SLOT_REFERENCE) --source "release 1.1's released layout"
 	python3 tests/cases/write_slot_cases.py
+else
+	python3 scripts/slot_reference.py --def $(SLOT_FROM) --out $(SLOT_OUT) \
+	  --command "make slot-reference SLOT_FROM=$(SLOT_FROM) SLOT_OUT=$(SLOT_OUT)"
+endif
 
-slot-check: | $(BUILD)
+compact-slot-reference:
+	$(MAKE) slot-reference SLOT_FROM=$(COMPACT_SLOT_LAYOUT) SLOT_OUT=$(COMPACT_SLOT_REFERENCE)
+
+slot-check: $(addprefix slot-check-,$(SLOT_PARTS))
+
+slot-check-release: | $(BUILD)
 	python3 scripts/check_slot.py --reference $(SLOT_REFERENCE) $(SLOT_LAYOUTS) 2>&1 | tee $(BUILD)/slot_check.log
+
+slot-check-compact: | $(BUILD)
+	python3 scripts/check_slot.py --reference $(COMPACT_SLOT_REFERENCE) --order-reference $(SLOT_REFERENCE) \
+	  $(COMPACT_SLOT_LAYOUT) 2>&1 | tee $(BUILD)/slot_check_compact.log
 
 slot-cases:
 	scripts/check_slot_cases.sh $(SLOT_REFERENCE)

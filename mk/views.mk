@@ -93,7 +93,7 @@ views-check: views
 	python3 scripts/check_view_gds.py --gds $(VIEWS)/$(DESIGN).gds --reference $(VIEW_FROM)/final.gds \
 	  --def $(VIEW_FROM)/final.def --kit $(KIT_DIR)/kit.tcl 2>&1 | tee $(VIEW_FROM)/logs/check_view_gds.log || status=1; \
 	python3 scripts/check_view_lef.py --lef $(VIEWS)/$(DESIGN).lef --def $(VIEW_FROM)/final.def \
-	  --power signoff/$(DESIGN)_power.toml --tech-lef $(KIT_TECH_LEF) 2>&1 | tee $(VIEW_FROM)/logs/check_view_lef.log || status=1; \
+	  --power $(POWER_SOURCES) --tech-lef $(KIT_TECH_LEF) 2>&1 | tee $(VIEW_FROM)/logs/check_view_lef.log || status=1; \
 	python3 scripts/check_view_netlist.py --netlist $(VIEWS)/$(DESIGN).v --def $(VIEW_FROM)/final.def \
 	  --kit $(KIT_DIR)/kit.tcl 2>&1 | tee $(VIEW_FROM)/logs/check_view_netlist.log || status=1; \
 	python3 scripts/check_view_spef.py --def $(VIEW_FROM)/final.def --nominal $(VIEWS)/$(DESIGN)_nominal.spef \

@@ -5,16 +5,19 @@ import os
 import sys
 import time
 
-from slot_def import EDGES, SlotError, edge_orders, is_supply, missing_sections, read_def, read_reference, segment_key
+from slot_def import EDGES, SlotError, edge_of, edge_orders, is_supply, missing_sections, read_def, read_reference, segment_key
 
 ITEM_LINES = 40                      # failing pins listed per layout
 
 REFERENCE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "slot", "dpc_slot.txt")
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--reference", default=REFERENCE)
+parser.add_argument("--reference", help=f"slot reference of the layouts (default {os.path.relpath(REFERENCE)})")
+parser.add_argument("--order-reference", help="slot reference whose order lines the signal pins must keep, on any die area")
 parser.add_argument("layouts", nargs="+", metavar="DEF")
 arguments = parser.parse_args()
+if arguments.reference is None and arguments.order_reference is None:
+    arguments.reference = REFERENCE
 
 
 class Report:
@@ -178,14 +181,121 @@ def check(path, reference):
     return 2 if report.unread else 1 if report.failed else 0
 
 
-try:
-    reference = read_reference(arguments.reference)
-except SlotError as error:
-    print(f"FAIL slot/reference: {error}")
-    sys.exit(2)
+# PIN ORDER ON ANOTHER DIE
+# Only the edge of each signal pin and the order along it are compared, so
+# that a layout of another outline can be held to a released pin order.
+def read_order_reference(path):
+    reference = read_reference(path)
+    listed = {}
+    for edge in EDGES:
+        for name in reference["order"][edge]:
+            if name in listed:
+                raise SlotError(f"{path}: {name} listed on the {listed[name]} and the {edge} edge")
+            listed[name] = edge
+    if not listed:
+        raise SlotError(f"{path} has no order lines")
+    reference["edge_of"] = listed
+    return reference
 
-statuses = [check(path, reference) for path in arguments.layouts]
-if len(statuses) > 1:
-    failed = sum(status != 0 for status in statuses)
-    print(f"SLOT {'FAIL' if failed else 'PASS'}: {len(statuses) - failed} of {len(statuses)} layouts match the reference")
+
+def check_order(path, reference, reference_path):
+    report = Report()
+    print(f"pin order check of {path} against {reference_path}")
+    started = time.monotonic()
+    try:
+        layout = read_def(path)
+    except (OSError, SlotError) as error:
+        report.cannot_read(str(error) if isinstance(error, SlotError) else f"{path}: {error.strerror}")
+        print(f"SLOT ORDER FAIL {path}: not read")
+        return 2
+    missing = [name for name in ("DIEAREA", "PINS") if name in missing_sections(layout)]
+    if missing:
+        report.cannot_read(f"{path} has no {', '.join(missing)} section")
+        print(f"SLOT ORDER FAIL {path}: not read")
+        return 2
+
+    signals = [pin for pin in layout["pins"] if not is_supply(pin)]
+    try:
+        orders = edge_orders(signals, layout["diearea"])
+    except SlotError as error:
+        report.cannot_read(f"{path}: {error}")
+        print(f"SLOT ORDER FAIL {path}: not read")
+        return 2
+    edge_here = {name: edge for edge, names in orders.items() for name in names}
+    names_here = {pin["name"] for pin in signals}
+
+    def where_here(name):
+        if name in edge_here:
+            return f"on the {edge_here[name]} edge here"
+        return "on no edge here" if name in names_here else "no signal pin here"
+
+    def where_reference(name):
+        edge = reference["edge_of"].get(name)
+        return f"on the {edge} edge in the reference" if edge else "in no order line of the reference"
+
+    for edge in EDGES:
+        expected = reference["order"][edge]
+        here = orders[edge]
+        item = f"slot/pin-order/{edge}"
+        if here == expected:
+            report.group(True, item, f"{plural(len(here), 'pin')} in the reference order")
+            continue
+        detail = f"{plural(len(here), 'pin')} here, {len(expected)} in the reference"
+        gone = [name for name in expected if edge_here.get(name) != edge]
+        if gone:
+            detail += f"; {len(gone)} of the reference not on this edge, first {gone[0]} ({where_here(gone[0])})"
+        extra = [name for name in here if reference["edge_of"].get(name) != edge]
+        if extra:
+            detail += f"; {len(extra)} not on this edge in the reference, first {extra[0]} ({where_reference(extra[0])})"
+        # Pins on the wrong edge are left out here, so that one of them does
+        # not put every later pin out of place.
+        kept_here = [name for name in here if name not in extra]
+        kept_expected = [name for name in expected if name not in gone]
+        position = next((index for index, (a, b) in enumerate(zip(kept_here, kept_expected)) if a != b), None)
+        if position is not None:
+            detail += (f"; first pin out of place at position {here.index(kept_here[position]) + 1}: "
+                       f"{kept_here[position]} here, {kept_expected[position]} in the reference")
+        report.group(False, item, detail)
+
+    off_edge = [pin["name"] for pin in signals if edge_of(pin["shapes"], layout["diearea"])[0] is None]
+    if off_edge:
+        report.group(False, "slot/pin-order/off-edge", f"{plural(len(off_edge), 'signal pin')} on no edge of the die, first {off_edge[0]}")
+
+    seconds = time.monotonic() - started
+    if report.failed:
+        print(f"SLOT ORDER FAIL {path}: {report.failed} of {report.groups} groups failed ({seconds:.1f} s)")
+    else:
+        print(f"SLOT ORDER PASS {path}: {report.groups} groups ({seconds:.1f} s)")
+    return 1 if report.failed else 0
+
+
+statuses = []
+if arguments.reference is not None:
+    try:
+        reference = read_reference(arguments.reference)
+    except SlotError as error:
+        print(f"FAIL slot/reference: {error}")
+        if arguments.order_reference is None:
+            sys.exit(2)
+        statuses.append(2)
+    else:
+        layout_statuses = [check(path, reference) for path in arguments.layouts]
+        if len(layout_statuses) > 1:
+            failed = sum(status != 0 for status in layout_statuses)
+            print(f"SLOT {'FAIL' if failed else 'PASS'}: {len(layout_statuses) - failed} of {len(layout_statuses)} layouts match the reference")
+        statuses += layout_statuses
+
+if arguments.order_reference is not None:
+    try:
+        order_reference = read_order_reference(arguments.order_reference)
+    except SlotError as error:
+        print(f"FAIL slot/pin-order/reference: {error}")
+        sys.exit(2)
+    layout_statuses = [check_order(path, order_reference, arguments.order_reference) for path in arguments.layouts]
+    if len(layout_statuses) > 1:
+        failed = sum(status != 0 for status in layout_statuses)
+        print(f"SLOT ORDER {'FAIL' if failed else 'PASS'}: {len(layout_statuses) - failed} of {len(layout_statuses)} layouts "
+              "keep the reference pin order")
+    statuses += layout_statuses
+
 sys.exit(max(statuses))
