@@ -8,6 +8,9 @@ source $::env(KIT_DIR)/kit.tcl
 read_liberty -dont_use $kit_synthesis_dont_use [lindex $kit_libs_slow 0]
 read_liberty {*}[lrange $kit_libs_slow 1 end]
 read_lef $kit_tech_lef $kit_cell_lef {*}$kit_macro_lefs
+if {[info exists ::env(GRADE_DIR)] && $::env(GRADE_DIR) ne "" && [file exists $::env(GRADE_DIR)/rc.tcl]} {
+  set kit_rc $::env(GRADE_DIR)/rc.tcl
+}
 flow_source $kit_rc
 set_thread_count $::env(THREADS)
 
