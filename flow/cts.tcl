@@ -320,6 +320,20 @@ foreach {port pattern} $reset_sync_inputs {
     }
     insert_buffer -buffer_cell $reset_sync_delay_cell -load_pins $pins -location [list $x $y] \
       -buffer_name ${port}_sync_delay_$index -net_name ${port}_sync_delay_$index
+    if {$reset_sync_keep} {
+      set delay_net [[lindex $iterms 0] getNet]
+      foreach iterm [$delay_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set delay_cell [$iterm getInst]
+        }
+      }
+      if {[[$delay_cell getMaster] getName] ne $reset_sync_delay_cell} {
+        error "no $reset_sync_delay_cell drives the synchronizer stages of $port"
+      }
+      $delay_cell setDoNotTouch 1
+      [[$delay_cell findITerm A] getNet] setDoNotTouch 1
+      $delay_net setDoNotTouch 1
+    }
     incr index
   }
   puts "cts: $port reaches $stages synchronizer stages through $index $reset_sync_delay_cell"

@@ -153,7 +153,7 @@ foreach {upper lower} $fifo_rams {
   dict set channels [$upper getName] [list $channel_y0 $upper_y]
   lappend halos [list [expr {$fifo_x - $macro_halo}] $upper_y $core_x1 [expr {$upper_y + $fifo_height + $macro_halo}]]
   lappend halos [list [expr {$fifo_x - $macro_halo}] [expr {$lower_y - $macro_halo}] $core_x1 $channel_y0]
-  lappend mouths [list [expr {$fifo_x - $mouth_depth}] $channel_y0 $fifo_x $upper_y]
+  lappend mouths [list [expr {$fifo_x - $mouth_depth}] $channel_y0 [expr {$fifo_x + $fifo_mouth_inside}] $upper_y]
   lappend fifo_gap $upper_y $lower_y
   set pair_top [expr {$lower_y - $fifo_pair_gap}]
 }
@@ -270,13 +270,27 @@ proc edge_range {low high} {
 if {$slot_pins ne ""} {
   source flow/slot/pins.tcl
   place_slot_pins $slot_pins
+} elseif {$slot_pin_order ne ""} {
+  # Another outline keeps the slot's order along every edge, with each group
+  # in the window that the pin constraints below give it.
+  source flow/floorplan_pins.tcl
+  set windows {}
+  foreach plane $lb_planes {
+    lassign [dict get $channels $plane] y0 y1
+    lappend windows [list west pix_${plane}_* [expr {$y0 + 2}] [expr {$y1 - 2}]]
+  }
+  lappend windows [list west * [expr {$core_y0 + 10}] [expr {$lb_bottom - $west_pins_clearance}]]
+  lappend windows [list east * [expr {$stream_y0 + 5}] [expr {$stream_y1 - 5}]]
+  lappend windows [list south * $corridor_x0 $corridor_x1]
+  lappend windows [list north * $corridor_x0 $corridor_x1]
+  place_ordered_pins $slot_pin_order $windows
 } else {
   foreach plane $lb_planes {
     lassign [dict get $channels $plane] y0 y1
     set_io_pin_constraint -pin_names [port_names pix_${plane}_*] -region left:[edge_range [expr {$y0 + 2}] [expr {$y1 - 2}]]
   }
   set west_south [port_names {rec_* ring_* core_clk core_rst_n ring_clk ring_rst_n scan_* test_mode}]
-  set_io_pin_constraint -pin_names $west_south -region left:[edge_range [expr {$core_y0 + 10}] [expr {$lb_bottom - $macro_halo}]]
+  set_io_pin_constraint -pin_names $west_south -region left:[edge_range [expr {$core_y0 + 10}] [expr {$lb_bottom - $west_pins_clearance}]]
   set_io_pin_constraint -pin_names [port_names {m_axis_* link_clk link_rst_n}] -region right:[edge_range [expr {$stream_y0 + 5}] [expr {$stream_y1 - 5}]]
 
   # Pass-through pins are placed bit by bit at the same x on both edges, so that

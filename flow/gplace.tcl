@@ -10,7 +10,8 @@ set_dont_use $kit_dont_use
 set_routing_layers -signal $routing_layers
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+set routability [expr {$place_routability_driven ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $place_density
 
 # SCAN CHAINS
 set block [ord::get_db_block]

@@ -44,6 +44,7 @@ set fifo_east_gap 40.0               ;# routing column between the FIFO macros a
 
 set macro_halo 40.0
 set mouth_depth 40.0                 ;# soft blockage at each channel's open mouth
+set fifo_mouth_inside 0.0            ;# how far the FIFO channels' mouth blockage reaches into the channel
 
 set corridor_x 1200.0
 set corridor_width 80.0
@@ -53,6 +54,8 @@ set pin_layers_hor {Metal3 Metal5}
 set pin_layers_ver {Metal2 Metal4}
 set pin_pitch_tracks 2
 set slot_pins ""                     ;# a slot reference whose pins the layout takes, if any
+set slot_pin_order ""                ;# a slot reference whose order along each edge the pins keep, if any
+set west_pins_clearance 40.0         ;# records, ring, clock and test pins end this far below the lowest bank
 
 # SCAN
 set scan_twins $kit_scan_twins
@@ -110,9 +113,11 @@ set cts_skew_bound 0.15              ;# ns, 1.7% of the core period
 # cell placed beside them (port, instance pattern), and the cell.
 set reset_sync_inputs {}
 set reset_sync_delay_cell ""
+set reset_sync_keep 0                ;# later repairs may not resize or remove the delay cells, nor buffer their nets
 
 # GLOBAL PLACEMENT
 set place_density 0.55
+set place_routability_driven 0     ;# cells in tiles that global routing finds crowded are inflated and spread
 set routing_layers Metal2-Metal5
 
 # PLACEMENT
@@ -126,4 +131,10 @@ set picture_width 800
 set grade_dir [setting_from_env GRADE_DIR ""]
 if {$grade_dir ne ""} {
   source $grade_dir/settings.tcl
+}
+
+# A layout with wire values of its own keeps them in its folder as rc.tcl,
+# which synthesis reads too.
+if {$grade_dir ne "" && [file exists $grade_dir/rc.tcl]} {
+  set kit_rc $grade_dir/rc.tcl
 }

@@ -62,7 +62,16 @@ foreach inst [$block getInsts] {
 }
 
 # SETTINGS
-result settings/utilization [expr {abs($core_utilization - 0.52) < 1e-6}] "core_utilization $core_utilization (0.52)"
+# The 115 MHz slot starts at the specification's 52%. An outline of another
+# area states its own utilization and die-area goal.
+set utilization_goal 52.0
+set die_area_goal 4173355
+if {[info exists outline_goals]} {
+  set utilization_goal [dict get $outline_goals utilization]
+  set die_area_goal [dict get $outline_goals die_area]
+}
+result settings/utilization [expr {abs(100 * $core_utilization - $utilization_goal) < 1e-6}] \
+  "core_utilization $core_utilization ([expr {$utilization_goal / 100}])"
 result settings/aspect [expr {abs($core_aspect - 1.4) < 1e-6}] "core_aspect $core_aspect (1.4)"
 result settings/halo [expr {$macro_halo >= 40.0}] "macro_halo $macro_halo um (at least 40)"
 result settings/chains [expr {$scan_chains == 8 && $scan_balance <= 0.05}] \
@@ -105,8 +114,10 @@ foreach inst $macros {
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-result outline/utilization [expr {abs($utilization - 52.0) <= 1.0}] \
-  [format "%.2f%% of a %.1f x %.1f um core (52 +- 1)" $utilization $core_width $core_height]
+result outline/utilization [expr {abs($utilization - $utilization_goal) <= 1.0}] \
+  [format "%.2f%% of a %.1f x %.1f um core (%g +- 1)" $utilization $core_width $core_height $utilization_goal]
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+result outline/die_area [expr {$die_area <= $die_area_goal}] [format "%.0f um2 (at most %d)" $die_area $die_area_goal]
 
 set aspect [expr {$core_width / $core_height}]
 result outline/aspect [expr {abs($aspect - 1.4) <= 0.02}] [format "%.3f, east-west over north-south (1.4 +- 0.02)" $aspect]

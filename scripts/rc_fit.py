@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="folder of openrcx.spef, wire_lengths.csv and the probes")
 parser.add_argument("--rc", required=True, help="layer RC script that the probes were made with, for its values and its via, wire and corner lines")
 parser.add_argument("--out", required=True, help="proposed layer RC script")
+parser.add_argument("--source", help="the layout fitted on, named in the script's header")
 parser.add_argument("--shortest", type=float, default=100.0, help="um; shorter nets are left out of the fit")
 parser.add_argument("--cap-error", type=float, default=0.10, help="capacitance band that the fit fills")
 parser.add_argument("--delay-error", type=float, default=0.048,
@@ -308,6 +309,7 @@ lines = [
     f"held within {100 * arguments.delay_error:.1f}% in delay",
     "# (worst {:.2f}% by the probes' slopes); resistance by least squares. Metal1,".format(100 * end_delay),
     "# which global routes leave unused, and the vias keep the kit's rule values.",
+] + ([f"# Fitted on {arguments.source}."] if arguments.source else []) + [
     "",
     "# ROUTING LAYERS",
     "# Nominal resistance (kohm/um) and capacitance (pF/um) of each layer.",

@@ -4,9 +4,10 @@
 # SETUP GUARD BANDS
 # Each band is what a stage's estimate missed against extraction on the
 # layouts of 1.1 (runs/11), an error of the wires and the tree, not a share
-# of the period. The grade is the same netlist in the same floorplan, so the
-# bands stand at the same figures, and the tree's band is again its repair
-# margin.
+# of the period. The grade is synthesized anew from the same RTL at the
+# grade's period and laid out in the same floorplan, with the same wires and
+# tree, so the bands stand at the same figures, and the tree's band is again
+# its repair margin.
 set guard_band_place 1.80
 set guard_band_cts 0.85
 set guard_band_groute 0.80
