@@ -23,6 +23,7 @@ include mk/views.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/slot.mk
+include mk/compact.mk
 
 export DESIGN NUM_ENGINES THREADS KIT_DIR EQUIV_WALL_S
 
@@ -176,12 +177,13 @@ ci-flow: gplace
 	$(MAKE) equiv STAGE=gplace
 	$(MAKE) early checks check-cases
 
-# Three configurations: 1.1-base, the ECO'd layout released as 1.1, and the
-# 130 MHz grade. The project's own checks run on each layout after its
-# sign-off, whose IR analysis gives the grid currents, and whatever its
-# verdict. The 1.1 views come from the released layout, the grade's from its
-# own. Then every layout against the slot, and 1.1 against its release.
-signoff: final eco views grade grade-views
+# Four configurations: 1.1-base, the ECO'd layout released as 1.1, the
+# 130 MHz grade and the compact derivative. The project's own checks run on
+# each layout after its sign-off, whose IR analysis gives the grid currents,
+# and whatever its verdict. The 1.1 views come from the released layout, the
+# others' from their own. Then every layout against its slot, and the three
+# released layouts against their releases.
+signoff: final eco views grade grade-views compact compact-views
 	status=0; \
 	signoff run signoff/dpc.toml $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k project-checks || status=1; \
@@ -189,6 +191,8 @@ signoff: final eco views grade grade-views
 	$(MAKE) -k eco-checks views-check || status=1; \
 	signoff run signoff/dpc_130.toml $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k grade-checks grade-views-check || status=1; \
+	signoff run signoff/dpc_compact.toml $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) -k compact-checks compact-views-check || status=1; \
 	$(MAKE) -k slot-check release-compare || status=1; \
 	exit $$status
 
@@ -211,6 +215,7 @@ grade-drc-extra-rules:
 	$(MAKE) drc-extra-rules DRC_EXTRA_NAME=$(GRADE_NAME) DRC_EXTRA_LAYOUT=grade
 
 clean:
-	rm -rf $(OUT) $(ECO_OUT) $(BUILD)/eco $(KIT_DIR) $(VIEWS) $(GRADE_OUT) $(BUILD)/grade_$(GRADE) $(GRADE_VIEWS)
+	rm -rf $(OUT) $(ECO_OUT) $(BUILD)/eco $(KIT_DIR) $(VIEWS) $(GRADE_OUT) $(BUILD)/grade_$(GRADE) $(GRADE_VIEWS) \
+	  $(COMPACT_OUT) $(COMPACT_VIEWS)
 
 FORCE:
