@@ -29,6 +29,21 @@ dpc_130,setup_slack_ns,0.719496
 dpc_130,synth_cells,29300
 dpc_130,timed_endpoints,38643
 dpc_130,wire_length_um,3.35821e+06
+dpc_compact,bench_burst_late_drops,0
+dpc_compact,bench_patches_per_kline,1135
+dpc_compact,cell_area_um2,875143
+dpc_compact,core_area_um2,3.25526e+06
+dpc_compact,die_area_um2,3.33494e+06
+dpc_compact,excepted_endpoints,280
+dpc_compact,exceptions,18
+dpc_compact,hold_slack_ns,0.090366
+dpc_compact,max_delays_ns,68.695
+dpc_compact,period_ns,8.695
+dpc_compact,power_mw,79.8218
+dpc_compact,setup_slack_ns,1.57108
+dpc_compact,synth_cells,28751
+dpc_compact,timed_endpoints,38649
+dpc_compact,wire_length_um,3.60695e+06
 dpc_eco,bench_burst_late_drops,0
 dpc_eco,bench_patches_per_kline,1135
 dpc_eco,cell_area_um2,865667
