@@ -50,10 +50,10 @@ goal.
      - 65.2%
    * - placed, with scan and spares (floorplan check's measure)
      - 52.9%
-     - about 66%
-   * - routed
+     - 66.4% planned, 66.7% built
+   * - routed (the flow's final report)
      - 58.0%
-     - about 73%
+     - about 73% planned, 73% built
 
 The core is 1.4098:1, within the floorplan's 0.01 of 1.4. A 403rd row would
 reach 3,338,660 um2, but 402 rows keep the aspect nearer 1.4 and the margin
@@ -251,18 +251,19 @@ Power grid
 
 The grid keeps 1.1's pitches: Metal5 straps at 37.8 um (22.68 um over the
 SRAMs) and TopMetal1 straps 6 um wide at 75.6 um per net, the first VSS
-strap at x = 30.08 um. The narrower die holds 29 VSS and 28 VDD straps. The
-chip's TopMetal2 is taken as in ``doc/integration.rst``, east-west straps
-100 um apart with VDD and VSS in turn, so the derivative is fed at about 427
-points against 539 in 1.1. ``make compact-power-sources`` writes them from
-the derivative's final layout into ``signoff/dpc_compact_power.toml``, which
-its sign-off includes; the released ``signoff/dpc_power.toml`` is not
-written.
+strap at x = 30.08 um. The narrower die holds 29 VSS and 28 VDD straps; with
+the 60 um east gap no VDD strap in pieces remains beside the FIFO macros, as
+one does in 1.1. The chip's TopMetal2 is taken as in
+``doc/integration.rst``, east-west straps 100 um apart with VDD and VSS in
+turn, so the derivative is fed at 427 points (224 VDD, 203 VSS) against 539
+in 1.1. ``make compact-power-sources`` writes them from the derivative's
+final layout into ``signoff/dpc_compact_power.toml``, which its sign-off
+includes; the released ``signoff/dpc_power.toml`` is not written.
 
 At about 79 mW the average current per VDD feed point rises by about a
-quarter. 1.1 dropped 0.103% and its Metal1 rails took 26% of the kit's
-current limit, so the derivative's IR and current density are expected well
-inside their limits.
+quarter. 1.1-base dropped 0.103% and its Metal1 rails took 21.0% of the
+kit's current limit, so the derivative's IR and current density were
+expected well inside their limits.
 
 Timing
 ------
@@ -282,8 +283,8 @@ loss judgment (``runs/19``, layouts A and B):
 
 - The RC check's delay part held (worst +2.31% and +1.95% against 5%), and
   its capacitance part failed as on 1.1 (45.6% and 43.6% of nets within
-  10%). The estimate fell short by 6.3% at the median, against 5.0% on
-  1.1-base, and by 13 to 25% on nets with over 40% of their capacitance to
+  10%). The estimate fell short by 6.3% at the median on layout B, against 2.5%
+  on 1.1-base, and by 13 to 25% on nets with over 40% of their capacitance to
   neighbours, which are more common at this density.
 - The global-route band held (0.693 and 0.598 ns lost against 0.80), but
   placement lost up to 3.470 ns against its 1.80 ns band, at clock-gate
@@ -308,3 +309,14 @@ delay part held (+2.35%) and its capacitance part rose to 48.9% of nets
 within 10%, with the median estimate 3.2% high. The same layout judged with
 1.1's values gives 46.2%, so the capacitance part stays open for the same
 cause as on 1.1 (``signoff/pending``).
+
+Results
+-------
+
+The derivative signed off on layout C: ``SIGNOFF PASS dpc_compact: 31
+passed`` in the recorded run, with the die at 3,334,941 um2, setup
++1.571 ns, hold +0.090 ns, 1,135 patches per 1,000 lines, no late drop and
+79.82 mW. Its project, slot and view checks pass on the same build, but for
+the RC check's capacitance part. ``runs/19_compact.rst`` gives the layouts
+that led to it and every figure beside 1.1-base's.
+

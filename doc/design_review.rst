@@ -8,7 +8,9 @@ first review gave DR-1 to DR-12, the second R2-1 to R2-6. The change of
 release 1.1 was reviewed in the same way, with the released interface as
 well, and gave ER-1 to ER-5. The 130 MHz grade of release 1.2 was reviewed
 with the released project and release 1.1's extracted sign-off timing, and
-gave SG-1 to SG-4. Each finding is covered by a testbench run (named by its
+gave SG-1 to SG-4. The compact derivative of release 1.3 was reviewed with the
+released project and its locked limits, and gave C-1 to C-5. Each finding is
+covered by a testbench run (named by its
 plusargs), an assertion in the RTL, a layout run, a sign-off check or a
 check of the project's own.
 
@@ -390,3 +392,116 @@ and are now given for each grade (``doc/spec.rst``, Throughput and FIFO
 sizing). The grade's margin of 0.47% in link drain needs a stated tolerance
 between core_clk and link_clk, which ``doc/integration.rst`` gives under
 Speed grades.
+
+Release 1.3: the compact derivative
+-----------------------------------
+
+The Status column says what is in the project now and what runs at the
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 22 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - C-1
+     - serious
+     - Both tests of the baseline on a denser layout passed by
+       construction. The guard-band check failed only on an endpoint that
+       met its global-route band and ended below 0 ns after extraction:
+       layout E of ``runs/11`` lost 0.758 ns at a FIFO ``A_DIN`` against a
+       0.35 ns band and the check passed. RC values fitted and judged on one
+       layout keep the 100 paths within 5% by the fit's own bound.
+     - Each band is also judged by its loss, the largest loss of slack from
+       its stage to extraction among the 1,000 worst endpoints after
+       extraction. The derivative's own values are fitted on one of its
+       layouts and judged on the next one built with them, and its
+       synthesis reads them too.
+     - ``make guard-bands`` and ``make rc-check`` on each layout, with the
+       losses of 1.1-base and the derivative side by side in ``runs/19``;
+       the case ``tests/cases/guard_bands_loss_layout_e``.
+     - Landed and run: the case is caught (0.758 ns against 0.350 ns).
+       With 1.1's values the derivative lost up to 3.470 ns from placement
+       and 1.243 ns from the tree against 1.80 and 0.85; its own values,
+       fitted on layout B, held on layout C (2.080, 0.678 and 0.506 ns
+       against 3.50, 1.20 and 0.80), where the RC check's delay part held
+       (+2.35%) and its capacitance part stays open (48.9%). 1.1-base
+       (placement, 2.121 ns) and the 130 MHz grade (tree, 0.930 ns) miss
+       the loss judgment as released, listed in ``signoff/pending``.
+   * - C-2
+     - serious
+     - Release 1.2 had no reference of the grade's files, so a change to
+       code that only the grade runs, a generalized floorplan script or a
+       rebuild forced by a comment would move the grade unseen.
+     - ``runs/release_1_2.sha256`` is written from a clean build of release
+       1.2's commit before any change, and ``make release-compare`` reads
+       both manifests after every change that the released layouts read.
+     - ``make release-compare`` on the 1.3 release build, and the case
+       ``tests/cases/release_compare_grade_changed``.
+     - Landed: the manifest from the clean build of ``501c894`` (8 files),
+       the two-manifest comparison and its case, which is caught. After the
+       floorplan, settings and tree changes of this release, the rebuilt
+       final DEFs and netlists of 1.1-base, the released 1.1 and the grade
+       equal their releases'. The run on the 1.3 release build is for the
+       release.
+   * - C-3
+     - serious
+     - The feed-point file was shared and tied to 1.1's outline: on the
+       derivative 59 VDD and 53 VSS points of it lie off the die, and
+       ``make power-sources`` for the derivative would write over the
+       released file.
+     - The derivative has its own feed-point file from its own final layout;
+       ``power-sources`` and the views' LEF check take the file as a
+       variable, and the released file is written only from 1.1-base.
+     - The derivative's LEF check and IR at its own feed points; the
+       released file unchanged and the released configurations' IR equal
+       to 1.2's.
+     - Landed: ``signoff/dpc_compact_power.toml`` (224 VDD and 203 VSS
+       points) and the variables; ``signoff/dpc_power.toml`` is unchanged.
+       The derivative's IR is in ``runs/19``. The released configurations'
+       IR runs at the release.
+   * - C-4
+     - serious
+     - Nothing tested the derivative's pin order against release 1.1's
+       slot, the pin placer would choose a new order within each bus, and a
+       reference written from the derivative's own layout cannot fail on
+       an order different from 1.1's.
+     - The derivative's pins are placed by script in the order of 1.1's
+       slot reference at the new positions, with the same edges and layers;
+       ``make slot-check`` also compares the derivative's order along each
+       edge with 1.1's reference.
+     - That order comparison on the derivative (279, 133, 137 and 137
+       pins), and the case ``tests/cases/slot_order_swapped.def``.
+     - Landed and run: the derivative keeps all four edges' order, in the
+       comparison and in sign-off ``frozen`` (``pin_order`` against
+       1.1-base); the swapped case is caught. The first layout kept the
+       reference's order lines but not which pins share a place, which
+       sign-off read otherwise; the derivative now keeps shared places
+       (``runs/19``).
+   * - C-5
+     - serious
+     - At 1.1's placement target of 0.55 the placer stops on the derivative,
+       whose cells meet about 55% of the free sites with the scan flops
+       already in; the job's density figures mixed bases.
+     - The derivative sets its own target from a region table on one basis,
+       placed cells over the free sites, in its settings folder.
+     - The placer's reported utilization against its target in the
+       derivative's log, the floorplan check's band, and the placed
+       density map.
+     - Landed and run: the table is in ``doc/compact.rst`` (36.7% in 1.1,
+       60.3% in the derivative) and the target is 0.63. The placer's
+       minimum feasible density was 0.593; the floorplan check passed at
+       66.67% (66.4 +- 1); the maps are ``doc/images/density_compact.png``
+       and ``density_base.png``.
+
+The review also asked that the mark's snapshot copy be named as a netlist
+synthesized from the changed RTL names it (``u_counters.snap_high_water``,
+as in the grade), which ``signoff/dpc_compact.toml`` does, that the
+derivative's slot reference live outside ``flow/slot/`` (it is
+``signoff/dpc_compact_slot.txt``), and that CI take the derivative through
+its floorplan check and, within its time, global placement.

@@ -27,6 +27,13 @@ SPEF checks, and at each corner the timing model (every interface within
 -1.5 to +0.2 ps of the flat block, limit 10 ps) and both modes' hand-off SDC
 (0.00 ps apart).
 
+The compact derivative (``doc/compact.rst``) has views of its own too,
+written by ``make compact-views`` from its database (``build/dpc_compact``)
+into ``build/views_compact/`` with the 115 MHz constraints, and held to that
+layout by ``make compact-views-check``, whose LEF check reads the
+derivative's own feed points (``signoff/dpc_compact_power.toml``). On the
+derivative's recorded build (``runs/19_compact.rst``) all 13 checks passed.
+
 Views
 -----
 

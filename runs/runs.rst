@@ -222,5 +222,75 @@ counts cells and macros over the core.
      - pass (main rules)
      - 58.0%
      - ``18_grade_130``
+   * - working tree after ``760ea30``
+     - 3
+     - derivative run 1, global route
+     - +1.272 (estimate)
+     - -
+     - +0.100
+     - 291
+     - 
+     - 73%
+     - ``19_compact``
+   * - working tree after ``760ea30``
+     - 3
+     - derivative run 2, global route
+     - +0.945 (estimate)
+     - -
+     - +0.047
+     - 138
+     - 
+     - 73%
+     - ``19_compact``
+   * - working tree after ``760ea30``
+     - 3
+     - derivative run 3, global route
+     - +1.183 (estimate)
+     - -
+     - +0.078
+     - 3
+     - 
+     - 73%
+     - ``19_compact``
+   * - working tree after ``760ea30``
+     - 3
+     - derivative layout A, sign-off (failed ``frozen``, ``electrical``)
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0 (router)
+     - 73%
+     - ``19_compact``
+   * - working tree after ``760ea30``
+     - 3
+     - derivative run 6, global route
+     - +1.375 (estimate)
+     - -
+     - +0.019
+     - 4
+     - 
+     - 73%
+     - ``19_compact``
+   * - working tree after ``760ea30``
+     - 3
+     - derivative layout B, GDS
+     - +0.968 (estimate)
+     - 0
+     - +0.071
+     - 0
+     - 0 (router)
+     - 73%
+     - ``19_compact``
+   * - ``607bf20``
+     - 3
+     - derivative layout C (sign-off pass, recorded)
+     - +1.571
+     - 0
+     - +0.090 (removal +0.349)
+     - 0
+     - pass (main rules)
+     - 73%
+     - ``19_compact``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.

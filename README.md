@@ -22,9 +22,16 @@ configuration, views and records ([doc/grade_130.rst](doc/grade_130.rst)).
 link_clk, ring_clk and scan shift keep their clocks. Release 1.1 stays as
 released and is signed off beside it.
 
-| 115 MHz, release 1.1 (ECO'd layout) | 130 MHz grade |
-|---|---|
-| ![Routed layout of release 1.1](doc/images/layout.png) | ![Routed layout of the 130 MHz grade](doc/images/layout_130.png) |
+Release 1.3, in preparation, adds a compact derivative: release 1.1's
+function at 115 MHz in a 1.4:1 die of 80% of release 1.1's area
+(3,334,941 um2), with its pins in release 1.1's order along every edge, its
+own floorplan, wire values, guard bands, feed points, slot reference,
+sign-off configuration and views ([doc/compact.rst](doc/compact.rst)).
+Releases 1.1 and 1.2 stay as released.
+
+| 115 MHz, release 1.1 (ECO'd layout) | 130 MHz grade | compact derivative (same scale) |
+|---|---|---|
+| ![Routed layout of release 1.1](doc/images/layout.png) | ![Routed layout of the 130 MHz grade](doc/images/layout_130.png) | ![Routed layout of the compact derivative](doc/images/layout_compact.png) |
 
 ## Targets and results
 
@@ -35,40 +42,58 @@ released ECO'd layout, whose figures the column gives
 ([runs/17](runs/17_release_1_1.rst)). The 130 MHz column gives the grade's
 recorded sign-off, `signoff run signoff/dpc_130.toml --record` on the build of
 commit `f2ff8f1`, and `make grade-checks` and `make grade-views-check` on
-that build ([runs/18](runs/18_grade_130.rst)). The figures of all three
+that build ([runs/18](runs/18_grade_130.rst)). The derivative's column
+gives its recorded sign-off, `signoff run signoff/dpc_compact.toml --record`
+on the build of commit `607bf20`, and its project, slot and view checks on
+that build ([runs/19](runs/19_compact.rst)). The figures of all four
 configurations are in [runs/signoff.csv](runs/signoff.csv). Sign-off times
 the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 -40 C) for hold, with extracted parasitics scaled 1.12 and 0.88 and 5% OCV.
 
-| target (specification) | 115 MHz, release 1.1 | 130 MHz grade |
-|---|---|---|
-| core_clk 115 MHz (8.695 ns) or 130 MHz (7.692 ns), setup uncertainty 3% | setup slack +1.599 ns, hold slack +0.101 ns | setup slack +0.720 ns (SRAM read into `u_line_buffer.u_read_path.bank_word`), hold slack +0.083 ns |
-| link_clk 100 MHz, ring_clk 20 MHz, asynchronous | setup of both clocks and every crossing bound at least +1.599 ns; port skew 0.024 and 0.006 ns | link_clk setup at least +1.832 ns, ring_clk +3.186 ns; port skew 0.020 and 0.010 ns |
-| hold 50 ps uncertainty, both modes, slow and fast corners | worst hold +0.101 ns (fast, both modes); worst removal +0.018 ns (`core_rst_n` into its synchronizer, mode `shift`) | worst hold +0.083 ns (fast, both modes); worst removal +0.107 ns (`core_rst_n`, mode `shift`), with a delay cell beside each synchronizer |
-| port budgets (pixels 3.5, records 3.9, pass-through 4.3, stream 5.0, ring 20 ns) | sign-off `sdc`, `clocks` and `slack` pass; port skew at most 0.074 ns | the same checks pass; `rec_valid` into `u_dispatch.rec_ready` +0.983 ns; port skew at most 0.085 ns |
-| scan shift at 25 MHz, eight chains within 5% | chains of 1,104 to 1,105 flops (0.09%), each shifted through in simulation on both layouts; 3 lockup latches | chains of 1,105 to 1,106 flops (0.09%), shifted through on the placed and the final netlist; 3 lockup latches |
-| clock gating | 188 clock gates (`sg13g2_slgcp_1`) | 188 clock gates |
-| SRAM clocks ahead of the registers, a window per group | 0.346 to 0.492 ns at the slow corner, extracted (one window, 0.30 to 0.60 ns) | line buffers 0.468 to 0.600 ns (window 0.45 to 0.75), FIFO port A 0.314 to 0.482 ns (0.30 to 0.50), port B 0.381 to 0.436 ns (0.30 to 0.60) |
-| 1.4:1 outline at 52% starting utilization | core 2,390.4 x 1,708.6 um (1.40), die 4,173,354 um2 (goal at most 4,173,355), 52.9% placed with the spares, 58.0% routed | the slot of release 1.1: die area 4,173,354 um2 (goal 4,173,354 to 4,173,355), sign-off `frozen` (pins, pin order, outline, TopMetal1) and `make slot-check` pass; 57% placed, 58% routed |
-| pins: pixels, records, ring west; stream east; pass-through south to north | floorplan check passes (`make checks`); pins, outline and macros as in 1.0 | all 688 pins from the committed slot reference `flow/slot/dpc_slot.txt`; macros as in 1.1 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes; no wire on TopMetal1 or TopMetal2 | the same |
-| static IR drop at most 3% per rail | 0.103% (1.23 mV, VSS) at the assumed feed points, 79.0 mW | 0.087% (1.05 mV, VDD) at the same feed points, 79.4 mW |
-| grid within the kit's DC current limits | worst Metal1 at 21.0% of its limit, every via under 2% | worst Metal1 at 27.3% of its limit, every via at most 2.4% |
-| RC fit: 90% of nets over 100 um within 10% | 47.4% of 7,806 nets, **open** ([runs/10](runs/10_rc_classes.rst)) | 48.5% of 8,000 nets, **open** |
-| RC fit: 100 worst setup paths within 5% | 100 of 100, worst +2.25% | 100 of 100, worst +1.19% |
-| guard band per stage, none of the global-route band failing after extraction | 0 of 28,323 endpoints on 1.1-base; bands 1.80 / 0.85 / 0.80 ns ([runs/11](runs/11_corner_rc.rst)) | 0 of 28,297 endpoints; the same bands (worst after extraction +0.698 ns) |
-| guard band per stage: largest loss among the 1,000 worst endpoints within the band | place 2.121 ns against 1.80, **open**; tree 0.773 against 0.85; global route 0.621 against 0.80 (1.1-base, [runs/19](runs/19_compact.rst)) | place 1.781 against 1.80; tree 0.930 against 0.85, **open**; global route 0.565 against 0.80 |
-| at least 1,000 patches per 1,000 lines (grade: 1,000 to 1,010) | 1,135 (`+test=workload`) | 1,005 at `+period_ns=7.692` |
-| no late drops in the burst run | 0 (`+test=burst`) | 0 |
-| record to first row beat at most 10 cycles | 10, or 9 for two-word rows (RTL assertion) | the same RTL |
-| about 30,000 cells | 26,561 logic cells with `NUM_ENGINES` = 3 ([runs/01](runs/01_engine_count.rst)), and 680 spare cells; locked ceiling 60,000 | 26,848 logic cells (the mark synthesized from the RTL), 8,777 registers, and the 680 spare cells of 1.1-base |
-| spare cells and a metal-only ECO | 34 groups of 20 cells in the base ([doc/spare_cells.rst](doc/spare_cells.rst)); the ECO took 57 of them, with 0 cells added, removed, resized or moved, base layers, pins, outline and tree unchanged (sign-off `frozen`), 124 nets rerouted ([runs/16](runs/16_eco_high_water.rst)) | the same 34 groups in the grade's base layers |
-| FIFO high-water mark (release 1.1) | equivalence of the ECO'd layout with the resynthesized changed RTL and the RTL check pass; `+test=high_water` and the 11 other runs pass | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs |
-| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on the grade's layout ([runs/18](runs/18_grade_130.rst)) |
-| coverage 90% of lines and branches | 99.5% of lines, 99.5% of branches (changed RTL) | 99.5% of lines, 99.5% of branches |
-| mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
-| hand-off views, checked against the flat block | 13 view checks pass (`make views-check`) | 13 view checks pass (`make grade-views-check`) |
-| Metal5 over the SRAMs (estimate, no target) | 1.0 figure: a full Metal4 plane beneath costs at most 0.36 ns ([runs/12](runs/12_metal5_over_srams.rst)); not measured again on 1.1 | not measured on the grade |
+| target (specification) | 115 MHz, release 1.1 | 130 MHz grade | compact derivative |
+|---|---|---|---|
+| core_clk 115 MHz (8.695 ns) or 130 MHz (7.692 ns), setup uncertainty 3% | setup slack +1.599 ns, hold slack +0.101 ns | setup slack +0.720 ns (SRAM read into `u_line_buffer.u_read_path.bank_word`), hold slack +0.083 ns | setup slack +1.571 ns (SRAM read into `bank_word`), hold slack +0.090 ns at 8.695 ns |
+| link_clk 100 MHz, ring_clk 20 MHz, asynchronous | setup of both clocks and every crossing bound at least +1.599 ns; port skew 0.024 and 0.006 ns | link_clk setup at least +1.832 ns, ring_clk +3.186 ns; port skew 0.020 and 0.010 ns | link_clk setup at least +1.831 ns, ring_clk +2.731 ns; port skew 0.013 and 0.033 ns |
+| hold 50 ps uncertainty, both modes, slow and fast corners | worst hold +0.101 ns (fast, both modes); worst removal +0.018 ns (`core_rst_n` into its synchronizer, mode `shift`) | worst hold +0.083 ns (fast, both modes); worst removal +0.107 ns (`core_rst_n`, mode `shift`), with a delay cell beside each synchronizer | worst hold +0.090 ns (fast, both modes); worst removal +0.349 ns (`link_rst_n`, mode `shift`), `core_rst_n` +0.351 ns, with the delay cells kept from later repairs |
+| port budgets (pixels 3.5, records 3.9, pass-through 4.3, stream 5.0, ring 20 ns) | sign-off `sdc`, `clocks` and `slack` pass; port skew at most 0.074 ns | the same checks pass; `rec_valid` into `u_dispatch.rec_ready` +0.983 ns; port skew at most 0.085 ns | the same checks pass with the 115 MHz constraints unchanged; `rec_ready` output +1.941 ns; port skew at most 0.119 ns |
+| scan shift at 25 MHz, eight chains within 5% | chains of 1,104 to 1,105 flops (0.09%), each shifted through in simulation on both layouts; 3 lockup latches | chains of 1,105 to 1,106 flops (0.09%), shifted through on the placed and the final netlist; 3 lockup latches | chains of 1,106 to 1,107 flops (0.09%), shifted through on the placed and the final netlist; 4 lockup latches |
+| clock gating | 188 clock gates (`sg13g2_slgcp_1`) | 188 clock gates | 188 clock gates |
+| SRAM clocks ahead of the registers, a window per group | 0.346 to 0.492 ns at the slow corner, extracted (one window, 0.30 to 0.60 ns) | line buffers 0.468 to 0.600 ns (window 0.45 to 0.75), FIFO port A 0.314 to 0.482 ns (0.30 to 0.50), port B 0.381 to 0.436 ns (0.30 to 0.60) | line buffers 0.398 to 0.426 ns, FIFO port A 0.399 to 0.483 ns, port B 0.302 to 0.435 ns (1.1's windows) |
+| 1.4:1 outline at 52% starting utilization | core 2,390.4 x 1,708.6 um (1.40), die 4,173,354 um2 (goal at most 4,173,355), 52.9% placed with the spares, 58.0% routed | the slot of release 1.1: die area 4,173,354 um2 (goal 4,173,354 to 4,173,355), sign-off `frozen` (pins, pin order, outline, TopMetal1) and `make slot-check` pass; 57% placed, 58% routed | at most 80% of 1.1's die area: 2,162.40 x 1,542.24 um, 3,334,941 um2 (goal at most 3,338,683), core 1.41:1; 66.7% placed (66.4 planned), 73% routed |
+| pins: pixels, records, ring west; stream east; pass-through south to north | floorplan check passes (`make checks`); pins, outline and macros as in 1.0 | all 688 pins from the committed slot reference `flow/slot/dpc_slot.txt`; macros as in 1.1 | pins placed by script in release 1.1's order along every edge (sign-off `frozen` pin order and `make slot-check` pass, 279 / 133 / 137 / 137 pins); own slot reference `signoff/dpc_compact_slot.txt` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes; no wire on TopMetal1 or TopMetal2 | the same | the same |
+| static IR drop at most 3% per rail | 0.103% (1.23 mV, VSS) at the assumed feed points, 79.0 mW | 0.087% (1.05 mV, VDD) at the same feed points, 79.4 mW | 0.074% (0.89 mV, VDD) at its own 427 feed points, 79.8 mW |
+| grid within the kit's DC current limits | worst Metal1 at 21.0% of its limit, every via under 2% | worst Metal1 at 27.3% of its limit, every via at most 2.4% | worst Metal1 at 19.5% of its limit, every via at most 1.6% |
+| RC fit: 90% of nets over 100 um within 10% | 47.4% of 7,806 nets, **open** ([runs/10](runs/10_rc_classes.rst)) | 48.5% of 8,000 nets, **open** | 48.9% of 8,241 nets with its own values, **open**; 46.2% with 1.1's ([runs/19](runs/19_compact.rst)) |
+| RC fit: 100 worst setup paths within 5% | 100 of 100, worst +2.25% | 100 of 100, worst +1.19% | 100 of 100, worst +2.35% (own values), +1.78% (1.1's) |
+| guard band per stage, none of the global-route band failing after extraction | 0 of 28,323 endpoints on 1.1-base; bands 1.80 / 0.85 / 0.80 ns ([runs/11](runs/11_corner_rc.rst)) | 0 of 28,297 endpoints; the same bands (worst after extraction +0.698 ns) | 0 of 28,360 endpoints; its own bands 3.50 / 1.20 / 0.80 ns (worst after extraction +1.551 ns) |
+| guard band per stage: largest loss among the 1,000 worst endpoints within the band | place 2.121 ns against 1.80, **open**; tree 0.773 against 0.85; global route 0.621 against 0.80 (1.1-base, [runs/19](runs/19_compact.rst)) | place 1.781 against 1.80; tree 0.930 against 0.85, **open**; global route 0.565 against 0.80 | place 2.080 against 3.50, tree 0.678 against 1.20, global route 0.506 against 0.80, all within (layout C, fitted on layout B) |
+| at least 1,000 patches per 1,000 lines (grade: 1,000 to 1,010) | 1,135 (`+test=workload`) | 1,005 at `+period_ns=7.692` | 1,135 |
+| no late drops in the burst run | 0 (`+test=burst`) | 0 | 0 |
+| record to first row beat at most 10 cycles | 10, or 9 for two-word rows (RTL assertion) | the same RTL | the same RTL |
+| about 30,000 cells | 26,561 logic cells with `NUM_ENGINES` = 3 ([runs/01](runs/01_engine_count.rst)), and 680 spare cells; locked ceiling 60,000 | 26,848 logic cells (the mark synthesized from the RTL), 8,777 registers, and the 680 spare cells of 1.1-base | 26,851 logic cells (the mark synthesized from the RTL) and the 680 spare cells by 1.1-base's rule |
+| spare cells and a metal-only ECO | 34 groups of 20 cells in the base ([doc/spare_cells.rst](doc/spare_cells.rst)); the ECO took 57 of them, with 0 cells added, removed, resized or moved, base layers, pins, outline and tree unchanged (sign-off `frozen`), 124 nets rerouted ([runs/16](runs/16_eco_high_water.rst)) | the same 34 groups in the grade's base layers | the same 34 groups spread over its area |
+| FIFO high-water mark (release 1.1) | equivalence of the ECO'd layout with the resynthesized changed RTL and the RTL check pass; `+test=high_water` and the 11 other runs pass | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs |
+| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on the grade's layout ([runs/18](runs/18_grade_130.rst)) | DRC (main rules) and LVS pass; extra rules running at this commit |
+| coverage 90% of lines and branches | 99.5% of lines, 99.5% of branches (changed RTL) | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches |
+| mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| hand-off views, checked against the flat block | 13 view checks pass (`make views-check`) | 13 view checks pass (`make grade-views-check`) | 13 view checks pass (`make compact-views-check`) |
+| Metal5 over the SRAMs (estimate, no target) | 1.0 figure: a full Metal4 plane beneath costs at most 0.36 ns ([runs/12](runs/12_metal5_over_srams.rst)); not measured again on 1.1 | not measured on the grade | not measured |
+
+## Release 1.3 (in preparation)
+
+Release 1.3 is to hold the three layouts of releases 1.1 and 1.2 unchanged
+and the compact derivative. Its candidate commit is `ce52b64`, the
+derivative's recorded sign-off.
+
+| | |
+|---|---|
+| configurations | 1.1-base (`signoff/dpc.toml`), the released 1.1 (`signoff/dpc_eco.toml`), the 130 MHz grade (`signoff/dpc_130.toml`), the compact derivative (`signoff/dpc_compact.toml`) |
+| derivative | `SIGNOFF PASS dpc_compact: 31 passed` (recorded, [runs/19](runs/19_compact.rst)), die 3,334,941 um2 against at most 3,338,683 |
+| released layouts | rebuilt after this round's flow changes, the final DEFs and netlists of 1.1-base, the released 1.1 and the grade equal their releases' (`runs/release_1_1.sha256`, and `runs/release_1_2.sha256` written from a clean build of `501c894`) |
+| changed from 1.2 | the derivative (plan, settings folder with its own wire values and bands, pins in 1.1's order, configuration, feed points, slot reference, views, checks and record); the guard-band loss judgment; the pin-order comparison; feed-point and slot-reference files per layout; release-compare over both releases; `make signoff` over four configurations |
+| still to run | `make signoff` on a clean checkout of the release commit and `signoff run --release` of each configuration on that build; the kit's extra DRC rules on the derivative; `make release-compare` with the effective constraints of the three released configurations |
+| open items | RC fit, capacitance part, on every layout; the guard-band loss judgment on 1.1-base (placement) and the grade (tree), whose layouts stay as released ([signoff/pending](signoff/pending)) |
 
 ## Release 1.2
 
@@ -115,43 +140,51 @@ high-water mark.
 
 ## Status
 
-Release 1.2 (commit `501c894`) holds both grades. Sign-off passes on all
-three layouts in the release runs: 1.1-base (`SIGNOFF PASS dpc: 31 passed`),
-the released 1.1 (`SIGNOFF PASS dpc_eco: 32 passed`) and the 130 MHz grade
-(`SIGNOFF PASS dpc_130: 32 passed`). The block is still not
-complete, because the specification asks both correlation results to hold on
-the signed-off run, and the capacitance part of the RC fit does not, on
-either grade. It is listed in [signoff/pending](signoff/pending) with its best
-figures and cause.
+Release 1.2 (commit `501c894`) holds both grades, and release 1.3 is in
+preparation with the compact derivative. Sign-off passes on all four layouts:
+1.1-base (`SIGNOFF PASS dpc: 31 passed`), the released 1.1
+(`SIGNOFF PASS dpc_eco: 32 passed`) and the 130 MHz grade
+(`SIGNOFF PASS dpc_130: 32 passed`) in release 1.2's runs, and the compact
+derivative (`SIGNOFF PASS dpc_compact: 31 passed`) in its recorded run. The
+block is still not complete, because the specification asks both
+correlation results to hold on the signed-off run, and the capacitance part
+of the RC fit does not, on any layout. It is listed in
+[signoff/pending](signoff/pending) with its best figures and cause.
 
 Closed in this round:
 
-- The 130 MHz grade: where its time goes and what it does about it
-  ([doc/grade_130.rst](doc/grade_130.rst)), its constraints with the core
-  period in one file per grade, its sources made by
-  `scripts/grade_sources.py`, its layout in the slot of release 1.1, its
-  sign-off configuration `signoff/dpc_130.toml` with the locked
-  `signoff/dpc_130.limits.toml`, its project and view checks, its views, and
-  its record ([runs/18](runs/18_grade_130.rst)).
-- The slot reference `flow/slot/dpc_slot.txt` and the slot check
-  (`make slot-check`), seen to fail on a moved pin and a moved strap
-  (`make slot-cases`).
-- SRAM clock advance as a window per group of clock pins, read by the tree
-  stage and the offset check.
-- Reset synchronizers placed and sized by design in the grade: the worst
-  removal is +0.107 ns (1.1: +0.018 ns).
-- Release 1.1 unchanged: both 1.1 layouts and their effective constraints
-  equal release 1.1's (`make release-compare`), and their `record` checks
-  pass against release 1.1's rows.
+- The compact derivative, `dpc_compact` ([doc/compact.rst](doc/compact.rst),
+  [runs/19](runs/19_compact.rst)): its plan with the density by region, its
+  floorplan in 80% of 1.1's die area, pins placed by script in release 1.1's
+  order along each edge, its layout, its own wire values and guard bands
+  fitted on one of its layouts and judged on the next, its feed points and
+  slot reference, its recorded sign-off, views and checks.
+- The guard-band check judges each band by its loss, and is seen to fail on
+  a case made from `runs/11` layout E.
+- Release 1.2's reference (`runs/release_1_2.sha256`) from a clean build of
+  `501c894`, and `make release-compare` over both releases, seen to fail on
+  a changed grade file.
+- The pin-order comparison against release 1.1's slot, seen to fail on two
+  adjacent west pins swapped; feed-point files and slot references per
+  layout, with the released ones written only from the released layouts.
 
 Open:
 
 - RC fit, capacitance: 47.4% of the nets over 100 um within 10% of OpenRCX
-  on release 1.1 and 48.5% on the grade, against 90%. A wire's capacitance
-  follows its coupling share in the detailed route, which no value priced on
-  global routes can follow ([runs/10](runs/10_rc_classes.rst)).
+  on release 1.1, 48.5% on the grade and 48.9% on the derivative with its
+  own values, against 90%. A wire's capacitance follows its coupling share
+  in the detailed route, which no value priced on global routes can follow
+  ([runs/10](runs/10_rc_classes.rst), [runs/19](runs/19_compact.rst)).
   `make signoff` ends with an error from this check although sign-off
   passes.
+- The guard-band loss judgment on the released layouts: 1.1-base loses up
+  to 2.121 ns from placement against its 1.80 ns band and the 130 MHz grade
+  0.930 ns from the tree against 0.85 ns. Their layouts and bands stay as
+  released; `make signoff` fails the guard-band check on them.
+- Release 1.3 itself: `make signoff` on a clean checkout of the release
+  commit, `signoff run --release` of the four configurations on that build,
+  the effective constraints' comparison, and the kit's extra DRC rules on
+  the derivative.
 
 Known weaknesses that pass their checks:
 
@@ -182,6 +215,17 @@ Known weaknesses that pass their checks:
   grade, whose FIFO port A inputs have +1.396 ns.
 - Density rules are left to the chip's fill
   ([doc/integration.rst](doc/integration.rst)).
+- The derivative's guard bands were fitted on one layout and held on the
+  next, but its placement losses moved by 0.7 ns between two layouts of the
+  same floorplan (2.774 and 3.470 ns), so its 3.50 ns placement band rests
+  on two layouts only. A repair target of the derivative did not act on
+  layout C, so its bands changed reports, not the layout.
+- The derivative's `rec_ready` output has +1.941 ns against 1.1-base's
+  worst output of +2.726 ns, since its pin sits at the south-west corner,
+  far from the dispatch logic.
+- The derivative's global route has no overflow, but its tightest spot is
+  108% of what detailed routing can fill; the floorplan leaves little room
+  for more logic.
 
 The frozen RTL of releases 1.0 and 1.1 is `rtl/`, which the lock compares;
 the change of 1.1 is the patch in `eco/high_water/`.
@@ -192,8 +236,9 @@ in [doc/interface.rst](doc/interface.rst), chip integration is covered in
 [doc/views.rst](doc/views.rst). The flow files as a starting set for later
 SG13G2 blocks are described in [doc/baseline.rst](doc/baseline.rst), the
 spare cells in [doc/spare_cells.rst](doc/spare_cells.rst), the ECO flow in
-[doc/eco.rst](doc/eco.rst) and the 130 MHz grade in
-[doc/grade_130.rst](doc/grade_130.rst). The design review and its covering tests are in
+[doc/eco.rst](doc/eco.rst), the 130 MHz grade in
+[doc/grade_130.rst](doc/grade_130.rst) and the compact derivative in
+[doc/compact.rst](doc/compact.rst). The design review and its covering tests are in
 [doc/design_review.rst](doc/design_review.rst), and every run that decided
 something is recorded in [runs/](runs/runs.rst).
 
@@ -207,11 +252,11 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's and the 130 MHz grade's lock, design and bench checks, the floorplan, view, slot, grade-source, release-comparison and timing-summary scripts on their failing cases, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check |
+| `bash .ci/run` | the CI test: sign-off's lock, design, bench, coverage and mutant checks, the ECO configuration's and the 130 MHz grade's lock, design and bench checks, the compact derivative's lock and design checks, the floorplan, view, slot, grade-source, release-comparison and timing-summary scripts on their failing cases, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check, and the derivative through global placement with its floorplan check and its pin order against release 1.1's slot |
 | `make final` | synthesis, floorplan, grid, placement, clock tree, routing and the GDS (`build/dpc/final.*`) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for three corners, netlist, SPEF for three RC corners and SDC per mode and corner |
 | `make views-check` | each view against the layout or the flat block's timing; `make views-bad-inputs` runs their failing cases |
-| `make signoff` | everything above and below that builds, the whole sign-off of the three configurations (1.1-base, the released ECO'd layout and the 130 MHz grade), the project's own checks on each layout, the views' checks of both grades, the slot check and the comparison of 1.1 with its release |
+| `make signoff` | everything above and below that builds, the whole sign-off of the four configurations (1.1-base, the released ECO'd layout, the 130 MHz grade and the compact derivative), the project's own checks on each layout, the views' checks of each, the slot check and the comparison of 1.1 and 1.2 with their releases |
 | `make project-checks` | scan shift, four-state reset, SRAM clock offsets, grid current density, RC fit and stage guard bands |
 | `make check-bad-inputs` | each project check against the failing cases in `tests/cases/` (the lockup and Metal5 cases need a signed-off build) |
 | `make eco` | the ECO of `eco/high_water` on the routed base into `build/dpc_eco`, and the synthesis of the changed RTL; `make eco-sources` applies the patches to a copy, `make eco-checks` runs the project's checks on the ECO'd layout |
@@ -221,6 +266,12 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 | `make grade-sources`, `make grade` | the 130 MHz grade's sources (release 1.1's RTL and bench with the mark's patches, core clock at 7.692 ns) in `build/grade_130/src`, and its layout from synthesis to GDS in `build/dpc_130` |
 | `make grade-checks`, `make grade-views`, `make grade-views-check` | the project's checks on the grade's layout with its windows and bands; its views in `build/views_130` and their checks |
 | `make grade-sim TEST=workload` | one bench run of the grade's sources at 7.692 ns |
-| `make slot-check`, `make slot-cases` | the three layouts against the slot reference `flow/slot/dpc_slot.txt`, and the check's failing cases |
-| `make release-compare` | 1.1-base's and the released 1.1's final DEFs and netlists and sign-off's effective constraints against release 1.1's (`runs/release_1_1.sha256`) |
+| `make slot-check`, `make slot-cases` | the three layouts of the 115 MHz slot against its reference `flow/slot/dpc_slot.txt`, the derivative against its own (`signoff/dpc_compact_slot.txt`) and its pin order against 1.1's, and the checks' failing cases |
+| `make release-compare` | the final DEFs and netlists of 1.1-base, the released 1.1 and the grade, and sign-off's effective constraints of their configurations, against their releases' (`runs/release_1_1.sha256`, `runs/release_1_2.sha256`) |
 | `make grade-drc-extra-rules`, `make grade-picture` | the kit's extra DRC rules on the grade's layout, and its committed picture |
+| `make compact`, `make compact-stage STAGE=...` | the compact derivative from synthesis to GDS in `build/dpc_compact`, or one stage of it, with `flow/compact/` read after the flow's settings |
+| `make compact-checks`, `make compact-floorplan-check`, `make compact-check CHECK=...` | the project's checks on the derivative, its floorplan check, or any one check |
+| `make compact-views`, `make compact-views-check` | the derivative's views in `build/views_compact` and their checks |
+| `make compact-power-sources`, `make compact-slot-reference` | the derivative's feed points and slot reference, written from its final layout into `signoff/` |
+| `make compact-rc-fit`, `make compact-rc-check-base` | the derivative's own wire values fitted on its routed layout into `flow/compact/rc.tcl`, and its RC check with 1.1's values |
+| `make compact-density`, `make compact-picture`, `make compact-drc-extra-rules` | the density by region and maps of the derivative and 1.1-base, its committed picture, and the kit's extra DRC rules on it |
