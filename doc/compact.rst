@@ -22,9 +22,10 @@ The figures of the 1.1 layout are those of 1.1-base's placed database
 Outline
 -------
 
-We keep the macros, channels, halos and pin windows of 1.1 and shrink the
-core on the row and site grid to the largest 1.4:1 outline within the area
-goal.
+We start from 1.1's macro arrangement, channels, halos and pin windows and
+shrink the core on the row and site grid to the largest 1.4:1 outline within
+the area goal. The sections below say where the derivative had to depart
+from 1.1's figures.
 
 .. list-table::
    :header-rows: 1
