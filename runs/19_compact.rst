@@ -360,6 +360,11 @@ Other figures:
    * - cell area
      - 865,667 um2
      - 875,140 um2
+   * - spare cells (1.1-base's set and rule)
+     - 34 groups, 680 cells
+     - 36 groups, 720 cells: 34 shared out by weight over the tiles, and
+       two more that the rule adds where link_clk and ring_clk registers
+       have no group of their own
    * - timed endpoints
      - 38,599
      - 38,649
