@@ -416,3 +416,20 @@ On the recorded build:
   ``make compact-views-check`` passed all 13 view checks, the LEF's supply
   pins against ``signoff/dpc_compact_power.toml``.
 - The guard-band and RC checks are given above.
+
+Extra DRC rules
+---------------
+
+``make compact-drc-extra-rules`` ran sign-off's DRC with the kit's extra
+rules on the derivative's layout of the recorded build (commit
+``607bf20``), in ``build/signoff/dpc_compact_extra_rules``, a copy of
+``signoff/dpc_compact.toml`` with ``extra_rules = true``. It ran on one core
+beside the recorded run and took 48 minutes:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2880 s
+     gds/wires 0 shapes of the database are missing from the GDS
+     gds/cells 0 cells differ between the GDS and the database
+     deck ran 862 KLayout rules; markers in build/signoff/dpc_compact_extra_rules/drc
+

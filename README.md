@@ -74,7 +74,7 @@ the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 | about 30,000 cells | 26,561 logic cells with `NUM_ENGINES` = 3 ([runs/01](runs/01_engine_count.rst)), and 680 spare cells; locked ceiling 60,000 | 26,848 logic cells (the mark synthesized from the RTL), 8,777 registers, and the 680 spare cells of 1.1-base | 26,851 logic cells (the mark synthesized from the RTL) and 720 spare cells by 1.1-base's rule |
 | spare cells and a metal-only ECO | 34 groups of 20 cells in the base ([doc/spare_cells.rst](doc/spare_cells.rst)); the ECO took 57 of them, with 0 cells added, removed, resized or moved, base layers, pins, outline and tree unchanged (sign-off `frozen`), 124 nets rerouted ([runs/16](runs/16_eco_high_water.rst)) | the same 34 groups in the grade's base layers | 36 groups of 20 cells by 1.1-base's rule and settings: 34 shared out by weight over its tiles, and two more where the rule gives link_clk and ring_clk registers a group of their own (the grade: 35) |
 | FIFO high-water mark (release 1.1) | equivalence of the ECO'd layout with the resynthesized changed RTL and the RTL check pass; `+test=high_water` and the 11 other runs pass | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs |
-| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on the grade's layout ([runs/18](runs/18_grade_130.rst)) | DRC (main rules) and LVS pass; extra rules running at this commit |
+| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on the grade's layout ([runs/18](runs/18_grade_130.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on its layout ([runs/19](runs/19_compact.rst)) |
 | coverage 90% of lines and branches | 99.5% of lines, 99.5% of branches (changed RTL) | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches |
 | mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
 | hand-off views, checked against the flat block | 13 view checks pass (`make views-check`) | 13 view checks pass (`make grade-views-check`) | 13 view checks pass (`make compact-views-check`) |
@@ -92,7 +92,8 @@ derivative's recorded sign-off.
 | derivative | `SIGNOFF PASS dpc_compact: 31 passed` (recorded, [runs/19](runs/19_compact.rst)), die 3,334,941 um2 against at most 3,338,683 |
 | released layouts | rebuilt after this round's flow changes, the final DEFs and netlists of 1.1-base, the released 1.1 and the grade equal their releases' (`runs/release_1_1.sha256`, and `runs/release_1_2.sha256` written from a clean build of `501c894`) |
 | changed from 1.2 | the derivative (plan, settings folder with its own wire values and bands, pins in 1.1's order, configuration, feed points, slot reference, views, checks and record); the guard-band loss judgment; the pin-order comparison; feed-point and slot-reference files per layout; release-compare over both releases; `make signoff` over four configurations |
-| still to run | `make signoff` on a clean checkout of the release commit and `signoff run --release` of each configuration on that build; the kit's extra DRC rules on the derivative; `make release-compare` with the effective constraints of the three released configurations |
+| extra DRC rules | `make compact-drc-extra-rules` on the derivative's recorded layout: 862 rules, no marker |
+| still to run | `make signoff` on a clean checkout of the release commit and `signoff run --release` of each configuration on that build; `make release-compare` with the effective constraints of the three released configurations |
 | open items | RC fit, capacitance part, on every layout; the guard-band loss judgment on 1.1-base (placement) and the grade (tree), whose layouts stay as released ([signoff/pending](signoff/pending)) |
 
 ## Release 1.2
@@ -183,8 +184,7 @@ Open:
   released; `make signoff` fails the guard-band check on them.
 - Release 1.3 itself: `make signoff` on a clean checkout of the release
   commit, `signoff run --release` of the four configurations on that build,
-  the effective constraints' comparison, and the kit's extra DRC rules on
-  the derivative.
+  and the effective constraints' comparison.
 
 Known weaknesses that pass their checks:
 
