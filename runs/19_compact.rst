@@ -183,6 +183,29 @@ with them. No repair changed between B and C on their account (the tree's
 worst slack was +1.586 ns on B and +1.596 ns on C, over the 1.20 ns
 margin), so C differs from B through the wire values alone.
 
+The released layouts
+--------------------
+
+Before any change, ``runs/release_1_2.sha256`` was written from the clean
+build of release 1.2's commit ``501c894`` (``make signoff``, then
+``signoff run --release`` of ``dpc_130`` on the same build): the grade's
+final DEF and netlist and its ``effective.sdc`` of both modes at three
+corners, 8 files. After the floorplan, settings, tree and synthesis changes
+of this round (commits ``82073de`` and ``44a1c07``), the three released
+layouts were rebuilt from synthesis in this round's build and
+``make release-compare`` read both manifests:
+
+::
+
+   release_compare: 10 of 16 files of runs/release_1_1.sha256 equal to the release in build
+   release_compare: 8 of 8 files of runs/release_1_2.sha256 equal to the release in build
+
+The final DEFs and netlists of 1.1-base, the released 1.1 and the grade, and
+sign-off's ``effective.sdc`` of ``dpc`` and ``dpc_130``, equal their
+releases'. The six ``effective.sdc`` files of ``dpc_eco`` were missing from
+this build, whose ``dpc_eco`` sign-off had been stopped; no constraint file
+changed in this round, and the release build compares them.
+
 Sign-off
 --------
 
