@@ -456,3 +456,15 @@ beside the recorded run and took 48 minutes:
      gds/cells 0 cells differ between the GDS and the database
      deck ran 862 KLayout rules; markers in build/signoff/dpc_compact_extra_rules/drc
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of ``ce52b64`` with an empty home folder
+passed 17 of 17 steps in about 23 minutes, beside other runs on the same
+machine. The derivative's steps took 28 s of it: its lock and design checks
+(3 s), its flow through global placement (22 s), its floorplan check (2 s,
+0 failed) and its pin order against release 1.1's slot (1 s, all four
+edges). The bench steps of the three other configurations take about 21
+minutes, so CI was over its 20-minute aim before the derivative's steps were
+added.
+
