@@ -447,8 +447,9 @@ release.
        the two-manifest comparison and its case, which is caught. After the
        floorplan, settings and tree changes of this release, the rebuilt
        final DEFs and netlists of 1.1-base, the released 1.1 and the grade
-       equal their releases'. The run on the 1.3 release build is for the
-       release.
+       equal their releases'. On the clean-checkout build of ``ce52b64``
+       ``make release-compare`` found all 24 files of both manifests equal
+       (``runs/19``).
    * - C-3
      - serious
      - The feed-point file was shared and tied to 1.1's outline: on the
@@ -463,8 +464,10 @@ release.
        to 1.2's.
      - Landed: ``signoff/dpc_compact_power.toml`` (224 VDD and 203 VSS
        points) and the variables; ``signoff/dpc_power.toml`` is unchanged.
-       The derivative's IR is in ``runs/19``. The released configurations'
-       IR runs at the release.
+       The derivative's LEF check passed against its own file and its IR is
+       0.074% at its own points (``runs/19``). On the clean-checkout build
+       of ``ce52b64`` the released configurations' ``record`` checks passed
+       against their release rows.
    * - C-4
      - serious
      - Nothing tested the derivative's pin order against release 1.1's

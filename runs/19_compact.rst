@@ -468,3 +468,44 @@ edges). The bench steps of the three other configurations take about 21
 minutes, so CI was over its 20-minute aim before the derivative's steps were
 added.
 
+Release build
+-------------
+
+``make signoff`` on a clean checkout of the candidate release commit
+``ce52b64``, beside the lock folder, from 19:53 to 22:39 (2 h 46 min), with
+every layout built from synthesis. The sign-off outputs are
+``runs/signoff_ce52b64.txt``, ``_eco``, ``_130`` and ``_compact``, and
+``runs/release_compare_ce52b64.txt``:
+
+::
+
+   SIGNOFF PASS dpc: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS dpc_eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS dpc_130: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS dpc_compact: 32 passed; not applicable: rebuilt, levels
+   release_compare: 16 of 16 files of runs/release_1_1.sha256 equal to the release in build
+   release_compare: 8 of 8 files of runs/release_1_2.sha256 equal to the release in build
+
+Every ``record`` check passed against the rows of ``runs/signoff.csv``:
+release 1.1's for ``dpc`` and ``dpc_eco``, release 1.2's for ``dpc_130`` and
+this round's recorded run for ``dpc_compact``. The lock was compared in all
+four. On the same build:
+
+- The views' checks passed, 13 on each of the 1.1, grade and derivative
+  views (39).
+- ``make slot-check`` found the three layouts of the 115 MHz slot equal to
+  ``flow/slot/dpc_slot.txt``, and the derivative equal to its own reference
+  with release 1.1's pin order on every edge.
+- ``make release-compare`` found the final DEFs and netlists of 1.1-base,
+  the released 1.1 and the grade, and sign-off's ``effective.sdc`` of
+  ``dpc``, ``dpc_eco`` and ``dpc_130`` in both modes at three corners, equal
+  to their releases', 24 of 24 files.
+- The project's checks gave what ``signoff/pending`` lists and nothing else:
+  the RC check's capacitance part failed on all four layouts (47.4%, 47.4%,
+  48.5% and 48.9%), and the guard-band loss judgment failed on 1.1-base
+  (placement, 2.121 ns) and the grade (tree, 0.930 ns) and passed on the
+  derivative. ``make signoff`` therefore ended with an error.
+
+``signoff run --release`` of the four configurations on this build runs in
+turn after it.
+

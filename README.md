@@ -93,7 +93,8 @@ derivative's recorded sign-off.
 | released layouts | rebuilt after this round's flow changes, the final DEFs and netlists of 1.1-base, the released 1.1 and the grade equal their releases' (`runs/release_1_1.sha256`, and `runs/release_1_2.sha256` written from a clean build of `501c894`) |
 | changed from 1.2 | the derivative (plan, settings folder with its own wire values and bands, pins in 1.1's order, configuration, feed points, slot reference, views, checks and record); the guard-band loss judgment; the pin-order comparison; feed-point and slot-reference files per layout; release-compare over both releases; `make signoff` over four configurations |
 | extra DRC rules | `make compact-drc-extra-rules` on the derivative's recorded layout: 862 rules, no marker |
-| still to run | `make signoff` on a clean checkout of the release commit and `signoff run --release` of each configuration on that build; `make release-compare` with the effective constraints of the three released configurations |
+| release build | `make signoff` on a clean checkout of `ce52b64`: `SIGNOFF PASS dpc: 31 passed`, `SIGNOFF PASS dpc_eco: 32 passed`, `SIGNOFF PASS dpc_130: 32 passed`, `SIGNOFF PASS dpc_compact: 32 passed`, every `record` check passing; `make release-compare` 24 of 24 files equal to releases 1.1 and 1.2; 39 view checks and the slot checks pass ([runs/19](runs/19_compact.rst)) |
+| still to run | `signoff run --release` of each configuration on that build |
 | open items | RC fit, capacitance part, on every layout; the guard-band loss judgment on 1.1-base (placement) and the grade (tree), whose layouts stay as released ([signoff/pending](signoff/pending)) |
 
 ## Release 1.2
@@ -182,9 +183,10 @@ Open:
   to 2.121 ns from placement against its 1.80 ns band and the 130 MHz grade
   0.930 ns from the tree against 0.85 ns. Their layouts and bands stay as
   released; `make signoff` fails the guard-band check on them.
-- Release 1.3 itself: `make signoff` on a clean checkout of the release
-  commit, `signoff run --release` of the four configurations on that build,
-  and the effective constraints' comparison.
+- Release 1.3 itself: `make signoff` on a clean checkout of `ce52b64`
+  passed all four configurations and every record, slot, view and release
+  comparison; `signoff run --release` of the four configurations on that
+  build is still to run in full.
 
 Known weaknesses that pass their checks:
 
