@@ -466,8 +466,8 @@ release.
        points) and the variables; ``signoff/dpc_power.toml`` is unchanged.
        The derivative's LEF check passed against its own file and its IR is
        0.074% at its own points (``runs/19``). On the clean-checkout build
-       of ``ce52b64`` the released configurations' ``record`` checks passed
-       against their release rows.
+       of ``ce52b64`` the released 1.1's IR drop was 0.103% (VSS) and the
+       grade's 0.087% (VDD), as in release 1.2.
    * - C-4
      - serious
      - Nothing tested the derivative's pin order against release 1.1's
