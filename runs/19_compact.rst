@@ -506,6 +506,11 @@ four. On the same build:
   (placement, 2.121 ns) and the grade (tree, 0.930 ns) and passed on the
   derivative. ``make signoff`` therefore ended with an error.
 
-``signoff run --release`` of the four configurations on this build runs in
-turn after it.
+``signoff run --release`` of the four configurations then ran in turn on
+this build, 28 minutes each or so; ``runs/signoff_ce52b64_release.txt``
+and its companions hold the outputs:
+
+::
+
+   SIGNOFF PASS dpc: 31 passed; not applicable: frozen, rebuilt, levels
 
