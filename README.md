@@ -94,7 +94,7 @@ derivative's recorded sign-off.
 | changed from 1.2 | the derivative (plan, settings folder with its own wire values and bands, pins in 1.1's order, configuration, feed points, slot reference, views, checks and record); the guard-band loss judgment; the pin-order comparison; feed-point and slot-reference files per layout; release-compare over both releases; `make signoff` over four configurations |
 | extra DRC rules | `make compact-drc-extra-rules` on the derivative's recorded layout: 862 rules, no marker |
 | release build | `make signoff` on a clean checkout of `ce52b64`: `SIGNOFF PASS dpc: 31 passed`, `SIGNOFF PASS dpc_eco: 32 passed`, `SIGNOFF PASS dpc_130: 32 passed`, `SIGNOFF PASS dpc_compact: 32 passed`, every `record` check passing; `make release-compare` 24 of 24 files equal to releases 1.1 and 1.2; 39 view checks and the slot checks pass ([runs/19](runs/19_compact.rst)) |
-| still to run | `signoff run --release` of each configuration on that build |
+| release runs | `signoff run --release` on that build: `SIGNOFF PASS dpc: 31 passed`, `SIGNOFF PASS dpc_eco: 32 passed`, nothing open; `dpc_130` and `dpc_compact` still to run in full |
 | open items | RC fit, capacitance part, on every layout; the guard-band loss judgment on 1.1-base (placement) and the grade (tree), whose layouts stay as released ([signoff/pending](signoff/pending)) |
 
 ## Release 1.2
@@ -186,7 +186,8 @@ Open:
 - Release 1.3 itself: `make signoff` on a clean checkout of `ce52b64`
   passed all four configurations and every record, slot, view and release
   comparison; `signoff run --release` of the four configurations on that
-  build is still to run in full.
+  build passed for `dpc` (31) and `dpc_eco` (32), and is still to run for
+  `dpc_130` and `dpc_compact`.
 
 Known weaknesses that pass their checks:
 
