@@ -481,11 +481,6 @@ every layout built from synthesis. The sign-off outputs are
 
    SIGNOFF PASS dpc: 31 passed; not applicable: frozen, rebuilt, levels
    SIGNOFF PASS dpc_eco: 32 passed; not applicable: rebuilt, levels
-
-Nothing was open in either. The ``--release`` runs of ``dpc_130`` and
-``dpc_compact`` had not finished when this record was written and are still
-to be recorded.
-   SIGNOFF PASS dpc_eco: 32 passed; not applicable: rebuilt, levels
    SIGNOFF PASS dpc_130: 32 passed; not applicable: rebuilt, levels
    SIGNOFF PASS dpc_compact: 32 passed; not applicable: rebuilt, levels
    release_compare: 16 of 16 files of runs/release_1_1.sha256 equal to the release in build
