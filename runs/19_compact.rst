@@ -471,7 +471,7 @@ added.
 Release build
 -------------
 
-``make signoff`` on a clean checkout of the candidate release commit
+``make signoff`` on a clean checkout of the release commit
 ``ce52b64``, beside the lock folder, from 19:53 to 22:39 (2 h 46 min), with
 every layout built from synthesis. The sign-off outputs are
 ``runs/signoff_ce52b64.txt``, ``_eco``, ``_130`` and ``_compact``, and
@@ -506,16 +506,24 @@ four. On the same build:
   (placement, 2.121 ns) and the grade (tree, 0.930 ns) and passed on the
   derivative. ``make signoff`` therefore ended with an error.
 
-``signoff run --release`` of the four configurations then ran in turn on
-this build, 28 minutes each or so; ``runs/signoff_ce52b64_release.txt``
-and its companions hold the outputs:
+``signoff run --release`` of the four configurations then ran one at a
+time on this build: ``dpc`` (28 min) and ``dpc_eco`` (33 min) after the
+``make signoff`` run, and ``dpc_130`` (35 min) and ``dpc_compact`` (37 min)
+in a later session on the same build, the first ``dpc_130`` run having been
+cut off when the earlier session ended. ``runs/signoff_ce52b64_release.txt``,
+``_eco_release``, ``_130_release`` and ``_compact_release`` hold the
+outputs:
 
 ::
 
    SIGNOFF PASS dpc: 31 passed; not applicable: frozen, rebuilt, levels
    SIGNOFF PASS dpc_eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS dpc_130: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS dpc_compact: 32 passed; not applicable: rebuilt, levels
 
-Nothing was open in either. The ``--release`` runs of ``dpc_130`` and
-``dpc_compact`` had not finished when this record was written and are still
-to be recorded.
+Nothing was open in any of them, the lock was compared in each, and every
+``record`` check passed against the same rows as above. Their figures equal
+the recorded runs': for the derivative setup +1.571 ns, hold +0.090 ns,
+3,334,941 um2 of die (``die_area_um2=3.3349e+06``), 79.82 mW, 1,135 patches
+per 1,000 lines and no late drop. Release 1.3 is commit ``ce52b64``.
 

@@ -292,5 +292,15 @@ counts cells and macros over the core.
      - pass (main rules)
      - 73%
      - ``19_compact``
+   * - ``ce52b64``
+     - 3
+     - release 1.3, clean checkout, four configurations (pass)
+     - +1.599 (1.1), +0.720 (grade), +1.571 (derivative)
+     - 0
+     - +0.018 (1.1 removal), +0.083 (grade hold), +0.090 (derivative hold)
+     - 0
+     - pass (main rules)
+     - 58.0%, 73%
+     - ``19_compact``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.

@@ -22,7 +22,7 @@ configuration, views and records ([doc/grade_130.rst](doc/grade_130.rst)).
 link_clk, ring_clk and scan shift keep their clocks. Release 1.1 stays as
 released and is signed off beside it.
 
-Release 1.3, in preparation, adds a compact derivative: release 1.1's
+Release 1.3 adds a compact derivative: release 1.1's
 function at 115 MHz in a 1.4:1 die of 80% of release 1.1's area
 (3,334,941 um2), with its pins in release 1.1's order along every edge, its
 own floorplan, wire values, guard bands, feed points, slot reference,
@@ -80,22 +80,25 @@ the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 | hand-off views, checked against the flat block | 13 view checks pass (`make views-check`) | 13 view checks pass (`make grade-views-check`) | 13 view checks pass (`make compact-views-check`) |
 | Metal5 over the SRAMs (estimate, no target) | 1.0 figure: a full Metal4 plane beneath costs at most 0.36 ns ([runs/12](runs/12_metal5_over_srams.rst)); not measured again on 1.1 | not measured on the grade | not measured |
 
-## Release 1.3 (in preparation)
-
-Release 1.3 is to hold the three layouts of releases 1.1 and 1.2 unchanged
-and the compact derivative. Its candidate commit is `ce52b64`, the
-derivative's recorded sign-off.
+## Release 1.3
 
 | | |
 |---|---|
+| version | 1.3 |
+| commit | `ce52b64` |
 | configurations | 1.1-base (`signoff/dpc.toml`), the released 1.1 (`signoff/dpc_eco.toml`), the 130 MHz grade (`signoff/dpc_130.toml`), the compact derivative (`signoff/dpc_compact.toml`) |
-| derivative | `SIGNOFF PASS dpc_compact: 31 passed` (recorded, [runs/19](runs/19_compact.rst)), die 3,334,941 um2 against at most 3,338,683 |
-| released layouts | rebuilt after this round's flow changes, the final DEFs and netlists of 1.1-base, the released 1.1 and the grade equal their releases' (`runs/release_1_1.sha256`, and `runs/release_1_2.sha256` written from a clean build of `501c894`) |
-| changed from 1.2 | the derivative (plan, settings folder with its own wire values and bands, pins in 1.1's order, configuration, feed points, slot reference, views, checks and record); the guard-band loss judgment; the pin-order comparison; feed-point and slot-reference files per layout; release-compare over both releases; `make signoff` over four configurations |
-| extra DRC rules | `make compact-drc-extra-rules` on the derivative's recorded layout: 862 rules, no marker |
-| release build | `make signoff` on a clean checkout of `ce52b64`: `SIGNOFF PASS dpc: 31 passed`, `SIGNOFF PASS dpc_eco: 32 passed`, `SIGNOFF PASS dpc_130: 32 passed`, `SIGNOFF PASS dpc_compact: 32 passed`, every `record` check passing; `make release-compare` 24 of 24 files equal to releases 1.1 and 1.2; 39 view checks and the slot checks pass ([runs/19](runs/19_compact.rst)) |
-| release runs | `signoff run --release` on that build: `SIGNOFF PASS dpc: 31 passed`, `SIGNOFF PASS dpc_eco: 32 passed`, nothing open; `dpc_130` and `dpc_compact` still to run in full |
-| open items | RC fit, capacitance part, on every layout; the guard-band loss judgment on 1.1-base (placement) and the grade (tree), whose layouts stay as released ([signoff/pending](signoff/pending)) |
+| verdict | `make signoff` on a clean checkout: `SIGNOFF PASS dpc: 31 passed`, `SIGNOFF PASS dpc_eco: 32 passed`, `SIGNOFF PASS dpc_130: 32 passed`, `SIGNOFF PASS dpc_compact: 32 passed`; `signoff run --release` on that build: `SIGNOFF PASS dpc: 31 passed`, `SIGNOFF PASS dpc_eco: 32 passed`, `SIGNOFF PASS dpc_130: 32 passed`, `SIGNOFF PASS dpc_compact: 32 passed`, nothing listed as open ([runs/19](runs/19_compact.rst)) |
+| figures | equal to the recorded runs': the `record` checks passed against release 1.1's rows (`dpc`, `dpc_eco`), release 1.2's (`dpc_130`) and the derivative's recorded run (`signoff/dpc_compact.toml --record` on the build of `607bf20`) in [runs/signoff.csv](runs/signoff.csv) |
+| releases 1.1 and 1.2 unchanged | `make release-compare`: the final DEFs and netlists of 1.1-base, the released 1.1 and the grade, and sign-off's effective constraints of `dpc`, `dpc_eco` and `dpc_130` (both modes, three corners), equal to their releases', 24 of 24 files; `signoff/dpc_power.toml` unchanged, IR 0.103% (1.1) and 0.087% (grade) as in 1.2 |
+| derivative | die 2,162.40 x 1,542.24 um, 3,334,941 um2 against at most 3,338,683; setup +1.571 ns, hold +0.090 ns; 1,135 patches per 1,000 lines, no late drop; 79.8 mW, IR 0.074% at its own 427 feed points |
+| slot | `make slot-check`: the three layouts of the 115 MHz slot equal to `flow/slot/dpc_slot.txt`; the derivative equal to `signoff/dpc_compact_slot.txt`, with release 1.1's pin order on all four edges; sign-off `frozen` passes on the grade (slot) and the derivative (pin order against 1.1-base) |
+| extra DRC rules | `make compact-drc-extra-rules` on the derivative's recorded layout: 862 rules, no marker (1.1 and the grade: as in releases 1.1 and 1.2) |
+| views | `build/views` (released 1.1), `build/views_130` (grade) and `build/views_compact` (derivative); 13 checks pass on each, 39 in all |
+| changed from 1.2 | the derivative (plan, settings folder with its own wire values and bands, pins in 1.1's order, configuration, feed points, slot reference, views, checks and record); the guard-band loss judgment; the pin-order comparison; feed-point and slot-reference files per layout; release-compare over both releases; `make signoff` over four configurations; no change to the layouts, netlists or effective constraints of releases 1.1 and 1.2 |
+| open items | RC fit, capacitance part, on every layout; the guard-band loss judgment on 1.1-base (placement) and the grade (tree), whose layouts stay as released ([signoff/pending](signoff/pending)); sign-off does not run these project checks, so the release verdicts do not show them, and `make signoff` ends with an error from them |
+
+The commits after `ce52b64` add only the release records, the README and
+the documents' figures from the recorded and release runs.
 
 ## Release 1.2
 
@@ -142,12 +145,12 @@ high-water mark.
 
 ## Status
 
-Release 1.2 (commit `501c894`) holds both grades, and release 1.3 is in
-preparation with the compact derivative. Sign-off passes on all four layouts:
-1.1-base (`SIGNOFF PASS dpc: 31 passed`), the released 1.1
-(`SIGNOFF PASS dpc_eco: 32 passed`) and the 130 MHz grade
-(`SIGNOFF PASS dpc_130: 32 passed`) in release 1.2's runs, and the compact
-derivative (`SIGNOFF PASS dpc_compact: 31 passed`) in its recorded run. The
+Release 1.3 (commit `ce52b64`) holds all four layouts. Sign-off passes on
+each in the release runs of a clean checkout of that commit: 1.1-base
+(`SIGNOFF PASS dpc: 31 passed`), the released 1.1
+(`SIGNOFF PASS dpc_eco: 32 passed`), the 130 MHz grade
+(`SIGNOFF PASS dpc_130: 32 passed`) and the compact derivative
+(`SIGNOFF PASS dpc_compact: 32 passed`). The
 block is still not complete, because the specification asks both
 correlation results to hold on the signed-off run, and the capacitance part
 of the RC fit does not, on any layout. It is listed in
@@ -155,6 +158,10 @@ of the RC fit does not, on any layout. It is listed in
 
 Closed in this round:
 
+- Release 1.3: `make signoff` on a clean checkout of `ce52b64` passed all
+  four configurations and every record, slot, view and release comparison,
+  and `signoff run --release` of each on that build passed
+  ([runs/19](runs/19_compact.rst)).
 - The compact derivative, `dpc_compact` ([doc/compact.rst](doc/compact.rst),
   [runs/19](runs/19_compact.rst)): its plan with the density by region, its
   floorplan in 80% of 1.1's die area, pins placed by script in release 1.1's
@@ -183,11 +190,6 @@ Open:
   to 2.121 ns from placement against its 1.80 ns band and the 130 MHz grade
   0.930 ns from the tree against 0.85 ns. Their layouts and bands stay as
   released; `make signoff` fails the guard-band check on them.
-- Release 1.3 itself: `make signoff` on a clean checkout of `ce52b64`
-  passed all four configurations and every record, slot, view and release
-  comparison; `signoff run --release` of the four configurations on that
-  build passed for `dpc` (31) and `dpc_eco` (32), and is still to run for
-  `dpc_130` and `dpc_compact`.
 
 Known weaknesses that pass their checks:
 
