@@ -78,20 +78,21 @@ grade-views: $(GRADE_SRC)/design.json
 grade-views-check: $(GRADE_SRC)/design.json
 	$(MAKE) views-check $(GRADE_VARS) $(GRADE_VIEW_VARS)
 
-# RELEASES 1.1 AND 1.2
-# The final DEFs and netlists of 1.1-base, the released 1.1 and the 130 MHz
-# grade, and sign-off's effective constraints of the three configurations,
-# against their releases' (runs/release_1_1.sha256 and runs/release_1_2.sha256,
-# each written by the same script from a clean build of its release). Run
-# after every change to a script or setting that the released layouts read.
-RELEASE_MANIFESTS := runs/release_1_1.sha256 runs/release_1_2.sha256
+# RELEASES 1.1 TO 1.3
+# The final DEFs and netlists of 1.1-base, the released 1.1, the 130 MHz
+# grade and the compact derivative, and sign-off's effective constraints of
+# the four configurations, against their releases' (runs/release_1_1.sha256,
+# runs/release_1_2.sha256 and runs/release_1_3.sha256, each written by the
+# same script from a clean build of its release). Run after every change to a
+# script or setting that the released layouts read.
+RELEASE_MANIFESTS := runs/release_1_1.sha256 runs/release_1_2.sha256 runs/release_1_3.sha256
 .PHONY: release-compare release-compare-cases
 release-compare:
 	python3 scripts/release_compare.py --build $(BUILD) $(addprefix --manifest ,$(RELEASE_MANIFESTS)) \
 	  2>&1 | tee $(BUILD)/release_compare.log
 
-# A changed 1.1 constraint file, and a changed grade DEF beside an equal 1.1
-# netlist.
+# A changed 1.1 constraint file, a changed grade DEF beside an equal 1.1
+# netlist, and a changed derivative DEF beside its equal netlist.
 release-compare-cases:
 	scripts/expect_case.sh tests/cases/release_compare_changed python3 scripts/release_compare.py \
 	  --build tests/cases/release_compare_changed/build --manifest tests/cases/release_compare_changed/manifest.sha256
@@ -99,6 +100,9 @@ release-compare-cases:
 	  --build tests/cases/release_compare_grade_changed/build \
 	  --manifest tests/cases/release_compare_grade_changed/release_1_1.sha256 \
 	  --manifest tests/cases/release_compare_grade_changed/release_1_2.sha256
+	scripts/expect_case.sh tests/cases/release_compare_compact_changed python3 scripts/release_compare.py \
+	  --build tests/cases/release_compare_compact_changed/layouts \
+	  --manifest tests/cases/release_compare_compact_changed/release_1_3.sha256
 
 # Worst slack by path class and clock from sign-off's endpoint tables, for
 # the run records; its cases are seen to fail on unreadable tables.
