@@ -24,6 +24,7 @@ include mk/eco.mk
 include mk/grade.mk
 include mk/slot.mk
 include mk/compact.mk
+include mk/lp.mk
 include mk/power.mk
 
 export DESIGN NUM_ENGINES THREADS KIT_DIR EQUIV_WALL_S
