@@ -26,6 +26,7 @@ include mk/slot.mk
 include mk/compact.mk
 include mk/lp.mk
 include mk/power.mk
+include mk/forecast.mk
 
 export DESIGN NUM_ENGINES THREADS KIT_DIR EQUIV_WALL_S
 
