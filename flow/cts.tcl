@@ -16,7 +16,10 @@ estimate_parasitics -placement
 
 # PLACEMENT BAND
 # Ideal clocks, as the placement left them.
+source flow/planned_clocks.tcl
+apply_planned_clocks $flow_sdc
 report_guard_band place $guard_band_place $report_dir/place_band.rpt
+remove_planned_clocks $flow_sdc
 
 # SRAM CLOCK PINS OFF THE TREE
 # The SRAM clock pins are hung on an earlier tap once the register tree
@@ -47,16 +50,30 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 set cts_max_skew $cts_skew_bound
 set cts_buffer_distance 1000.0
 set cts_buffers [lsearch -all -inline -not -exact $kit_clock_cells sg13g2_buf_2]
+if {$cts_leaf_buffer ne "" && $cts_leaf_buffer ni $cts_buffers} {
+  lappend cts_buffers $cts_leaf_buffer
+}
 # Only the root nets take the double-spaced rule. With half the levels on it
 # the trunks that cross the line buffer channels overflowed the vertical
 # tracks at the SRAM pin rows by one or two.
+set cts_options {}
+if {$cts_leaf_buffer ne ""} {
+  lappend cts_options -sink_clustering_buffer $cts_leaf_buffer
+}
+if {$cts_cluster_diameter ne ""} {
+  lappend cts_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
+if {$cts_max_slew ne ""} {
+  lappend cts_options -max_slew $cts_max_slew
+}
 clock_tree_synthesis \
   -apply_ndr root_only \
   -root_buf $kit_clock_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_size 8 \
   -distance_between_buffers $cts_buffer_distance \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew \
+  {*}$cts_options
 
 # A clock of a few registers can be left as a bare net, which sign-off takes
 # for a missing tree.

@@ -107,6 +107,9 @@ proc sram_clock_group {master pin} {
 
 # CLOCK TREE
 set cts_skew_bound 0.15              ;# ns, 1.7% of the core period
+set cts_leaf_buffer ""               ;# cell driving the sink clusters, if not the tree builder's choice
+set cts_cluster_diameter ""          ;# um, largest span of a sink cluster, if not the tree builder's
+set cts_max_slew ""                  ;# ns, slew aim at register clock pins, if not the libraries'
 
 # RESET SYNCHRONIZERS
 # Reset ports whose synchronizer's first stages take the port through a delay

@@ -19,3 +19,11 @@ set reset_sync_inputs {
 set reset_sync_delay_cell sg13g2_dlygate4sd3_1
 set reset_sync_keep 1
 
+# CLOCK TREE
+# The leaves drive at most eight sinks each. In 1.1-base they are buf_8
+# cells, 1,319 of them drawing 5.7 mW of the tree's 9.3 mW. With buf_4
+# leaves the tree at the clock-tree stage drew 6.2 mW against 7.4 mW, with
+# 133 ps of skew against the 150 ps bound (runs/20). buf_4 is not in the
+# kit's clock list, so it serves the leaves only.
+set cts_leaf_buffer sg13g2_buf_4
+
