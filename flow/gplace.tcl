@@ -8,6 +8,8 @@ read_sdc $flow_sdc
 source $kit_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $routing_layers
+source flow/planned_clocks.tcl
+apply_planned_clocks $flow_sdc
 
 # GLOBAL PLACEMENT
 set routability [expr {$place_routability_driven ? "-routability_driven" : ""}]

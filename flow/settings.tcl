@@ -118,6 +118,16 @@ set reset_sync_inputs {}
 set reset_sync_delay_cell ""
 set reset_sync_keep 0                ;# later repairs may not resize or remove the delay cells, nor buffer their nets
 
+# PLANNED CLOCKS
+# Latency of each clock's tree in ns, slow corner, for sessions on ideal
+# clocks (flow/planned_clocks.tcl); empty leaves the clocks ideal. A gate's
+# clock pin comes ahead of its registers by the gate's delay and that of one
+# level a fanout of this many sinks.
+set planned_clock_latency {}
+set planned_gate_delay 0.20
+set planned_level_delay 0.20
+set planned_leaf_fanout 8
+
 # GLOBAL PLACEMENT
 set place_density 0.55
 set place_routability_driven 0     ;# cells in tiles that global routing finds crowded are inflated and spread

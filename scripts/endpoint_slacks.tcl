@@ -19,6 +19,9 @@ if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
   read_sdc $flow_sdc
   set_propagated_clock [all_clocks]
+} else {
+  source flow/planned_clocks.tcl
+  apply_planned_clocks $flow_sdc
 }
 foreach {edge factor} [list -early $derate_early -late $derate_late] {
   set_timing_derate $edge -cell_delay $factor

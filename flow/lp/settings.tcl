@@ -27,3 +27,10 @@ set reset_sync_keep 1
 # kit's clock list, so it serves the leaves only.
 set cts_leaf_buffer sg13g2_buf_4
 
+# PLANNED CLOCKS
+# Placement times the port budgets and the clock gates' enables as the tree
+# will. The latencies are the mean register leaf of each clock on the
+# revision's first tree (runs/20): without them the scan enable's paths into
+# link_clk registers lost 2.3 ns from placement to extraction, the budget
+# counting from a leaf 1.8 ns down the tree.
+set planned_clock_latency {core_clk 1.70 link_clk 0.84 ring_clk 1.24}
