@@ -27,3 +27,7 @@ EQUIV_JOB_CMD = tclsh tools/equiv_job.tcl
 EQUIV_CMD = $(EQUIV) --config
 EQUIV_REF_CMD = $(SYNTH) ref
 EQUIV_WALL_S ?= 1800
+
+# A bench run that also dumps the device's ports into the VCD $(1), through a
+# second top beside the bench.
+SIM_PORT_VCD_FLAGS = scripts/port_vcd_tb.sv --top port_vcd_tb +port_vcd=$(1)
