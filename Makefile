@@ -27,6 +27,7 @@ include mk/compact.mk
 include mk/lp.mk
 include mk/power.mk
 include mk/forecast.mk
+include mk/stage_power.mk
 
 export DESIGN NUM_ENGINES THREADS KIT_DIR EQUIV_WALL_S
 
