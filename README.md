@@ -257,7 +257,7 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test, with its independent steps side by side after the kit set-up and the patched sources, each logged in `build/ci/`: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench checks of the ECO configuration, the 130 MHz grade and the low-power revision, the compact derivative's lock and design checks, the floorplan, view, slot, grade-source, release-comparison, timing-summary and power-plan scripts on their failing cases, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check, the derivative through global placement with its floorplan check and its pin order against release 1.1's slot, and the revision through global placement with its floorplan check and the equivalence of its placed netlist with its patched RTL |
+| `bash .ci/run` | the CI test, with its independent steps side by side after the kit set-up and the patched sources, each logged in `build/ci/`: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench checks of the ECO configuration, the 130 MHz grade and the low-power revision, the compact derivative's lock and design checks, the floorplan, view, slot, grade-source, release-comparison, timing-summary, power-plan, RC-forecast and stage-power scripts on their failing cases, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check, the derivative through global placement with its floorplan check and its pin order against release 1.1's slot, and the revision through global placement with its floorplan check and the equivalence of its placed netlist with its patched RTL |
 | `make final` | synthesis, floorplan, grid, placement, clock tree, routing and the GDS (`build/dpc/final.*`) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for three corners, netlist, SPEF for three RC corners and SDC per mode and corner |
 | `make views-check` | each view against the layout or the flat block's timing; `make views-bad-inputs` runs their failing cases |
