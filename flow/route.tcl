@@ -33,6 +33,14 @@ puts "route: $markers DRC markers left by the router"
 set antenna_nets [check_antennas -report_file $report_dir/route_antennas.rpt]
 puts "route: $antenna_nets nets over the antenna ratio"
 
+# LIMITS
+# A configuration may repair slew and capacitance on the extracted routes,
+# through the router's own repair in its hook.
+if {$route_repair_hook ne ""} {
+  source $route_repair_hook
+  repair_routed_limits $route_repair_cap_margin
+}
+
 # FILL
 # Plain fill only. The kit's decap cells break Metal1 spacing (M1.b) next to
 # some cells.

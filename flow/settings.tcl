@@ -133,6 +133,10 @@ set place_density 0.55
 set place_routability_driven 0     ;# cells in tiles that global routing finds crowded are inflated and spread
 set routing_layers Metal2-Metal5
 
+# ROUTING
+set route_repair_hook ""             ;# script whose repair_routed_limits mends slew and capacitance after routing
+set route_repair_cap_margin 0        ;# percent of each capacitance limit kept in hand there
+
 # PLACEMENT
 set derate_early 0.95
 set derate_late 1.05

@@ -34,3 +34,11 @@ set cts_leaf_buffer sg13g2_buf_4
 # link_clk registers lost 2.3 ns from placement to extraction, the budget
 # counting from a leaf 1.8 ns down the tree.
 set planned_clock_latency {core_clk 1.70 link_clk 0.84 ring_clk 1.24}
+
+# ROUTED LIMITS
+# The first recorded layout failed sign-off's capacitance limit on one net:
+# the inverter driving plane bus bit 143 to the three engines, 1.2 mm away,
+# forecast at 220 fF from the global routes and extracted at 323 fF against
+# 300 fF. Limits are repaired on the extracted routes, with 5% in hand.
+set route_repair_hook tools/route_repair.tcl
+set route_repair_cap_margin 5
