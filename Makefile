@@ -181,13 +181,14 @@ ci-flow: gplace
 	$(MAKE) equiv STAGE=gplace
 	$(MAKE) early checks check-cases
 
-# Four configurations: 1.1-base, the ECO'd layout released as 1.1, the
-# 130 MHz grade and the compact derivative. The project's own checks run on
-# each layout after its sign-off, whose IR analysis gives the grid currents,
-# and whatever its verdict. The 1.1 views come from the released layout, the
-# others' from their own. Then every layout against its slot, and the three
-# released layouts against their releases.
-signoff: final eco views grade grade-views compact compact-views
+# Five configurations: 1.1-base, the ECO'd layout released as 1.1, the
+# 130 MHz grade, the compact derivative and the low-power revision. The
+# project's own checks run on each layout after its sign-off, whose IR
+# analysis gives the grid currents, and whatever its verdict. The 1.1 views
+# come from the released layout, the others' from their own. Then every
+# layout against its slot, and the four released layouts against their
+# releases.
+signoff: final eco views grade grade-views compact compact-views lp lp-views
 	status=0; \
 	signoff run signoff/dpc.toml $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k project-checks || status=1; \
@@ -197,6 +198,8 @@ signoff: final eco views grade grade-views compact compact-views
 	$(MAKE) -k grade-checks grade-views-check || status=1; \
 	signoff run signoff/dpc_compact.toml $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k compact-checks compact-views-check || status=1; \
+	signoff run signoff/dpc_lp.toml $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) -k lp-checks lp-views-check || status=1; \
 	$(MAKE) -k slot-check release-compare || status=1; \
 	exit $$status
 
@@ -220,6 +223,6 @@ grade-drc-extra-rules:
 
 clean:
 	rm -rf $(OUT) $(ECO_OUT) $(BUILD)/eco $(KIT_DIR) $(VIEWS) $(GRADE_OUT) $(BUILD)/grade_$(GRADE) $(GRADE_VIEWS) \
-	  $(COMPACT_OUT) $(COMPACT_VIEWS)
+	  $(COMPACT_OUT) $(COMPACT_VIEWS) $(LP_OUT) $(BUILD)/lp $(LP_VIEWS)
 
 FORCE:

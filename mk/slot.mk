@@ -9,12 +9,12 @@ SLOT_REFERENCE := flow/slot/dpc_slot.txt
 SLOT_RELEASED := $(BUILD)/dpc_eco/final.def
 SLOT_FROM ?= $(SLOT_RELEASED)
 SLOT_OUT ?= $(SLOT_REFERENCE)
-SLOT_LAYOUTS ?= $(BUILD)/dpc/final.def $(BUILD)/dpc_eco/final.def $(BUILD)/dpc_130/final.def
+SLOT_LAYOUTS ?= $(BUILD)/dpc/final.def $(BUILD)/dpc_eco/final.def $(BUILD)/dpc_130/final.def $(BUILD)/dpc_lp/final.def
 
 # COMPACT DERIVATIVE
 # Its smaller die has a slot reference of its own, written from its final
 # layout and committed, and its signal pins keep release 1.1's order along
-# every edge. SLOT_PARTS=release checks the three layouts of release 1.1 alone.
+# every edge. SLOT_PARTS=release checks the layouts in release 1.1's slot alone.
 COMPACT_SLOT_LAYOUT ?= $(BUILD)/dpc_compact/final.def
 COMPACT_SLOT_REFERENCE := signoff/dpc_compact_slot.txt
 SLOT_PARTS ?= release compact
