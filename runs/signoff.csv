@@ -59,3 +59,18 @@ dpc_eco,setup_slack_ns,1.59893
 dpc_eco,synth_cells,28754
 dpc_eco,timed_endpoints,38623
 dpc_eco,wire_length_um,3.38824e+06
+dpc_lp,bench_burst_late_drops,0
+dpc_lp,bench_patches_per_kline,1135
+dpc_lp,cell_area_um2,858643
+dpc_lp,core_area_um2,4.08414e+06
+dpc_lp,die_area_um2,4.17335e+06
+dpc_lp,excepted_endpoints,280
+dpc_lp,exceptions,18
+dpc_lp,hold_slack_ns,0.039784
+dpc_lp,max_delays_ns,68.695
+dpc_lp,period_ns,8.695
+dpc_lp,power_mw,72.818
+dpc_lp,setup_slack_ns,1.63335
+dpc_lp,synth_cells,28067
+dpc_lp,timed_endpoints,38715
+dpc_lp,wire_length_um,3.44241e+06
