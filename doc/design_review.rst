@@ -508,3 +508,104 @@ as in the grade), which ``signoff/dpc_compact.toml`` does, that the
 derivative's slot reference live outside ``flow/slot/`` (it is
 ``signoff/dpc_compact_slot.txt``), and that CI take the derivative through
 its floorplan check and, within its time, global placement.
+
+Release 1.4: the low-power revision
+-----------------------------------
+
+The Status column says what is in the project now and what runs at the
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 22 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - P-1
+     - serious
+     - The power plan's unit table pointed at the wrong levers: the
+       pass-through is already gated and the stream output loads on 92% of
+       link cycles, while the large holders are plain flops without an
+       enable (``bank_word``, ``bank_wdata``, ``bank_addr``, the writers'
+       ``wr_data``, ``count_*``). Gating what has an enable and the tree fall
+       short of the 4.74 mW needed, so the goal needs RTL patches on the read
+       path, the block's binding path.
+     - The table is built from each group's gating, gate rate and data
+       toggling; the budget names the patches it needs, with the timing of
+       each new enable on the read path and its effect on the SRAM clock
+       advance planned first. Gates added by synthesis get their test enable
+       on ``scan_en``.
+     - The power-plan script's per-unit table, the revision's power by
+       class and unit against 1.1-base in ``runs/20``, and scan shift
+       through every chain on the placed and final netlists.
+     - Landed: ``doc/power_plan.rst`` (pass-through gates at 57.7 MHz,
+       stream output 91.9%) and ``eco/low_power/rtl.patch``, whose 30 gates
+       are written in with their test enable on ``scan_en``, since
+       synthesis inferred gates for 216 bits only. ``bank_word``'s gate
+       opens on registers, so the read keeps its whole cycle (setup +1.6 ns
+       on the revision). Power by class and unit and scan shift: ``runs/20``.
+   * - P-2
+     - serious
+     - Judging levers by power at placement passes by construction: with no
+       tree, no SRAM taps and no hold buffers 1.1-base itself reads several
+       mW under the goal, and sign-off's activity names 1.1's netlist.
+     - Each lever is judged at placement only as a difference from
+       1.1-base's placed database, with the same script and a workload
+       simulation of each placed netlist; the tree's class only after the
+       tree is built.
+     - 1.1-base's placement figure and each lever's difference in the
+       revision's record.
+     - Landed and run: ``make stage-power`` (the router's simulation of each
+       stage's own netlist on the workload's port VCD). 1.1-base reads
+       58.14 mW placed against 79.04 mW at sign-off; the patch saves
+       2.02 mW placed; after the tree the revision's tree draws 3.15 mW
+       less, 1.68 mW of it from buf_4 leaves (``runs/20``).
+   * - P-3
+     - serious
+     - The power goal could be met by doing less work, such as an idle beat
+       per packet, which still passes the floor of 1,000 patches per 1,000
+       lines.
+     - The revision's locked limits hold it to at least 1,135 patches per
+       1,000 lines; the record gives the energy per delivered patch.
+     - Sign-off's throughput goal of ``dpc_lp`` and the energy per patch in
+       the record.
+     - Landed and run: sign-off ``goals`` pass at 1,135 patches per 1,000
+       lines and no late drop; energy per patch in ``runs/20``.
+   * - P-4
+     - serious
+     - The planned proof that the forecast is in use passes whether or not
+       it is: per-layer values end estimates by rules unless marked fitted,
+       wire values replace rules, and ``flow/rc.tcl`` sets both, so rules
+       read before it are silently unused.
+     - The rules are read after the per-layer values, or those are marked
+       fitted and the wire values dropped, and the corner factors' path to
+       the forecast is stated.
+     - On 1.1-base's final database, per-net capacitances with the forecast
+       differ from those with the rules off, and the slow total is 1.12
+       times the typical.
+     - Landed and run: ``flow/lp/rc.tcl`` reads the rules last, the corner
+       factor in a scaled copy; ``make forecast-proof``: 31,977 of 34,094
+       nets differ by over 1% with the rules off, slow total 1.12000 times
+       nominal, the same figures on the global-route database and with the
+       extraction loaded (``doc/rc_forecast.rst``); its case with the rules
+       unused is caught.
+   * - P-5
+     - serious
+     - CI never ran the revision's patched RTL, so a wrong enable in a
+       read-path patch would land green; a bench step adds about 7 minutes
+       to a serial CI already over its aim.
+     - CI runs the revision's lock, design and bench checks and the
+       equivalence of its placed netlist with its sources, with independent
+       steps side by side, within 20 minutes.
+     - CI on a clean clone showing those steps and its time.
+     - Landed and run: ten lanes after a serial prelude; 23 of 23 steps
+       passed in 12 min 59 s on a fresh copy with an empty HOME, the
+       revision's bench 17 of 17 and its placed netlist proved equal
+       (``runs/20``).
+
+The review also noted that the read path holds 645 registers in the power
+report, which the plan's per-unit table shows.

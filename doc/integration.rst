@@ -9,8 +9,10 @@ registers are specified in ``doc/interface.rst`` and the design in
 ``doc/spec.rst``.
 
 These notes are for release 1.1, for the 130 MHz grade that release 1.2
-adds in the same slot (Speed grades), and for the compact derivative of
-release 1.3 in a slot of its own (Compact derivative, at the end). The layout of release 1.1
+adds in the same slot (Speed grades), for the compact derivative of
+release 1.3 in a slot of its own (Compact derivative), and for the low-power
+revision of release 1.4 in release 1.1's slot (Low-power revision, at the
+end). The layout of release 1.1
 is built in two steps. The layout flow places spare cells in the base layers
 (1.1-base, ``build/dpc``), and a metal-only ECO on that base adds the patch
 FIFO high-water mark to the counter snapshot (``build/dpc_eco``). The ECO'd
@@ -1303,3 +1305,41 @@ more. Its static IR drop at those feed points is 0.074% (0.89 mV, VDD) and
 Metal1. A chip grid with TopMetal2 straps further apart than 200 um for a
 net voids these figures as it does 1.1's.
 
+Low-power revision
+------------------
+
+The low-power revision (``runs/20``, ``doc/power_plan.rst``) is a drop-in
+for release 1.1's slot. It shares with release 1.1:
+
+- the function, release 1.1's RTL with the high-water mark, and so the
+  registers and ring segment of ``doc/interface.rst``; its clock-gate patch
+  (``eco/low_power/rtl.patch``) changes only when internal registers load,
+  and the revision's placed netlist is proved equal to the patched RTL,
+- every port, its direction, layer and place, and the order of the pins
+  along each edge (all 688 pins from ``flow/slot/dpc_slot.txt``; sign-off
+  ``frozen`` and ``make slot-check`` pass),
+- the outline (die 2,410.56 x 1,731.28 um) and the TopMetal1 straps, so the
+  chip's TopMetal2 feeds it at release 1.1's 283 VDD and 256 VSS points
+  (``signoff/dpc_power.toml``, unchanged),
+- the clocks (core_clk 8.695 ns, link_clk 10 ns, ring_clk 50 ns, scan shift
+  25 MHz), the constraints (``constraints/dpc_func.sdc`` and
+  ``dpc_shift.sdc``) and every port budget (Timing at the boundary),
+- the bench's workload: 1,135 patches per 1,000 lines and no late drop.
+
+It differs in its netlist and placement, so a chip that takes it is timed
+with its own views (``make lp-views``, into ``build/views_lp``):
+
+- power: 72.82 mW on the workload at the typical corner against 79.04 mW
+  for 1.1-base, 7.9% less; 38.5 nJ per delivered patch against 41.8 nJ,
+- 218 clock gates against 188 (30 in front of registers that loaded every
+  cycle), and a clock tree with buf_4 leaves, whose insertion delays differ
+  (core_clk's mean register leaf 1.711 ns at the slow corner),
+- Liberty models, SPEF and the hand-off SDC, and the timing at the ports:
+  the ports' setup slack is at least +2.079 ns and their hold slack at least
+  +0.091 ns in the block, within the same budgets,
+- the scan chains' order (eight chains of 1,106 to 1,107 flops), and the
+  same registers under the same names (8,852 with the spare flops).
+
+Its static IR drop at release 1.1's feed points is 0.09% (1.04 mV, VDD) and
+0.08% (0.91 mV, VSS), and its grid's worst current is 24.5% of the kit's
+limit on Metal1.

@@ -302,5 +302,15 @@ counts cells and macros over the core.
      - pass (main rules)
      - 58.0%, 73%
      - ``19_compact``
+   * - ``6c6d065``
+     - 3
+     - low-power revision, run 5 (sign-off pass, recorded, 72.82 mW)
+     - +1.633
+     - 0
+     - +0.040 (removal +0.295)
+     - 0
+     - pass (main rules)
+     - 57% placed
+     - ``20_low_power``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.
