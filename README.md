@@ -29,9 +29,18 @@ own floorplan, wire values, guard bands, feed points, slot reference,
 sign-off configuration and views ([doc/compact.rst](doc/compact.rst)).
 Releases 1.1 and 1.2 stay as released.
 
-| 115 MHz, release 1.1 (ECO'd layout) | 130 MHz grade | compact derivative (same scale) |
-|---|---|---|
-| ![Routed layout of release 1.1](doc/images/layout.png) | ![Routed layout of the 130 MHz grade](doc/images/layout_130.png) | ![Routed layout of the compact derivative](doc/images/layout_compact.png) |
+Release 1.4 adds a low-power revision: release 1.1's function at 115 MHz in
+release 1.1's slot (the same outline, pins, pin order, TopMetal1 grid and
+feed points), drawing 72.82 mW on the workload against 79.04 mW, with 30
+clock gates written into a patch of the RTL, a clock tree with smaller leaf
+buffers, wire estimates forecast from the kit's extraction rules and
+placement timed with the tree's planned latencies
+([doc/power_plan.rst](doc/power_plan.rst), [runs/20](runs/20_low_power.rst)).
+Releases 1.1 to 1.3 stay as released.
+
+| 115 MHz, release 1.1 (ECO'd layout) | 130 MHz grade | compact derivative (same scale) | low-power revision |
+|---|---|---|---|
+| ![Routed layout of release 1.1](doc/images/layout.png) | ![Routed layout of the 130 MHz grade](doc/images/layout_130.png) | ![Routed layout of the compact derivative](doc/images/layout_compact.png) | ![Routed layout of the low-power revision](doc/images/layout_lp.png) |
 
 ## Targets and results
 
@@ -45,40 +54,44 @@ commit `f2ff8f1`, and `make grade-checks` and `make grade-views-check` on
 that build ([runs/18](runs/18_grade_130.rst)). The derivative's column
 gives its recorded sign-off, `signoff run signoff/dpc_compact.toml --record`
 on the build of commit `607bf20`, and its project, slot and view checks on
-that build ([runs/19](runs/19_compact.rst)). The figures of all four
+that build ([runs/19](runs/19_compact.rst)). The revision's column gives
+its recorded sign-off, `signoff run signoff/dpc_lp.toml --record` on the
+build of commit `6c6d065`, and its project, slot and view checks on that
+build ([runs/20](runs/20_low_power.rst)). The figures of all five
 configurations are in [runs/signoff.csv](runs/signoff.csv). Sign-off times
 the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 -40 C) for hold, with extracted parasitics scaled 1.12 and 0.88 and 5% OCV.
 
-| target (specification) | 115 MHz, release 1.1 | 130 MHz grade | compact derivative |
-|---|---|---|---|
-| core_clk 115 MHz (8.695 ns) or 130 MHz (7.692 ns), setup uncertainty 3% | setup slack +1.599 ns, hold slack +0.101 ns | setup slack +0.720 ns (SRAM read into `u_line_buffer.u_read_path.bank_word`), hold slack +0.083 ns | setup slack +1.571 ns (SRAM read into `bank_word`), hold slack +0.090 ns at 8.695 ns |
-| link_clk 100 MHz, ring_clk 20 MHz, asynchronous | setup of both clocks and every crossing bound at least +1.599 ns; port skew 0.024 and 0.006 ns | link_clk setup at least +1.832 ns, ring_clk +3.186 ns; port skew 0.020 and 0.010 ns | link_clk setup at least +1.831 ns, ring_clk +2.731 ns; port skew 0.013 and 0.033 ns |
-| hold 50 ps uncertainty, both modes, slow and fast corners | worst hold +0.101 ns (fast, both modes); worst removal +0.018 ns (`core_rst_n` into its synchronizer, mode `shift`) | worst hold +0.083 ns (fast, both modes); worst removal +0.107 ns (`core_rst_n`, mode `shift`), with a delay cell beside each synchronizer | worst hold +0.090 ns (fast, both modes); worst removal +0.349 ns (`link_rst_n`, mode `shift`), `core_rst_n` +0.351 ns, with the delay cells kept from later repairs |
-| port budgets (pixels 3.5, records 3.9, pass-through 4.3, stream 5.0, ring 20 ns) | sign-off `sdc`, `clocks` and `slack` pass; port skew at most 0.074 ns | the same checks pass; `rec_valid` into `u_dispatch.rec_ready` +0.983 ns; port skew at most 0.085 ns | the same checks pass with the 115 MHz constraints unchanged; `rec_ready` output +1.941 ns; port skew at most 0.119 ns |
-| scan shift at 25 MHz, eight chains within 5% | chains of 1,104 to 1,105 flops (0.09%), each shifted through in simulation on both layouts; 3 lockup latches | chains of 1,105 to 1,106 flops (0.09%), shifted through on the placed and the final netlist; 3 lockup latches | chains of 1,106 to 1,107 flops (0.09%), shifted through on the placed and the final netlist; 4 lockup latches |
-| clock gating | 188 clock gates (`sg13g2_slgcp_1`) | 188 clock gates | 188 clock gates |
-| SRAM clocks ahead of the registers, a window per group | 0.346 to 0.492 ns at the slow corner, extracted (one window, 0.30 to 0.60 ns) | line buffers 0.468 to 0.600 ns (window 0.45 to 0.75), FIFO port A 0.314 to 0.482 ns (0.30 to 0.50), port B 0.381 to 0.436 ns (0.30 to 0.60) | line buffers 0.398 to 0.426 ns, FIFO port A 0.399 to 0.483 ns, port B 0.302 to 0.435 ns (1.1's windows) |
-| 1.4:1 outline at 52% starting utilization | core 2,390.4 x 1,708.6 um (1.40), die 4,173,354 um2 (goal at most 4,173,355), 52.9% placed with the spares, 58.0% routed | the slot of release 1.1: die area 4,173,354 um2 (goal 4,173,354 to 4,173,355), sign-off `frozen` (pins, pin order, outline, TopMetal1) and `make slot-check` pass; 57% placed, 58% routed | at most 80% of 1.1's die area: 2,162.40 x 1,542.24 um, 3,334,941 um2 (goal at most 3,338,683), core 1.41:1; 66.7% placed (66.4 planned), 73% routed |
-| pins: pixels, records, ring west; stream east; pass-through south to north | floorplan check passes (`make checks`); pins, outline and macros as in 1.0 | all 688 pins from the committed slot reference `flow/slot/dpc_slot.txt`; macros as in 1.1 | pins placed by script in release 1.1's order along every edge (sign-off `frozen` pin order and `make slot-check` pass, 279 / 133 / 137 / 137 pins); own slot reference `signoff/dpc_compact_slot.txt` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes; no wire on TopMetal1 or TopMetal2 | the same | the same |
-| static IR drop at most 3% per rail | 0.103% (1.23 mV, VSS) at the assumed feed points, 79.0 mW | 0.087% (1.05 mV, VDD) at the same feed points, 79.4 mW | 0.074% (0.89 mV, VDD) at its own 427 feed points, 79.8 mW |
-| grid within the kit's DC current limits | worst Metal1 at 21.0% of its limit, every via under 2% | worst Metal1 at 27.3% of its limit, every via at most 2.4% | worst Metal1 at 19.5% of its limit, every via at most 1.6% |
-| RC fit: 90% of nets over 100 um within 10% | 47.4% of 7,806 nets, **open** ([runs/10](runs/10_rc_classes.rst)) | 48.5% of 8,000 nets, **open** | 48.9% of 8,241 nets with its own values, **open**; 46.2% with 1.1's ([runs/19](runs/19_compact.rst)) |
-| RC fit: 100 worst setup paths within 5% | 100 of 100, worst +2.25% | 100 of 100, worst +1.19% | 100 of 100, worst +2.35% (own values), +1.78% (1.1's) |
-| guard band per stage, none of the global-route band failing after extraction | 0 of 28,323 endpoints on 1.1-base; bands 1.80 / 0.85 / 0.80 ns ([runs/11](runs/11_corner_rc.rst)) | 0 of 28,297 endpoints; the same bands (worst after extraction +0.698 ns) | 0 of 28,360 endpoints; its own bands 3.50 / 1.20 / 0.80 ns (worst after extraction +1.551 ns) |
-| guard band per stage: largest loss among the 1,000 worst endpoints within the band | place 2.121 ns against 1.80, **open**; tree 0.773 against 0.85; global route 0.621 against 0.80 (1.1-base, [runs/19](runs/19_compact.rst)) | place 1.781 against 1.80; tree 0.930 against 0.85, **open**; global route 0.565 against 0.80 | place 2.080 against 3.50, tree 0.678 against 1.20, global route 0.506 against 0.80, all within (layout C, fitted on layout B) |
-| at least 1,000 patches per 1,000 lines (grade: 1,000 to 1,010) | 1,135 (`+test=workload`) | 1,005 at `+period_ns=7.692` | 1,135 |
-| no late drops in the burst run | 0 (`+test=burst`) | 0 | 0 |
-| record to first row beat at most 10 cycles | 10, or 9 for two-word rows (RTL assertion) | the same RTL | the same RTL |
-| about 30,000 cells | 26,561 logic cells with `NUM_ENGINES` = 3 ([runs/01](runs/01_engine_count.rst)), and 680 spare cells; locked ceiling 60,000 | 26,848 logic cells (the mark synthesized from the RTL), 8,777 registers, and the 680 spare cells of 1.1-base | 26,851 logic cells (the mark synthesized from the RTL) and 720 spare cells by 1.1-base's rule |
-| spare cells and a metal-only ECO | 34 groups of 20 cells in the base ([doc/spare_cells.rst](doc/spare_cells.rst)); the ECO took 57 of them, with 0 cells added, removed, resized or moved, base layers, pins, outline and tree unchanged (sign-off `frozen`), 124 nets rerouted ([runs/16](runs/16_eco_high_water.rst)) | the same 34 groups in the grade's base layers | 36 groups of 20 cells by 1.1-base's rule and settings: 34 shared out by weight over its tiles, and two more where the rule gives link_clk and ring_clk registers a group of their own (the grade: 35) |
-| FIFO high-water mark (release 1.1) | equivalence of the ECO'd layout with the resynthesized changed RTL and the RTL check pass; `+test=high_water` and the 11 other runs pass | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs |
-| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on the grade's layout ([runs/18](runs/18_grade_130.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on its layout ([runs/19](runs/19_compact.rst)) |
-| coverage 90% of lines and branches | 99.5% of lines, 99.5% of branches (changed RTL) | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches |
-| mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
-| hand-off views, checked against the flat block | 13 view checks pass (`make views-check`) | 13 view checks pass (`make grade-views-check`) | 13 view checks pass (`make compact-views-check`) |
-| Metal5 over the SRAMs (estimate, no target) | 1.0 figure: a full Metal4 plane beneath costs at most 0.36 ns ([runs/12](runs/12_metal5_over_srams.rst)); not measured again on 1.1 | not measured on the grade | not measured |
+| target (specification) | 115 MHz, release 1.1 | 130 MHz grade | compact derivative | low-power revision |
+|---|---|---|---|---|
+| core_clk 115 MHz (8.695 ns) or 130 MHz (7.692 ns), setup uncertainty 3% | setup slack +1.599 ns, hold slack +0.101 ns | setup slack +0.720 ns (SRAM read into `u_line_buffer.u_read_path.bank_word`), hold slack +0.083 ns | setup slack +1.571 ns (SRAM read into `bank_word`), hold slack +0.090 ns at 8.695 ns | setup slack +1.633 ns (SRAM read into `bank_word`), hold slack +0.040 ns |
+| link_clk 100 MHz, ring_clk 20 MHz, asynchronous | setup of both clocks and every crossing bound at least +1.599 ns; port skew 0.024 and 0.006 ns | link_clk setup at least +1.832 ns, ring_clk +3.186 ns; port skew 0.020 and 0.010 ns | link_clk setup at least +1.831 ns, ring_clk +2.731 ns; port skew 0.013 and 0.033 ns | link_clk setup at least +2.044 ns, ring_clk +3.807 ns |
+| hold 50 ps uncertainty, both modes, slow and fast corners | worst hold +0.101 ns (fast, both modes); worst removal +0.018 ns (`core_rst_n` into its synchronizer, mode `shift`) | worst hold +0.083 ns (fast, both modes); worst removal +0.107 ns (`core_rst_n`, mode `shift`), with a delay cell beside each synchronizer | worst hold +0.090 ns (fast, both modes); worst removal +0.349 ns (`link_rst_n`, mode `shift`), `core_rst_n` +0.351 ns, with the delay cells kept from later repairs | worst hold +0.040 ns (`bank_addr` into `A_ADDR`, fast, both modes); worst removal +0.295 ns (`core_rst_n`, mode `shift`), with the delay cells kept |
+| port budgets (pixels 3.5, records 3.9, pass-through 4.3, stream 5.0, ring 20 ns) | sign-off `sdc`, `clocks` and `slack` pass; port skew at most 0.074 ns | the same checks pass; `rec_valid` into `u_dispatch.rec_ready` +0.983 ns; port skew at most 0.085 ns | the same checks pass with the 115 MHz constraints unchanged; `rec_ready` output +1.941 ns; port skew at most 0.119 ns | the same checks pass with the 115 MHz constraints unchanged; port setup at least +2.079 ns |
+| scan shift at 25 MHz, eight chains within 5% | chains of 1,104 to 1,105 flops (0.09%), each shifted through in simulation on both layouts; 3 lockup latches | chains of 1,105 to 1,106 flops (0.09%), shifted through on the placed and the final netlist; 3 lockup latches | chains of 1,106 to 1,107 flops (0.09%), shifted through on the placed and the final netlist; 4 lockup latches | chains of 1,106 to 1,107 flops (0.09%), shifted through on the placed and the final netlist; 3 lockup latches |
+| clock gating | 188 clock gates (`sg13g2_slgcp_1`) | 188 clock gates | 188 clock gates | 218 clock gates: the RTL's 188 and 30 of the low-power patch |
+| SRAM clocks ahead of the registers, a window per group | 0.346 to 0.492 ns at the slow corner, extracted (one window, 0.30 to 0.60 ns) | line buffers 0.468 to 0.600 ns (window 0.45 to 0.75), FIFO port A 0.314 to 0.482 ns (0.30 to 0.50), port B 0.381 to 0.436 ns (0.30 to 0.60) | line buffers 0.398 to 0.426 ns, FIFO port A 0.399 to 0.483 ns, port B 0.302 to 0.435 ns (1.1's windows) | line buffers 0.354 to 0.422 ns, FIFO port A 0.391 to 0.406 ns, port B 0.411 to 0.441 ns (1.1's windows) |
+| 1.4:1 outline at 52% starting utilization | core 2,390.4 x 1,708.6 um (1.40), die 4,173,354 um2 (goal at most 4,173,355), 52.9% placed with the spares, 58.0% routed | the slot of release 1.1: die area 4,173,354 um2 (goal 4,173,354 to 4,173,355), sign-off `frozen` (pins, pin order, outline, TopMetal1) and `make slot-check` pass; 57% placed, 58% routed | at most 80% of 1.1's die area: 2,162.40 x 1,542.24 um, 3,334,941 um2 (goal at most 3,338,683), core 1.41:1; 66.7% placed (66.4 planned), 73% routed | the slot of release 1.1: die area 4,173,354 um2 (goal 4,173,354 to 4,173,355), sign-off `frozen` and `make slot-check` pass; 57% placed |
+| pins: pixels, records, ring west; stream east; pass-through south to north | floorplan check passes (`make checks`); pins, outline and macros as in 1.0 | all 688 pins from the committed slot reference `flow/slot/dpc_slot.txt`; macros as in 1.1 | pins placed by script in release 1.1's order along every edge (sign-off `frozen` pin order and `make slot-check` pass, 279 / 133 / 137 / 137 pins); own slot reference `signoff/dpc_compact_slot.txt` | all 688 pins from `flow/slot/dpc_slot.txt`; macros as in 1.1 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes; no wire on TopMetal1 or TopMetal2 | the same | the same | the same |
+| power on the workload, typical corner (revision: at most 74.30 mW, at 1,135 patches per 1,000 lines) | 79.04 mW (1.1-base), 41.8 nJ per delivered patch | 79.43 mW at 130 MHz | 79.82 mW | 72.82 mW, 38.5 nJ per delivered patch (sign-off `goals` pass) |
+| static IR drop at most 3% per rail | 0.103% (1.23 mV, VSS) at the assumed feed points, 79.0 mW | 0.087% (1.05 mV, VDD) at the same feed points, 79.4 mW | 0.074% (0.89 mV, VDD) at its own 427 feed points, 79.8 mW | 0.09% (1.04 mV, VDD) at release 1.1's feed points, 72.8 mW |
+| grid within the kit's DC current limits | worst Metal1 at 21.0% of its limit, every via under 2% | worst Metal1 at 27.3% of its limit, every via at most 2.4% | worst Metal1 at 19.5% of its limit, every via at most 1.6% | worst Metal1 at 24.5% of its limit, every via at most 2.1% |
+| RC fit: 90% of nets over 100 um within 10% | 47.4% of 7,806 nets, **open** ([runs/10](runs/10_rc_classes.rst)) | 48.5% of 8,000 nets, **open** | 48.9% of 8,241 nets with its own values, **open**; 46.2% with 1.1's ([runs/19](runs/19_compact.rst)) | 50.1% of 8,129 nets with the forecast from the kit's extraction rules, **open**; 46.3% with 1.1's values |
+| RC fit: 100 worst setup paths within 5% | 100 of 100, worst +2.25% | 100 of 100, worst +1.19% | 100 of 100, worst +2.35% (own values), +1.78% (1.1's) | 100 of 100, worst +0.41% (forecast), +1.62% (1.1's) |
+| guard band per stage, none of the global-route band failing after extraction | 0 of 28,323 endpoints on 1.1-base; bands 1.80 / 0.85 / 0.80 ns ([runs/11](runs/11_corner_rc.rst)) | 0 of 28,297 endpoints; the same bands (worst after extraction +0.698 ns) | 0 of 28,360 endpoints; its own bands 3.50 / 1.20 / 0.80 ns (worst after extraction +1.551 ns) | 0 of 28,423 endpoints; 1.1's bands 1.80 / 0.85 / 0.80 ns (worst after extraction +1.602 ns) |
+| guard band per stage: largest loss among the 1,000 worst endpoints within the band | place 2.121 ns against 1.80, **open**; tree 0.773 against 0.85; global route 0.621 against 0.80 (1.1-base, [runs/19](runs/19_compact.rst)) | place 1.781 against 1.80; tree 0.930 against 0.85, **open**; global route 0.565 against 0.80 | place 2.080 against 3.50, tree 0.678 against 1.20, global route 0.506 against 0.80, all within (layout C, fitted on layout B) | place 1.341 against 1.80, tree 0.647 against 0.85, global route 0.319 against 0.80, all within, with planned clocks at placement |
+| at least 1,000 patches per 1,000 lines (grade: 1,000 to 1,010) | 1,135 (`+test=workload`) | 1,005 at `+period_ns=7.692` | 1,135 | 1,135 (goal at least 1,135) |
+| no late drops in the burst run | 0 (`+test=burst`) | 0 | 0 | 0 |
+| record to first row beat at most 10 cycles | 10, or 9 for two-word rows (RTL assertion) | the same RTL | the same RTL | the same RTL, with the low-power patch |
+| about 30,000 cells | 26,561 logic cells with `NUM_ENGINES` = 3 ([runs/01](runs/01_engine_count.rst)), and 680 spare cells; locked ceiling 60,000 | 26,848 logic cells (the mark synthesized from the RTL), 8,777 registers, and the 680 spare cells of 1.1-base | 26,851 logic cells (the mark synthesized from the RTL) and 720 spare cells by 1.1-base's rule | 28,067 synthesized cells (the mark and the patch synthesized from the RTL) with the 680 spare cells by 1.1-base's rule |
+| spare cells and a metal-only ECO | 34 groups of 20 cells in the base ([doc/spare_cells.rst](doc/spare_cells.rst)); the ECO took 57 of them, with 0 cells added, removed, resized or moved, base layers, pins, outline and tree unchanged (sign-off `frozen`), 124 nets rerouted ([runs/16](runs/16_eco_high_water.rst)) | the same 34 groups in the grade's base layers | 36 groups of 20 cells by 1.1-base's rule and settings: 34 shared out by weight over its tiles, and two more where the rule gives link_clk and ring_clk registers a group of their own (the grade: 35) | the same 34 groups in the revision's base layers |
+| FIFO high-water mark (release 1.1) | equivalence of the ECO'd layout with the resynthesized changed RTL and the RTL check pass; `+test=high_water` and the 11 other runs pass | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs |
+| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on the grade's layout ([runs/18](runs/18_grade_130.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on its layout ([runs/19](runs/19_compact.rst)) | DRC (main rules) and LVS pass; the kit's extra rules run once on its layout (runs/20) |
+| coverage 90% of lines and branches | 99.5% of lines, 99.5% of branches (changed RTL) | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.55% of lines, 99.47% of branches (patched RTL) |
+| mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 27 of 30, 17 of 20; one survivor more than 1.1 (`count_lost[7]` stuck at 0) |
+| hand-off views, checked against the flat block | 13 view checks pass (`make views-check`) | 13 view checks pass (`make grade-views-check`) | 13 view checks pass (`make compact-views-check`) | 13 view checks pass (`make lp-views-check`) |
+| Metal5 over the SRAMs (estimate, no target) | 1.0 figure: a full Metal4 plane beneath costs at most 0.36 ns ([runs/12](runs/12_metal5_over_srams.rst)); not measured again on 1.1 | not measured on the grade | not measured | not measured |
 
 ## Release 1.3
 
@@ -145,45 +158,49 @@ high-water mark.
 
 ## Status
 
-Release 1.3 (commit `ce52b64`) holds all four layouts. Sign-off passes on
-each in the release runs of a clean checkout of that commit: 1.1-base
-(`SIGNOFF PASS dpc: 31 passed`), the released 1.1
-(`SIGNOFF PASS dpc_eco: 32 passed`), the 130 MHz grade
-(`SIGNOFF PASS dpc_130: 32 passed`) and the compact derivative
-(`SIGNOFF PASS dpc_compact: 32 passed`). The
-block is still not complete, because the specification asks both
-correlation results to hold on the signed-off run, and the capacitance part
-of the RC fit does not, on any layout. It is listed in
+Release 1.3 (commit `ce52b64`) holds four layouts, each signed off in the
+release runs of a clean checkout. The low-power revision of release 1.4 is
+signed off in its recorded run (`SIGNOFF PASS dpc_lp: 31 passed`, 72.82 mW
+against at most 74.30 mW, [runs/20](runs/20_low_power.rst)), and the
+release runs of the five layouts on a clean checkout are still to be made
+and recorded. The block is still not complete, because the specification
+asks both correlation results to hold on the signed-off run, and the
+capacitance part of the RC fit does not, on any layout. It is listed in
 [signoff/pending](signoff/pending) with its best figures and cause.
 
 Closed in this round:
 
-- Release 1.3: `make signoff` on a clean checkout of `ce52b64` passed all
-  four configurations and every record, slot, view and release comparison,
-  and `signoff run --release` of each on that build passed
-  ([runs/19](runs/19_compact.rst)).
-- The compact derivative, `dpc_compact` ([doc/compact.rst](doc/compact.rst),
-  [runs/19](runs/19_compact.rst)): its plan with the density by region, its
-  floorplan in 80% of 1.1's die area, pins placed by script in release 1.1's
-  order along each edge, its layout, its own wire values and guard bands
-  fitted on one of its layouts and judged on the next, its feed points and
-  slot reference, its recorded sign-off, views and checks.
-- The guard-band check judges each band by its loss, and is seen to fail on
-  a case made from `runs/11` layout E.
-- Release 1.2's reference (`runs/release_1_2.sha256`) from a clean build of
-  `501c894`, and `make release-compare` over both releases, seen to fail on
-  a changed grade file.
-- The pin-order comparison against release 1.1's slot, seen to fail on two
-  adjacent west pins swapped; feed-point files and slot references per
-  layout, with the released ones written only from the released layouts.
+- Release 1.3's reference (`runs/release_1_3.sha256`) from the clean build
+  of `ce52b64`, and `make release-compare` over all three releases, seen to
+  fail on a changed derivative DEF; released DEFs and netlists rebuilt with
+  this round's flow changes equal their releases.
+- The power plan from 1.1-base's instance power
+  ([doc/power_plan.rst](doc/power_plan.rst)), with its script seen to fail
+  on a report without an instance column.
+- The low-power revision, `dpc_lp` ([runs/20](runs/20_low_power.rst)): 30
+  clock gates written into a patch of the RTL, buf_4 clock-tree leaves,
+  placement timed with the tree's planned latencies, limits repaired on the
+  extracted routes, its recorded sign-off, project, slot and view checks;
+  each lever judged by stage power as a difference from 1.1-base.
+- The guard bands at 1.1's values on the revision, with the loss judgment
+  passing (1.341 / 0.647 / 0.319 ns).
+- Wire estimates from the kit's extraction rules, shown to be in use, and
+  measured on all four signed-off layouts ([doc/rc_forecast.rst](doc/rc_forecast.rst)).
+- CI with its steps side by side and the revision's steps added, 23 of 23
+  in 12 min 59 s.
 
 Open:
 
+- Release 1.4's runs: `make signoff` on a clean checkout of the release
+  commit over the five configurations, then `signoff run --release` of
+  each on that build, and the release record.
 - RC fit, capacitance: 47.4% of the nets over 100 um within 10% of OpenRCX
-  on release 1.1, 48.5% on the grade and 48.9% on the derivative with its
-  own values, against 90%. A wire's capacitance follows its coupling share
-  in the detailed route, which no value priced on global routes can follow
-  ([runs/10](runs/10_rc_classes.rst), [runs/19](runs/19_compact.rst)).
+  on release 1.1, 48.5% on the grade and 48.9% on the derivative with the
+  values each was built with, and 50.1% on the revision built with the
+  forecast from the kit's extraction rules (50.4%, 51.8% and 51.0% with
+  the forecast on the other three), against 90%. A long net's global route
+  differs from its detailed route by a median 16%, which no estimate on
+  global routes can follow net by net ([runs/20](runs/20_low_power.rst)).
   `make signoff` ends with an error from this check although sign-off
   passes.
 - The guard-band loss judgment on the released layouts: 1.1-base loses up
@@ -199,6 +216,12 @@ Known weaknesses that pass their checks:
   ([doc/integration.rst](doc/integration.rst), Speed grades). At 130 MHz a
   burst can fill the FIFO near its end, as the specification's FIFO sizing
   states for each grade.
+- The revision's worst hold is +0.040 ns (`bank_addr` into an SRAM
+  address), the thinnest of the five layouts: stages that time both corners
+  estimate the fast corner with the slow copy of the extraction rules.
+- Six mutants survive on the revision, the five of the released RTL and
+  `u_counters.count_lost[7]` stuck at 0, which the locked testbench cannot
+  kill.
 - Five mutants survive within the sign-off bars (23, 28, 92, 104, 107); four
   change no promised output and one shows only in four-state simulation
   ([runs/08](runs/08_mutants.rst)). The draw puts no mutant in the mark's
@@ -233,7 +256,8 @@ Known weaknesses that pass their checks:
   for more logic.
 
 The frozen RTL of releases 1.0 and 1.1 is `rtl/`, which the lock compares;
-the change of 1.1 is the patch in `eco/high_water/`.
+the change of 1.1 is the patch in `eco/high_water/`, and the low-power
+revision's clock gates are the patch in `eco/low_power/`.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), chip integration is covered in
@@ -242,8 +266,10 @@ in [doc/interface.rst](doc/interface.rst), chip integration is covered in
 SG13G2 blocks are described in [doc/baseline.rst](doc/baseline.rst), the
 spare cells in [doc/spare_cells.rst](doc/spare_cells.rst), the ECO flow in
 [doc/eco.rst](doc/eco.rst), the 130 MHz grade in
-[doc/grade_130.rst](doc/grade_130.rst) and the compact derivative in
-[doc/compact.rst](doc/compact.rst). The design review and its covering tests are in
+[doc/grade_130.rst](doc/grade_130.rst), the compact derivative in
+[doc/compact.rst](doc/compact.rst), and the low-power revision's plan and
+wire estimates in [doc/power_plan.rst](doc/power_plan.rst) and
+[doc/rc_forecast.rst](doc/rc_forecast.rst). The design review and its covering tests are in
 [doc/design_review.rst](doc/design_review.rst), and every run that decided
 something is recorded in [runs/](runs/runs.rst).
 
@@ -271,8 +297,8 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 | `make grade-sources`, `make grade` | the 130 MHz grade's sources (release 1.1's RTL and bench with the mark's patches, core clock at 7.692 ns) in `build/grade_130/src`, and its layout from synthesis to GDS in `build/dpc_130` |
 | `make grade-checks`, `make grade-views`, `make grade-views-check` | the project's checks on the grade's layout with its windows and bands; its views in `build/views_130` and their checks |
 | `make grade-sim TEST=workload` | one bench run of the grade's sources at 7.692 ns |
-| `make slot-check`, `make slot-cases` | the three layouts of the 115 MHz slot against its reference `flow/slot/dpc_slot.txt`, the derivative against its own (`signoff/dpc_compact_slot.txt`) and its pin order against 1.1's, and the checks' failing cases |
-| `make release-compare` | the final DEFs and netlists of 1.1-base, the released 1.1 and the grade, and sign-off's effective constraints of their configurations, against their releases' (`runs/release_1_1.sha256`, `runs/release_1_2.sha256`) |
+| `make slot-check`, `make slot-cases` | the four layouts of the 115 MHz slot (with the low-power revision) against its reference `flow/slot/dpc_slot.txt`, the derivative against its own (`signoff/dpc_compact_slot.txt`) and its pin order against 1.1's, and the checks' failing cases |
+| `make release-compare` | the final DEFs and netlists of 1.1-base, the released 1.1, the grade and the derivative, and sign-off's effective constraints of their configurations, against their releases' (`runs/release_1_1.sha256`, `runs/release_1_2.sha256`, `runs/release_1_3.sha256`) |
 | `make grade-drc-extra-rules`, `make grade-picture` | the kit's extra DRC rules on the grade's layout, and its committed picture |
 | `make compact`, `make compact-stage STAGE=...` | the compact derivative from synthesis to GDS in `build/dpc_compact`, or one stage of it, with `flow/compact/` read after the flow's settings |
 | `make compact-checks`, `make compact-floorplan-check`, `make compact-check CHECK=...` | the project's checks on the derivative, its floorplan check, or any one check |
@@ -280,3 +306,8 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 | `make compact-power-sources`, `make compact-slot-reference` | the derivative's feed points and slot reference, written from its final layout into `signoff/` |
 | `make compact-rc-fit`, `make compact-rc-check-base` | the derivative's own wire values fitted on its routed layout into `flow/compact/rc.tcl`, and its RC check with 1.1's values |
 | `make compact-density`, `make compact-picture`, `make compact-drc-extra-rules` | the density by region and maps of the derivative and 1.1-base, its committed picture, and the kit's extra DRC rules on it |
+| `make lp-sources`, `make lp`, `make lp-stage STAGE=...`, `make lp-sim TEST=...` | the low-power revision's patched sources in `build/lp/src`, its layout from synthesis to GDS in `build/dpc_lp` (or one stage) with `flow/lp/` read after the flow's settings, and one bench run of its RTL |
+| `make lp-checks`, `make lp-floorplan-check`, `make lp-check CHECK=...`, `make lp-equiv` | the project's checks on the revision, its floorplan check, any one check, and equivalence of a stage with its patched RTL |
+| `make lp-views`, `make lp-views-check`, `make lp-picture`, `make lp-drc-extra-rules` | the revision's views in `build/views_lp` and their checks, its committed picture, and the kit's extra DRC rules on it |
+| `make power-plan`, `make stage-power STAGE=... OUT=...` | the power plan's tables from a sign-off power report, and a stage database's power on a simulation of its own netlist |
+| `make forecast-check`, `make forecast-proof` | the wire forecast from the kit's extraction rules against OpenRCX, clock and signal nets apart, and the proof that it is in use |
