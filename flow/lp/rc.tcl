@@ -1,7 +1,9 @@
 # ROUTING LAYERS
 # Nominal resistance (kohm/um) and capacitance (pF/um) of each layer, those
 # of 1.1-base (flow/rc.tcl). Synthesis prices its wires with them. The router
-# only falls back on them when the extraction rules are switched off.
+# only falls back on them when the extraction rules are switched off. They
+# are repeated here because synthesis reads no file outside the folder of
+# the one it sources.
 set layer_rc {
   Metal1 6.875e-04 1.327e-04
   Metal2 6.306e-04 1.303e-04
