@@ -613,8 +613,12 @@ were not touched.
 Extra DRC rules
 ---------------
 
-``make lp-drc-extra-rules`` runs the kit's DRC with its extra rules once on
-the layout of record, in a folder of its own.
+``make lp-drc-extra-rules`` ran the kit's DRC with its extra rules once on
+the layout of record (the build of ``6c6d065``), in a folder of its own
+(``build/signoff/dpc_lp_extra_rules``): 862 KLayout rules, no marker,
+49 minutes (``drc 3 of 3 items passed``; the other groups are left out of
+that run by design, so its verdict reads PARTIAL). The SRAMs are black
+boxes and density is left to the chip's fill, as in the other layouts.
 
 What failed or stays open
 -------------------------

@@ -87,7 +87,7 @@ the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 | about 30,000 cells | 26,561 logic cells with `NUM_ENGINES` = 3 ([runs/01](runs/01_engine_count.rst)), and 680 spare cells; locked ceiling 60,000 | 26,848 logic cells (the mark synthesized from the RTL), 8,777 registers, and the 680 spare cells of 1.1-base | 26,851 logic cells (the mark synthesized from the RTL) and 720 spare cells by 1.1-base's rule | 28,067 synthesized cells (the mark and the patch synthesized from the RTL) with the 680 spare cells by 1.1-base's rule |
 | spare cells and a metal-only ECO | 34 groups of 20 cells in the base ([doc/spare_cells.rst](doc/spare_cells.rst)); the ECO took 57 of them, with 0 cells added, removed, resized or moved, base layers, pins, outline and tree unchanged (sign-off `frozen`), 124 nets rerouted ([runs/16](runs/16_eco_high_water.rst)) | the same 34 groups in the grade's base layers | 36 groups of 20 cells by 1.1-base's rule and settings: 34 shared out by weight over its tiles, and two more where the rule gives link_clk and ring_clk registers a group of their own (the grade: 35) | the same 34 groups in the revision's base layers |
 | FIFO high-water mark (release 1.1) | equivalence of the ECO'd layout with the resynthesized changed RTL and the RTL check pass; `+test=high_water` and the 11 other runs pass | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs |
-| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on the grade's layout ([runs/18](runs/18_grade_130.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on its layout ([runs/19](runs/19_compact.rst)) | DRC (main rules) and LVS pass; the kit's extra rules run once on its layout (runs/20) |
+| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on the grade's layout ([runs/18](runs/18_grade_130.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on its layout ([runs/19](runs/19_compact.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on its layout ([runs/20](runs/20_low_power.rst)) |
 | coverage 90% of lines and branches | 99.5% of lines, 99.5% of branches (changed RTL) | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.55% of lines, 99.47% of branches (patched RTL) |
 | mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 27 of 30, 17 of 20; one survivor more than 1.1 (`count_lost[7]` stuck at 0) |
 | hand-off views, checked against the flat block | 13 view checks pass (`make views-check`) | 13 view checks pass (`make grade-views-check`) | 13 view checks pass (`make compact-views-check`) | 13 view checks pass (`make lp-views-check`) |
