@@ -545,6 +545,23 @@ stages that repair hold estimate the fast corner with the slow copy of the
 rules, 12% heavy, so the repair saw slower data paths than extraction found
 and stopped short of its 0.10 ns margin.
 
+Layout
+------
+
+The revision (right) keeps 1.1's macros, channels, corridor and grid; its
+cells sit where 1.1-base's do, around the centre column. Both pictures are
+written by ``flow/picture.tcl`` from the final DEF.
+
+.. list-table::
+   :widths: 50 50
+
+   * - .. image:: ../doc/images/layout.png
+          :width: 100%
+     - .. image:: ../doc/images/layout_lp.png
+          :width: 100%
+   * - release 1.1 (ECO'd layout)
+     - low-power revision, build of ``6c6d065``
+
 Power by class and unit
 -----------------------
 
