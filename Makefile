@@ -186,8 +186,8 @@ ci-flow: gplace
 # project's own checks run on each layout after its sign-off, whose IR
 # analysis gives the grid currents, and whatever its verdict. The 1.1 views
 # come from the released layout, the others' from their own. Then every
-# layout against its slot, and the four released layouts against their
-# releases.
+# layout against its slot, and the released layouts against their releases
+# (the revision's from release 1.4 on).
 signoff: final eco views grade grade-views compact compact-views lp lp-views
 	status=0; \
 	signoff run signoff/dpc.toml $(SIGNOFF_ARGS) || status=$$?; \
