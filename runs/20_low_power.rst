@@ -637,6 +637,63 @@ the layout of record (the build of ``6c6d065``), in a folder of its own
 that run by design, so its verdict reads PARTIAL). The SRAMs are black
 boxes and density is left to the chip's fill, as in the other layouts.
 
+Release build
+-------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of the release
+commit ``ec1078b``, beside the lock folder and with an empty home folder,
+from 08:30 to 11:52 (3 h 22 min, 12,092 s), with every layout built from
+synthesis at eight threads. Each configuration's sign-off in it is a
+``signoff run --release``, so the ``make signoff`` run and the release run
+of each configuration are one run here, not two. The outputs are
+``runs/signoff_ec1078b_release.txt``, ``_eco_release``, ``_130_release``,
+``_compact_release`` and ``_lp_release``, and
+``runs/release_compare_ec1078b.txt``:
+
+::
+
+   SIGNOFF PASS dpc: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS dpc_eco: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS dpc_130: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS dpc_compact: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS dpc_lp: 32 passed; not applicable: rebuilt, levels
+   release_compare: 16 of 16 files of runs/release_1_1.sha256 equal to the release in build
+   release_compare: 8 of 8 files of runs/release_1_2.sha256 equal to the release in build
+   release_compare: 8 of 8 files of runs/release_1_3.sha256 equal to the release in build
+   release_compare: 32 of 32 files equal to their releases
+
+Nothing was open in any run, the lock was compared in each, and every
+``record`` check passed (17 of 17 items) against the rows of
+``runs/signoff.csv``: release 1.1's for ``dpc`` and ``dpc_eco``, release
+1.2's for ``dpc_130``, release 1.3's for ``dpc_compact`` and the revision's
+recorded run for ``dpc_lp`` (72.818 mW, 1,135 patches per 1,000 lines, no
+late drop, setup +1.633 ns, hold +0.040 ns, 28,067 cells). Each sign-off
+took 22 to 23 minutes. On the same build:
+
+- The views' checks passed, 13 on each of the four view folders (52).
+- ``make slot-check``: 4 of 4 layouts of the 115 MHz slot equal to
+  ``flow/slot/dpc_slot.txt`` (686 signal and 2 supply pins in order, 91 and
+  32 TopMetal1 segments), and the derivative equal to its own reference
+  with release 1.1's pin order on every edge.
+- The revision's project checks: scan shift of the placed and final
+  netlists (1,106 to 1,107 flops a chain), four-state reset on the
+  synthesized, placed and final netlists, SRAM clock offsets in their
+  windows, grid current density (Metal1 24.5%, vias at most 2.1%) and the
+  loss judgment (1.341, 0.647 and 0.319 ns within 1.80, 0.85 and 0.80) pass;
+  the RC check's capacitance part fails at 50.1% as listed.
+- On the other layouts the project checks gave what ``signoff/pending``
+  lists and nothing else: capacitance 47.4%, 47.4%, 48.5% and 48.9%, and
+  the loss judgment on 1.1-base (placement, 2.121 ns) and the grade (tree,
+  0.930 ns). ``make signoff`` therefore ended with an error.
+
+``runs/release_1_4.sha256`` lists the revision's final DEF, netlist and
+effective constraints from this build, written by
+``scripts/release_compare.py --write``; ``make release-compare`` reads it
+from the next commit on (40 of 40 files equal on this build, which wrote
+it). ``bash .ci/run`` on a clean clone of ``dd7a264`` with an empty home
+folder passed 23 of 23 steps in 683 s, with nothing else running. Release
+1.4 is commit ``ec1078b``.
+
 What failed or stays open
 -------------------------
 

@@ -312,5 +312,15 @@ counts cells and macros over the core.
      - pass (main rules)
      - 57% placed
      - ``20_low_power``
+   * - ``ec1078b``
+     - 3
+     - release 1.4, clean checkout, five configurations with --release (pass)
+     - +1.599 (1.1), +0.720 (grade), +1.571 (derivative), +1.633 (revision)
+     - 0
+     - +0.018 (1.1 removal), +0.083 (grade), +0.090 (derivative), +0.040 (revision)
+     - 0
+     - pass (main rules)
+     - 58.0%, 73%, 57% placed
+     - ``20_low_power``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.

@@ -93,6 +93,30 @@ the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 | hand-off views, checked against the flat block | 13 view checks pass (`make views-check`) | 13 view checks pass (`make grade-views-check`) | 13 view checks pass (`make compact-views-check`) | 13 view checks pass (`make lp-views-check`) |
 | Metal5 over the SRAMs (estimate, no target) | 1.0 figure: a full Metal4 plane beneath costs at most 0.36 ns ([runs/12](runs/12_metal5_over_srams.rst)); not measured again on 1.1 | not measured on the grade | not measured | not measured |
 
+## Release 1.4
+
+| | |
+|---|---|
+| version | 1.4 |
+| commit | `ec1078b` |
+| configurations | 1.1-base (`signoff/dpc.toml`), the released 1.1 (`signoff/dpc_eco.toml`), the 130 MHz grade (`signoff/dpc_130.toml`), the compact derivative (`signoff/dpc_compact.toml`), the low-power revision (`signoff/dpc_lp.toml`) |
+| verdict | `make signoff SIGNOFF_ARGS=--release` on a clean checkout, beside the lock folder and with an empty home folder (3 h 22 min, every layout built from synthesis): one `signoff run --release` of each configuration on that build, `SIGNOFF PASS dpc: 31 passed`, `SIGNOFF PASS dpc_eco: 32 passed`, `SIGNOFF PASS dpc_130: 32 passed`, `SIGNOFF PASS dpc_compact: 32 passed`, `SIGNOFF PASS dpc_lp: 32 passed`, nothing listed as open, the lock compared in each ([runs/20](runs/20_low_power.rst), `runs/signoff_ec1078b*_release.txt`) |
+| figures | equal to the recorded runs': every `record` check passed (17 of 17 items each) against the rows of [runs/signoff.csv](runs/signoff.csv); the revision 72.818 mW on the workload against at most 74.30, 1,135 patches per 1,000 lines, no late drop, setup +1.633 ns, hold +0.040 ns |
+| releases 1.1 to 1.3 unchanged | `make release-compare` in that run: the final DEFs and netlists of the four released layouts and sign-off's effective constraints of their configurations (both modes, three corners) equal to their releases', 32 of 32 files (`runs/release_compare_ec1078b.txt`); `runs/release_1_4.sha256` adds the revision's eight files from the same build |
+| slot | `make slot-check`: 1.1-base, the released 1.1, the grade and the revision equal to `flow/slot/dpc_slot.txt` (4 of 4), the derivative equal to its own reference with 1.1's pin order on every edge |
+| project checks | on the revision: scan shift on the placed and final netlists, four-state reset, SRAM clock offsets, grid current density (Metal1 24.5%) and the guard-band loss judgment (1.341 / 0.647 / 0.319 ns against 1.80 / 0.85 / 0.80) pass; the RC check's capacitance part fails on all five layouts as listed (47.4%, 47.4%, 48.5%, 48.9%, 50.1%), and the loss judgment on 1.1-base and the grade, so `make signoff` ended with an error from these project checks |
+| views | `build/views`, `build/views_130`, `build/views_compact` and `build/views_lp`: 13 checks pass on each, 52 in all |
+| extra DRC rules | `make lp-drc-extra-rules` on the revision's recorded layout: 862 rules, no marker |
+| CI | `bash .ci/run` on a clean clone of `dd7a264` with an empty home folder on this machine: 23 passed, 0 failed, 683 s |
+| changed from 1.3 | the low-power revision (power plan, RTL clock-gate patch, settings folder, wire forecast from the kit's extraction rules, planned clock latencies at placement, tree leaf options, route repair hook, configuration, views, checks and record); CI's steps side by side; `make signoff` over five configurations; no change to the layouts, netlists or effective constraints of releases 1.1 to 1.3 |
+| open items | RC fit, capacitance part, on every layout; the guard-band loss judgment on 1.1-base (placement) and the grade (tree), whose layouts stay as released ([signoff/pending](signoff/pending)); sign-off does not run these project checks, so the release verdicts do not show them |
+
+The release run was one `make signoff` with `SIGNOFF_ARGS=--release`, so
+the `make signoff` run and the `--release` run of each configuration are
+the same run, not two. The commits after `ec1078b` add only the release
+records, the revision's release manifest and its line in `make
+release-compare`, and this README.
+
 ## Release 1.3
 
 | | |
@@ -158,12 +182,11 @@ high-water mark.
 
 ## Status
 
-Release 1.3 (commit `ce52b64`) holds four layouts, each signed off in the
-release runs of a clean checkout. The low-power revision of release 1.4 is
-signed off in its recorded run (`SIGNOFF PASS dpc_lp: 31 passed`, 72.82 mW
-against at most 74.30 mW, [runs/20](runs/20_low_power.rst)), and the
-release runs of the five layouts on a clean checkout are still to be made
-and recorded. The block is still not complete, because the specification
+Release 1.4 (commit `ec1078b`) holds five layouts, each signed off in the
+release run of a clean checkout, with the low-power revision at 72.82 mW
+against at most 74.30 mW (`SIGNOFF PASS dpc_lp: 32 passed`,
+[runs/20](runs/20_low_power.rst)). Figures in this README come from the
+recorded runs named under the targets and from that release build. The block is still not complete, because the specification
 asks both correlation results to hold on the signed-off run, and the
 capacitance part of the RC fit does not, on any layout. It is listed in
 [signoff/pending](signoff/pending) with its best figures and cause.
@@ -189,11 +212,12 @@ Closed in this round:
 - CI with its steps side by side and the revision's steps added, 23 of 23
   in 12 min 59 s.
 
+- Release 1.4's run on a clean checkout of `ec1078b`: the five
+  configurations signed off with `--release`, 32 of 32 released files
+  equal, slot and view checks passing; CI 23 of 23 in 683 s.
+
 Open:
 
-- Release 1.4's runs: `make signoff` on a clean checkout of the release
-  commit over the five configurations, then `signoff run --release` of
-  each on that build, and the release record.
 - RC fit, capacitance: 47.4% of the nets over 100 um within 10% of OpenRCX
   on release 1.1, 48.5% on the grade and 48.9% on the derivative with the
   values each was built with, and 50.1% on the revision built with the
@@ -287,7 +311,7 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 | `make final` | synthesis, floorplan, grid, placement, clock tree, routing and the GDS (`build/dpc/final.*`) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for three corners, netlist, SPEF for three RC corners and SDC per mode and corner |
 | `make views-check` | each view against the layout or the flat block's timing; `make views-bad-inputs` runs their failing cases |
-| `make signoff` | everything above and below that builds, the whole sign-off of the four configurations (1.1-base, the released ECO'd layout, the 130 MHz grade and the compact derivative), the project's own checks on each layout, the views' checks of each, the slot check and the comparison of 1.1 and 1.2 with their releases |
+| `make signoff` | everything above and below that builds, the whole sign-off of the five configurations (1.1-base, the released ECO'd layout, the 130 MHz grade, the compact derivative and the low-power revision), the project's own checks on each layout, the views' checks of each, the slot check and the comparison of the released layouts with their releases |
 | `make project-checks` | scan shift, four-state reset, SRAM clock offsets, grid current density, RC fit and stage guard bands |
 | `make check-bad-inputs` | each project check against the failing cases in `tests/cases/` (the lockup and Metal5 cases need a signed-off build) |
 | `make eco` | the ECO of `eco/high_water` on the routed base into `build/dpc_eco`, and the synthesis of the changed RTL; `make eco-sources` applies the patches to a copy, `make eco-checks` runs the project's checks on the ECO'd layout |
@@ -298,7 +322,7 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 | `make grade-checks`, `make grade-views`, `make grade-views-check` | the project's checks on the grade's layout with its windows and bands; its views in `build/views_130` and their checks |
 | `make grade-sim TEST=workload` | one bench run of the grade's sources at 7.692 ns |
 | `make slot-check`, `make slot-cases` | the four layouts of the 115 MHz slot (with the low-power revision) against its reference `flow/slot/dpc_slot.txt`, the derivative against its own (`signoff/dpc_compact_slot.txt`) and its pin order against 1.1's, and the checks' failing cases |
-| `make release-compare` | the final DEFs and netlists of 1.1-base, the released 1.1, the grade and the derivative, and sign-off's effective constraints of their configurations, against their releases' (`runs/release_1_1.sha256`, `runs/release_1_2.sha256`, `runs/release_1_3.sha256`) |
+| `make release-compare` | the final DEFs and netlists of 1.1-base, the released 1.1, the grade, the derivative and the revision, and sign-off's effective constraints of their configurations, against their releases' (`runs/release_1_1.sha256` to `runs/release_1_4.sha256`) |
 | `make grade-drc-extra-rules`, `make grade-picture` | the kit's extra DRC rules on the grade's layout, and its committed picture |
 | `make compact`, `make compact-stage STAGE=...` | the compact derivative from synthesis to GDS in `build/dpc_compact`, or one stage of it, with `flow/compact/` read after the flow's settings |
 | `make compact-checks`, `make compact-floorplan-check`, `make compact-check CHECK=...` | the project's checks on the derivative, its floorplan check, or any one check |
