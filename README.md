@@ -107,7 +107,7 @@ the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 | project checks | on the revision: scan shift on the placed and final netlists, four-state reset, SRAM clock offsets, grid current density (Metal1 24.5%) and the guard-band loss judgment (1.341 / 0.647 / 0.319 ns against 1.80 / 0.85 / 0.80) pass; the RC check's capacitance part fails on all five layouts as listed (47.4%, 47.4%, 48.5%, 48.9%, 50.1%), and the loss judgment on 1.1-base and the grade, so `make signoff` ended with an error from these project checks |
 | views | `build/views`, `build/views_130`, `build/views_compact` and `build/views_lp`: 13 checks pass on each, 52 in all |
 | extra DRC rules | `make lp-drc-extra-rules` on the revision's recorded layout: 862 rules, no marker |
-| CI | `bash .ci/run` on a clean clone of `dd7a264` with an empty home folder on this machine: 23 passed, 0 failed, 683 s |
+| CI | `bash .ci/run` on a clean clone with an empty home folder on this machine: 23 passed, 0 failed, in 683 s on `dd7a264` and in 834 s on `dfcd983` (the release records) |
 | changed from 1.3 | the low-power revision (power plan, RTL clock-gate patch, settings folder, wire forecast from the kit's extraction rules, planned clock latencies at placement, tree leaf options, route repair hook, configuration, views, checks and record); CI's steps side by side; `make signoff` over five configurations; no change to the layouts, netlists or effective constraints of releases 1.1 to 1.3 |
 | open items | RC fit, capacitance part, on every layout; the guard-band loss judgment on 1.1-base (placement) and the grade (tree), whose layouts stay as released ([signoff/pending](signoff/pending)); sign-off does not run these project checks, so the release verdicts do not show them |
 
