@@ -25,6 +25,7 @@ include mk/grade.mk
 include mk/slot.mk
 include mk/compact.mk
 include mk/lp.mk
+include mk/lines64.mk
 include mk/power.mk
 include mk/forecast.mk
 include mk/stage_power.mk
@@ -69,8 +70,12 @@ $(BUILD):
 	mkdir -p $(BUILD)
 
 # KIT SET-UP
+# A derivative with other memories sets its own list (MACRO_LIST) and kit
+# folder (KIT_DIR); the default list is in flow/lists.
+MACRO_LIST ?=
+export MACRO_LIST
 $(KIT_DIR)/setup.sha: flow/setup.tcl FORCE | $(BUILD)
-	@scripts/stamp.sh $@ PDK_ROOT=$(PDK_ROOT) flow/setup.tcl flow/lists $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/doc/ReleaseNotes.txt
+	@scripts/stamp.sh $@ PDK_ROOT=$(PDK_ROOT) flow/setup.tcl flow/lists $(MACRO_LIST) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/doc/ReleaseNotes.txt
 
 $(KIT_DIR)/kit.tcl: $(KIT_DIR)/setup.sha
 	tclsh flow/setup.tcl

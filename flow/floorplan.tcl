@@ -104,35 +104,57 @@ if {[llength $lb_banks] != 6} {
 }
 set lb_channel_rows [snap_up $lb_channel $row_height]
 set lb_gap_rows [snap_up $lb_pair_gap $row_height]
-set pair_top $core_y1
-foreach plane $lb_planes {
-  set even {}
-  set odd {}
-  foreach inst $lb_banks {
-    set name [string tolower [$inst getName]]
-    if {[string match "*${plane}*even*" $name]} {
-      set even $inst
-    } elseif {[string match "*${plane}*odd*" $name]} {
-      set odd $inst
+proc bank_of {banks plane parity} {
+  foreach inst $banks {
+    if {[string match "*${plane}*${parity}*" [string tolower [$inst getName]]]} {
+      return $inst
     }
   }
-  if {$even eq "" || $odd eq ""} {
-    error "no even and odd bank of plane $plane among [llength $lb_banks] line buffer macros"
-  }
-  set even_y [expr {$core_y0 + [snap_down [expr {$pair_top - $lb_height - $core_y0}] $row_height]}]
-  set channel_y0 [expr {$even_y - $lb_channel_rows}]
-  set odd_y [expr {$channel_y0 - $lb_height}]
-  place_at $even $core_x0 $even_y R0
-  place_at $odd $core_x0 $odd_y MX
-  set lb_x1 [expr {$core_x0 + $lb_width}]
-  dict set channels $plane [list $channel_y0 $even_y]
-  lappend halos [list $core_x0 $even_y [expr {$lb_x1 + $macro_halo}] [expr {$even_y + $lb_height + $macro_halo}]]
-  lappend halos [list $core_x0 [expr {$odd_y - $macro_halo}] [expr {$lb_x1 + $macro_halo}] $channel_y0]
-  lappend mouths [list $lb_x1 $channel_y0 [expr {$lb_x1 + $mouth_depth}] $even_y]
-  set pair_top [expr {$odd_y - $lb_gap_rows}]
+  error "no $parity bank of plane $plane among [llength $banks] line buffer macros"
 }
-set lb_bottom $odd_y
-puts [format "line buffer stack: x %.2f to %.2f, y %.2f to %.2f" $core_x0 $lb_x1 $lb_bottom $core_y1]
+
+# Each column of pairs hangs from the core's top edge or stands on its bottom
+# edge. A column away from the west edge has a halo and a mouth on both sides.
+set lb_bottom $core_y1
+set west_pins_top $core_y1
+foreach column $lb_columns {
+  lassign $column column_x column_planes column_from
+  set lb_x0 [expr {$core_x0 + [snap_down $column_x $site_width]}]
+  set lb_x1 [expr {$lb_x0 + $lb_width}]
+  set at_west_edge [expr {$lb_x0 <= $core_x0}]
+  set halo_x0 [expr {$at_west_edge ? $core_x0 : $lb_x0 - $macro_halo}]
+  set pair_top $core_y1
+  set pair_bottom $core_y0
+  foreach plane $column_planes {
+    set even [bank_of $lb_banks $plane even]
+    set odd [bank_of $lb_banks $plane odd]
+    if {$column_from eq "top"} {
+      set even_y [expr {$core_y0 + [snap_down [expr {$pair_top - $lb_height - $core_y0}] $row_height]}]
+      set channel_y0 [expr {$even_y - $lb_channel_rows}]
+      set odd_y [expr {$channel_y0 - $lb_height}]
+      set pair_top [expr {$odd_y - $lb_gap_rows}]
+    } else {
+      set odd_y [expr {$core_y0 + [snap_up [expr {$pair_bottom - $core_y0}] $row_height]}]
+      set channel_y0 [expr {$core_y0 + [snap_up [expr {$odd_y + $lb_height - $core_y0}] $row_height]}]
+      set even_y [expr {$channel_y0 + $lb_channel_rows}]
+      set pair_bottom [expr {$even_y + $lb_height + $lb_gap_rows}]
+    }
+    place_at $even $lb_x0 $even_y R0
+    place_at $odd $lb_x0 $odd_y MX
+    dict set channels $plane [list $channel_y0 $even_y]
+    lappend halos [list $halo_x0 $even_y [expr {$lb_x1 + $macro_halo}] [expr {$even_y + $lb_height + $macro_halo}]]
+    lappend halos [list $halo_x0 [expr {$odd_y - $macro_halo}] [expr {$lb_x1 + $macro_halo}] $channel_y0]
+    lappend mouths [list $lb_x1 $channel_y0 [expr {$lb_x1 + $mouth_depth}] $even_y]
+    if {$at_west_edge} {
+      set lb_bottom [expr {min($lb_bottom, $odd_y)}]
+    } else {
+      lappend mouths [list [expr {$lb_x0 - $mouth_depth}] $channel_y0 $lb_x0 $even_y]
+      set west_pins_top [expr {min($west_pins_top, $channel_y0)}]
+    }
+  }
+}
+set west_pins_top [expr {min($west_pins_top, $lb_bottom) - $west_pins_clearance}]
+puts [format "line buffers: %d columns, lowest west bank at y %.2f, west pins below y %.2f" [llength $lb_columns] $lb_bottom $west_pins_top]
 
 lassign [master_size $fifo_master] fifo_width fifo_height
 set fifo_rams [macros_of $fifo_master]
@@ -279,7 +301,7 @@ if {$slot_pins ne ""} {
     lassign [dict get $channels $plane] y0 y1
     lappend windows [list west pix_${plane}_* [expr {$y0 + 2}] [expr {$y1 - 2}]]
   }
-  lappend windows [list west * [expr {$core_y0 + 10}] [expr {$lb_bottom - $west_pins_clearance}]]
+  lappend windows [list west * [expr {$core_y0 + 10}] $west_pins_top]
   lappend windows [list east * [expr {$stream_y0 + 5}] [expr {$stream_y1 - 5}]]
   lappend windows [list south * $corridor_x0 $corridor_x1]
   lappend windows [list north * $corridor_x0 $corridor_x1]
@@ -290,7 +312,7 @@ if {$slot_pins ne ""} {
     set_io_pin_constraint -pin_names [port_names pix_${plane}_*] -region left:[edge_range [expr {$y0 + 2}] [expr {$y1 - 2}]]
   }
   set west_south [port_names {rec_* ring_* core_clk core_rst_n ring_clk ring_rst_n scan_* test_mode}]
-  set_io_pin_constraint -pin_names $west_south -region left:[edge_range [expr {$core_y0 + 10}] [expr {$lb_bottom - $west_pins_clearance}]]
+  set_io_pin_constraint -pin_names $west_south -region left:[edge_range [expr {$core_y0 + 10}] $west_pins_top]
   set_io_pin_constraint -pin_names [port_names {m_axis_* link_clk link_rst_n}] -region right:[edge_range [expr {$stream_y0 + 5}] [expr {$stream_y1 - 5}]]
 
   # Pass-through pins are placed bit by bit at the same x on both edges, so that

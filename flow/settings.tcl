@@ -32,6 +32,10 @@ set site_name $kit_site
 
 set lb_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set lb_planes {test ref diff}        ;# north to south
+# Columns of pairs: west edge from the core's in um, planes north to south,
+# and top or bottom for a stack that hangs from the core's top edge or stands
+# on its bottom edge.
+set lb_columns [list [list 0.0 $lb_planes top]]
 # Both banks' data pins share the channel. At 60 um global routing overflowed
 # Metal3 at the east mouths, so the channel is 70 um.
 set lb_channel 70.0

@@ -97,7 +97,12 @@ foreach path [list $tech_lef $cell_lef $cell_gds $cell_verilog] {
   }
 }
 
-set macros [read_list flow/lists/macros.txt]
+# A derivative with other memories gives its own list and kit folder.
+set macro_list flow/lists/macros.txt
+if {[info exists env(MACRO_LIST)] && $env(MACRO_LIST) ne ""} {
+  set macro_list $env(MACRO_LIST)
+}
+set macros [read_list $macro_list]
 set dont_use [read_list flow/lists/dont_use.txt]
 set synthesis_dont_use [read_list flow/lists/synthesis_dont_use.txt]
 set clock_cells [read_list flow/lists/clock_cells.txt]
