@@ -97,7 +97,6 @@ estimate_parasitics -placement
 # SRAM CLOCK TAPS
 set sram_tap_cells(trunk) $kit_clock_root_buffer
 set sram_tap_cells(pin) sg13g2_buf_8
-set sram_tap_trials 6
 set sram_clock_slew 0.15             ;# at the slow corner, about 0.1 ns typical
 set dbu [$block getDbUnitsPerMicron]
 
@@ -368,7 +367,8 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing -setup -setup_margin $repair_setup_cts
-repair_timing -hold -hold_margin $hold_margin
+hold_on_fast_estimate placement {repair_timing -hold -hold_margin $hold_margin} \
+  {repair_timing -setup -setup_margin $repair_setup_cts}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

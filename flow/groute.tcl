@@ -47,12 +47,20 @@ proc worst_slack {delay} {
 
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
+if {[info procs use_estimate_rules] ne ""} {
+  use_estimate_rules fast
+  estimate_parasitics -global_routing
+  set hold_before [worst_slack min]
+  use_estimate_rules $rc_corner
+  estimate_parasitics -global_routing
+}
 puts [format "groute: worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
 if {$setup_before < $repair_setup_groute || $hold_before < 0.0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $repair_setup_groute
-  repair_timing -hold -hold_margin $repair_hold_groute
+  hold_on_fast_estimate global_routing {repair_timing -hold -hold_margin $repair_hold_groute} \
+    {repair_timing -setup -setup_margin $repair_setup_groute}
   detailed_placement
   file delete $congestion_report
   global_route -end_incremental -congestion_report_file $congestion_report

@@ -20,6 +20,34 @@ set guard_band_groute 0.80
 # 0.08 ns of the margin back, so every endpoint is repaired to 0.1 ns.
 set hold_margin 0.10
 
+# A configuration whose wire values give each corner its own copy of the
+# extraction rules (use_estimate_rules) repairs hold on the fast corner's
+# copy, then takes its own corner's copy back and repairs setup again.
+# Otherwise hold is repaired as the session estimates it.
+proc hold_on_fast_estimate {estimate hold_repair setup_repair} {
+  if {[info procs use_estimate_rules] eq ""} {
+    uplevel #0 $hold_repair
+    return
+  }
+  use_estimate_rules fast
+  estimate_parasitics -$estimate
+  puts [format "hold: worst %.3f ns on the fast estimate before repair" [worst_hold_slack]]
+  uplevel #0 $hold_repair
+  puts [format "hold: worst %.3f ns on the fast estimate after repair" [worst_hold_slack]]
+  use_estimate_rules $::rc_corner
+  estimate_parasitics -$estimate
+  uplevel #0 $setup_repair
+  puts [format "hold: worst %.3f ns on the %s estimate after setup repair" [worst_hold_slack] $::rc_corner]
+}
+
+proc worst_hold_slack {} {
+  set slacks {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1] {
+    lappend slacks [get_property $path_end slack]
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
 # REPAIR TARGETS
 # The tree stage repairs setup to its band, and so does global routing.
 set repair_setup_cts $guard_band_cts

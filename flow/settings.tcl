@@ -99,6 +99,8 @@ set sram_advance(line_buffer_a) {0.30 0.45 0.60}
 set sram_advance(fifo_a) {0.30 0.45 0.60}
 set sram_advance(fifo_b) {0.30 0.45 0.60}
 
+set sram_tap_trials 6                ;# taps tried for each SRAM clock pin, more in later rounds
+
 proc sram_clock_group {master pin} {
   if {$master eq $::lb_master} {
     return line_buffer_a
