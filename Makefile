@@ -186,14 +186,15 @@ ci-flow: gplace
 	$(MAKE) equiv STAGE=gplace
 	$(MAKE) early checks check-cases
 
-# Five configurations: 1.1-base, the ECO'd layout released as 1.1, the
-# 130 MHz grade, the compact derivative and the low-power revision. The
+# Six configurations: 1.1-base, the ECO'd layout released as 1.1, the
+# 130 MHz grade, the compact derivative, the low-power revision and the
+# 64-line derivative. The
 # project's own checks run on each layout after its sign-off, whose IR
 # analysis gives the grid currents, and whatever its verdict. The 1.1 views
 # come from the released layout, the others' from their own. Then every
 # layout against its slot, and the released layouts against their releases
 # (the revision's from release 1.4 on).
-signoff: final eco views grade grade-views compact compact-views lp lp-views
+signoff: final eco views grade grade-views compact compact-views lp lp-views lines64 lines64-views
 	status=0; \
 	signoff run signoff/dpc.toml $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k project-checks || status=1; \
@@ -205,6 +206,8 @@ signoff: final eco views grade grade-views compact compact-views lp lp-views
 	$(MAKE) -k compact-checks compact-views-check || status=1; \
 	signoff run signoff/dpc_lp.toml $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k lp-checks lp-views-check || status=1; \
+	signoff run signoff/dpc_lines64.toml $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) -k lines64-checks lines64-views-check || status=1; \
 	$(MAKE) -k slot-check release-compare || status=1; \
 	exit $$status
 
@@ -228,6 +231,7 @@ grade-drc-extra-rules:
 
 clean:
 	rm -rf $(OUT) $(ECO_OUT) $(BUILD)/eco $(KIT_DIR) $(VIEWS) $(GRADE_OUT) $(BUILD)/grade_$(GRADE) $(GRADE_VIEWS) \
-	  $(COMPACT_OUT) $(COMPACT_VIEWS) $(LP_OUT) $(BUILD)/lp $(LP_VIEWS)
+	  $(COMPACT_OUT) $(COMPACT_VIEWS) $(LP_OUT) $(BUILD)/lp $(LP_VIEWS) $(LINES64_OUT) $(BUILD)/lines64 $(LINES64_KIT) \
+  $(LINES64_VIEWS)
 
 FORCE:

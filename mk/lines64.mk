@@ -105,3 +105,29 @@ lines64-views-check: $(LINES64_SRC)/design.json
 # The kit's DRC with its extra rules, once, in a folder of its own.
 lines64-drc-extra-rules:
 	$(MAKE) drc-extra-rules DRC_EXTRA_NAME=$(LINES64_NAME) DRC_EXTRA_LAYOUT=lines64
+
+# BENCH ON THE 32-LINE RTL
+# The derivative's bench and model on the revision's RTL, without the
+# derivative's RTL patch: its records arrive 36 lines late and must go late
+# there, so the bench must fail. Every run of the bench is made, and the
+# target fails unless some run fails. LINES64_TRIAL_PATCHES=$(LINES64_PATCHES)
+# gives the bad input, on which every run passes.
+LINES64_TRIAL_PATCHES ?= $(LP_PATCHES) eco/lines64/bench.patch
+LINES64_TRIAL := $(BUILD)/lines64_32
+.PHONY: lines64-bench-32
+lines64-bench-32: | $(BUILD)
+	$(MAKE) lines64-sources LINES64_PATCHES="$(LINES64_TRIAL_PATCHES)" LINES64_SRC=$(LINES64_TRIAL)/src \
+	  LINES64_SRC_STAMP=$(LINES64_TRIAL)/sources.sha
+	mkdir -p $(LINES64_TRIAL)/sim
+	failed=0; runs=0; \
+	while read -r index plusargs; do \
+	  runs=$$((runs + 1)); \
+	  log=$(LINES64_TRIAL)/sim/run_$$index.log; \
+	  $(SIM_CMD) $(SIM_RTL_FLAGS) $(LINES64_SRAM_MODELS) tb/models/sg13g2_slgcp_1.v \
+	    $$(python3 -c 'import json; d = json.load(open("$(LINES64_TRIAL)/src/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+	    --top dpc_tb $$plusargs +period_ns=$(SIM_PERIOD) >$$log 2>&1; \
+	  if tail -n 1 $$log | grep -q '^BENCH PASS'; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$verdict $$plusargs: $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	done < <(python3 -c 'import json; [print(i, p) for i, p in enumerate(json.load(open("$(LINES64_TRIAL)/src/design.json"))["bench"]["plusargs"])]'); \
+	echo "derivative's bench on $(words $(LINES64_TRIAL_PATCHES)) patches: $$failed of $$runs runs fail"; \
+	test $$runs -gt 0 && test $$failed -gt 0

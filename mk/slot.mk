@@ -17,9 +17,15 @@ SLOT_LAYOUTS ?= $(BUILD)/dpc/final.def $(BUILD)/dpc_eco/final.def $(BUILD)/dpc_1
 # every edge. SLOT_PARTS=release checks the layouts in release 1.1's slot alone.
 COMPACT_SLOT_LAYOUT ?= $(BUILD)/dpc_compact/final.def
 COMPACT_SLOT_REFERENCE := signoff/dpc_compact_slot.txt
-SLOT_PARTS ?= release compact
 
-.PHONY: slot-reference compact-slot-reference slot-check slot-check-release slot-check-compact slot-cases
+# 64-LINE DERIVATIVE
+# Its own outline has a slot reference of its own in the same way.
+LINES64_SLOT_LAYOUT ?= $(BUILD)/dpc_lines64/final.def
+LINES64_SLOT_REFERENCE := signoff/dpc_lines64_slot.txt
+SLOT_PARTS ?= release compact lines64
+
+.PHONY: slot-reference compact-slot-reference lines64-slot-reference slot-check slot-check-release slot-check-compact \
+  slot-check-lines64 slot-cases
 
 # Release 1.1's reference comes from the released layout only, because the
 # slot cases are written again from it.
@@ -36,6 +42,9 @@ endif
 compact-slot-reference:
 	$(MAKE) slot-reference SLOT_FROM=$(COMPACT_SLOT_LAYOUT) SLOT_OUT=$(COMPACT_SLOT_REFERENCE)
 
+lines64-slot-reference:
+	$(MAKE) slot-reference SLOT_FROM=$(LINES64_SLOT_LAYOUT) SLOT_OUT=$(LINES64_SLOT_REFERENCE)
+
 slot-check: $(addprefix slot-check-,$(SLOT_PARTS))
 
 slot-check-release: | $(BUILD)
@@ -47,3 +56,7 @@ slot-check-compact: | $(BUILD)
 
 slot-cases:
 	scripts/check_slot_cases.sh $(SLOT_REFERENCE)
+
+slot-check-lines64: | $(BUILD)
+	python3 scripts/check_slot.py --reference $(LINES64_SLOT_REFERENCE) --order-reference $(SLOT_REFERENCE) \
+	  $(LINES64_SLOT_LAYOUT) 2>&1 | tee $(BUILD)/slot_check_lines64.log

@@ -50,7 +50,7 @@ set cts_leaf_buffer sg13g2_buf_4
 
 # PLANNED CLOCKS
 # The mean register leaf of each clock, first from the revision's tree.
-set planned_clock_latency {core_clk 1.70 link_clk 0.84 ring_clk 1.24}
+set planned_clock_latency {core_clk 2.06 link_clk 1.03 ring_clk 1.51}
 
 # ROUTED LIMITS
 # Slew and capacitance are repaired on the extracted routes with 5% in hand,
