@@ -188,28 +188,45 @@ ci-flow: gplace
 
 # Six configurations: 1.1-base, the ECO'd layout released as 1.1, the
 # 130 MHz grade, the compact derivative, the low-power revision and the
-# 64-line derivative. The
-# project's own checks run on each layout after its sign-off, whose IR
-# analysis gives the grid currents, and whatever its verdict. The 1.1 views
-# come from the released layout, the others' from their own. Then every
-# layout against its slot, and the released layouts against their releases
-# (the revision's from release 1.4 on).
+# 64-line derivative. The layouts are built first, one after another. Then
+# the sign-offs run side by side, SIGNOFF_JOBS at a time with SIGNOFF_CORES
+# each, and each configuration's own project checks follow its sign-off,
+# whose IR analysis gives the grid currents, whatever its verdict. The 1.1
+# views come from the released layout, the others' from their own. Last,
+# every layout against its slot, and the released layouts against their
+# releases (the revision's from release 1.4 on).
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 5
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+SIGNOFF_CONFIGS := base eco 130 compact lp lines64
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+
 signoff: final eco views grade grade-views compact compact-views lp lp-views lines64 lines64-views
 	status=0; \
-	signoff run signoff/dpc.toml $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k project-checks || status=1; \
-	signoff run signoff/dpc_eco.toml $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k eco-checks views-check || status=1; \
-	signoff run signoff/dpc_130.toml $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k grade-checks grade-views-check || status=1; \
-	signoff run signoff/dpc_compact.toml $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k compact-checks compact-views-check || status=1; \
-	signoff run signoff/dpc_lp.toml $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k lp-checks lp-views-check || status=1; \
-	signoff run signoff/dpc_lines64.toml $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) -k lines64-checks lines64-views-check || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || status=1; \
 	$(MAKE) -k slot-check release-compare || status=1; \
 	exit $$status
+
+signoff-base:
+	status=0; $(SIGNOFF_RUN) signoff/dpc.toml || status=$$?; $(MAKE) -k project-checks || status=1; exit $$status
+
+signoff-eco:
+	status=0; $(SIGNOFF_RUN) signoff/dpc_eco.toml || status=$$?; $(MAKE) -k eco-checks views-check || status=1; exit $$status
+
+signoff-130:
+	status=0; $(SIGNOFF_RUN) signoff/dpc_130.toml || status=$$?; $(MAKE) -k grade-checks grade-views-check || status=1; \
+	exit $$status
+
+signoff-compact:
+	status=0; $(SIGNOFF_RUN) signoff/dpc_compact.toml || status=$$?; \
+	$(MAKE) -k compact-checks compact-views-check || status=1; exit $$status
+
+signoff-lp:
+	status=0; $(SIGNOFF_RUN) signoff/dpc_lp.toml || status=$$?; $(MAKE) -k lp-checks lp-views-check || status=1; exit $$status
+
+signoff-lines64:
+	status=0; $(SIGNOFF_RUN) signoff/dpc_lines64.toml || status=$$?; \
+	$(MAKE) -k lines64-checks lines64-views-check || status=1; exit $$status
 
 # The kit's DRC with its extra rules, once on a released layout. At this size
 # sign-off runs the main rules only, so a copy of the layout's configuration
