@@ -1,6 +1,7 @@
 Testbench and model of the 64-line derivative: records offered 36 lines
 after their bottom row, the late limit at 47 lines and the rewrite of a row's
 slot by line r+64, with the figures record_delay_lines and late_limit_lines.
+It also checks rec_ready after core resets, 128 lost patches and 71-cycle parity holds.
 diff --git a/model/dpc_model_pkg.sv b/model/dpc_model_pkg.sv
 index 7b76b5d..2a3aabc 100644
 --- a/model/dpc_model_pkg.sv
@@ -45,10 +46,75 @@ index 7b76b5d..2a3aabc 100644
          rec.kind       = REC_DISCARDED;
          rec.classified = 1;
 diff --git a/tb/dpc_tb.sv b/tb/dpc_tb.sv
-index ea345ac..d47ca50 100644
+index ea345ac..b45d25e 100644
 --- a/tb/dpc_tb.sv
 +++ b/tb/dpc_tb.sv
-@@ -381,9 +381,13 @@ module dpc_tb;
+@@ -89,6 +89,7 @@ module dpc_tb;
+   localparam realtime CONFIG_LAG_NS  = 150.0;   // ring update edge to core, 4 core cycles with margin
+   localparam int      LOAD_CYCLES    = 5;       // the same in core cycles, for the restart of the mark
+   localparam realtime LOST_WINDOW_NS = 3000.0;  // link reset release to the core's abort, with margin
++  localparam int      RELOAD_CYCLES  = 34;      // core reset release to the configuration's return, at least
+ 
+   dpc_model    model;
+   tb_random    rng;
+@@ -183,6 +184,7 @@ module dpc_tb;
+     int eol_at   [PLANES];
+     bit no_sol   [PLANES];
+     int last_gap [PLANES];
++    int first_gap [PLANES];
+     bit gaps;
+   } line_plan_t;
+ 
+@@ -222,6 +224,7 @@ module dpc_tb;
+       plan.eol_at[p]   = LINE_BEATS - 1;
+       plan.no_sol[p]   = 1'b0;
+       plan.last_gap[p] = 0;
++      plan.first_gap[p] = 0;
+     end
+     plan.gaps = 1'b0;
+     return plan;
+@@ -243,6 +246,7 @@ module dpc_tb;
+         beat.data = pixel_word(plan_count, p, b, seed);
+         schedule[p].at[t] = beat;
+         t++;
++        if (b == 0) t += plan.first_gap[p];
+         if (budget > 0 && rng_lines.chance(20)) begin
+           int idle;
+           idle   = rng_lines.range(1, budget < 3 ? budget : 3);
+@@ -291,6 +295,32 @@ module dpc_tb;
+     lines_running--;
+   endtask
+ 
++  // Lines 64 cycles apart that hold their parity for 71 cycles, the longest the join rules allow. Test
++  // writes in cycles 0 to 31, ref opens at 1 and writes from 32 to 62, and diff opens at 7 and writes
++  // from 40 to 70, inside the next line's join window. The lines overlap, so the bases are set here.
++  task automatic run_held_lines(int count);
++    longint     base;
++    line_plan_t plan;
++    lines_running++;
++    for (int p = 0; p < PLANES; p++) begin
++      plan.beats[p]    = LINE_BEATS;
++      plan.eol_at[p]   = LINE_BEATS - 1;
++      plan.no_sol[p]   = 1'b0;
++      plan.last_gap[p] = 0;
++    end
++    plan.offset    = '{0, 1, 7};
++    plan.first_gap = '{0, 30, 32};
++    plan.gaps      = 1'b0;
++    base = next_base(ISSUE_CYCLES);
++    for (int n = 0; n < count && !stop_lines; n++) begin
++      plan_line(base, plan);
++      wait_core_until(base);
++      base += ISSUE_CYCLES;
++    end
++    wait_core_until(last_line_end + 2);
++    lines_running--;
++  endtask
++
+   task automatic wait_lines_done();
+     wait_core(2);
+     while (lines_running > 0) @(posedge core_clk);
+@@ -381,9 +411,13 @@ module dpc_tb;
    string        deadline_note[int];
    realtime      lost_window_end = -1.0;
  
@@ -62,7 +128,7 @@ index ea345ac..d47ca50 100644
      next_tag = next_tag + 24'd1;
      return data;
    endfunction
-@@ -410,17 +414,28 @@ module dpc_tb;
+@@ -410,17 +444,28 @@ module dpc_tb;
      if (draw < 5) return newest + 1 + rng_records.below(3);
      if (draw < 7) return newest + 30000;
      if (draw < 13) return newest - LATE_LINES - rng_records.below(20);
@@ -92,7 +158,7 @@ index ea345ac..d47ca50 100644
        detect_epoch    = model.lines.epoch;
        detect_newest   = -1;
        detector_synced = 1'b0;
-@@ -431,7 +446,7 @@ module dpc_tb;
+@@ -431,7 +476,7 @@ module dpc_tb;
      while (model.lines.newest > detect_newest) begin
        int bottom;
        detect_newest++;
@@ -101,7 +167,7 @@ index ea345ac..d47ca50 100644
        case (detect_mode)
          DETECT_WORKLOAD: if (bottom >= 0) schedule_records(bottom, (bottom % 2 == 0) ? 2 : 1);
          DETECT_BURST:    if (bottom >= 0 && bottom % 24 < 16) schedule_records(bottom, (bottom % 2 == 0) ? 2 : 1);
-@@ -448,12 +463,18 @@ module dpc_tb;
+@@ -448,12 +493,18 @@ module dpc_tb;
      end
    endfunction
  
@@ -121,7 +187,15 @@ index ea345ac..d47ca50 100644
          access_after_reset = 1'b0;
        end
        else if (record_queue.size() > 0 && core_rst_n) begin
-@@ -557,6 +578,7 @@ module dpc_tb;
+@@ -469,6 +520,7 @@ module dpc_tb;
+   bit     core_was_up        = 1'b0;
+   int     line0_pulse_epoch  = -1;
+   bit     watch_rec_valid    = 1'b0;
++  bit     ready_before       = 1'b0;
+ 
+   // Pass-through reference: two stages, with "maybe" flags for the cycles the internal reset may still hold.
+   bit           pt_s1_valid = 1'b0;
+@@ -557,6 +609,7 @@ module dpc_tb;
        end
        if (line0_pulse_epoch == model.lines.epoch) fail("rec_line0 pulsed twice after one reset");
        line0_pulse_epoch = model.lines.epoch;
@@ -129,7 +203,18 @@ index ea345ac..d47ca50 100644
      end
      else if (rec_line0 !== 1'b0) fail("rec_line0 is unknown");
      if (model.lines.line0_open && core_cycle == model.lines.line0_cycle + 3
-@@ -677,7 +699,7 @@ module dpc_tb;
+@@ -593,6 +646,10 @@ module dpc_tb;
+       if (rec_ready !== 1'b0 && (!core_rst_n || core_cycle <= core_release_cycle + 1))
+         fail("rec_ready is not low while the core domain is in reset");
+       else if (rec_ready !== 1'b0 && rec_ready !== 1'b1) fail("rec_ready is unknown");
++      else if (rec_ready && !ready_before && core_cycle - core_release_cycle < RELOAD_CYCLES)
++        fail($sformatf("rec_ready rose %0d cycles after the core reset ended, before the configuration can come back",
++                       core_cycle - core_release_cycle));
++      ready_before = rec_ready === 1'b1;
+       if (watch_rec_valid && rec_valid !== 1'b1) fail("bench left rec_valid low in the full-queue phase");
+       if (rec_valid && rec_ready === 1'b1 && core_rst_n) begin
+         patch_record rec;
+@@ -677,7 +734,7 @@ module dpc_tb;
  
      case (rec.kind)
        REC_INVALID:    fail($sformatf("%s sent, but its bottom row was ahead of the newest line", rec.describe()));
@@ -138,7 +223,7 @@ index ea345ac..d47ca50 100644
        REC_INCOMPLETE: fail($sformatf("%s sent, but its bottom row never completed", rec.describe()));
        REC_DISCARDED:  fail($sformatf("%s sent, but capture was disabled when it arrived", rec.describe()));
        default: ;
-@@ -688,7 +710,9 @@ module dpc_tb;
+@@ -688,7 +745,9 @@ module dpc_tb;
        return;
      end
      if (rec.late_reached && rec.ready_cycle > rec.late_cycle + PIPE_MAX)
@@ -149,7 +234,7 @@ index ea345ac..d47ca50 100644
  
      foreach (got[b]) got[b] = packet[b];
      for (int b = 1; b < PATCH_BEATS; b++)
-@@ -835,10 +859,24 @@ module dpc_tb;
+@@ -835,10 +894,24 @@ module dpc_tb;
      int accepted_high;
      int sent_low;
      int sent_high;
@@ -174,7 +259,7 @@ index ea345ac..d47ca50 100644
    function automatic int delivered_now();
      int total;
      total = old_delivered.exists(model.lines.epoch) ? old_delivered[model.lines.epoch] : 0;
-@@ -872,6 +910,7 @@ module dpc_tb;
+@@ -872,6 +945,7 @@ module dpc_tb;
      ring_wait(6);
      snapshot_bounds.accepted_high = model.counts(epoch).accepted + model.counts(epoch).accepted_maybe;
      snapshot_bounds.sent_high     = delivered_now();
@@ -182,7 +267,7 @@ index ea345ac..d47ca50 100644
      ring_wait(4 + hold);
      word      = random_word();
      word[7:0] = ring_image[7:0];
-@@ -899,6 +938,9 @@ module dpc_tb;
+@@ -899,6 +973,9 @@ module dpc_tb;
      if (now.sent < snapshot_bounds.sent_low || now.sent > snapshot_bounds.sent_high)
        fail($sformatf("patches sent reads %0d, bench saw %0d to %0d around the capture", now.sent,
                       snapshot_bounds.sent_low, snapshot_bounds.sent_high));
@@ -192,7 +277,7 @@ index ea345ac..d47ca50 100644
      if (compare_before) begin
        if (now.accepted < previous.accepted || now.sent < previous.sent || now.late < previous.late
            || now.invalid < previous.invalid || now.lost < previous.lost)
-@@ -1004,6 +1046,18 @@ module dpc_tb;
+@@ -1004,6 +1081,18 @@ module dpc_tb;
      if (wrong > 0) fail($sformatf("%0d high-water mark snapshots outside what port activity allows", wrong));
    endfunction
  
@@ -211,7 +296,7 @@ index ea345ac..d47ca50 100644
    function automatic void check_fates();
      foreach (model.records[i]) begin
        patch_record rec;
-@@ -1214,16 +1268,18 @@ module dpc_tb;
+@@ -1214,16 +1303,18 @@ module dpc_tb;
  
    // TESTS
    task automatic test_workload();
@@ -237,7 +322,7 @@ index ea345ac..d47ca50 100644
      fork
        run_lines(warmup + measure + 16, 64, 64, 8, 0);
      join_none
-@@ -1232,6 +1288,8 @@ module dpc_tb;
+@@ -1232,6 +1323,8 @@ module dpc_tb;
      wait_line(warmup + measure);
      stop = issue_time[warmup + measure];
      detect_mode = DETECT_OFF;
@@ -246,7 +331,7 @@ index ea345ac..d47ca50 100644
      count = 0;
      foreach (delivery_times[i])
        if (delivery_times[i] >= start && delivery_times[i] < stop) count++;
-@@ -1245,8 +1303,9 @@ module dpc_tb;
+@@ -1245,8 +1338,9 @@ module dpc_tb;
      counters_t counters;
      power_on();
      write_config(4'h2, 1'b1);
@@ -258,7 +343,7 @@ index ea345ac..d47ca50 100644
      detect_mode = DETECT_OFF;
      wait_quiet();
      check_counters_at_rest(1'b1);
-@@ -1338,15 +1397,18 @@ module dpc_tb;
+@@ -1338,15 +1432,18 @@ module dpc_tb;
      check_counters_at_rest(1'b1);
    endtask
  
@@ -279,7 +364,7 @@ index ea345ac..d47ca50 100644
        if (k % 2 == 1) begin
          repeat (20000) begin
            if (m_axis_tvalid === 1'b1 && packet.size() > 5) break;
-@@ -1356,11 +1418,13 @@ module dpc_tb;
+@@ -1356,11 +1453,13 @@ module dpc_tb;
        else wait_core(rng.range(0, 63));
        core_reset(rng.range(2, 40));
      end
@@ -295,7 +380,7 @@ index ea345ac..d47ca50 100644
    endtask
  
    // Stream offsets of the link resets: beats of the packet already taken, 0 for a patch still being
-@@ -1371,10 +1435,12 @@ module dpc_tb;
+@@ -1371,10 +1470,12 @@ module dpc_tb;
      counters_t now;
      power_on();
      write_config(4'h4, 1'b1);
@@ -310,7 +395,31 @@ index ea345ac..d47ca50 100644
      foreach (offsets[k]) begin
        wait_new_lines(rng.range(8, 12));
        if (offsets[k] == 0) begin
-@@ -1418,11 +1484,12 @@ module dpc_tb;
+@@ -1403,6 +1504,23 @@ module dpc_tb;
+       check_snapshot(now, previous, k > 0);
+       previous = now;
+     end
++
++    // resets with the link held and the FIFO full, each losing all ten slots, until 128 or more
++    // patches are lost in all
++    for (int k = 0; k < 8 && previous.lost < 128; k++) begin
++      ready_percent = 0;
++      wait_new_lines(10);
++      link_reset(rng.range(2, 20));
++      ready_percent = 100;
++      wait_new_lines(4);
++      read_counters(now);
++      check_snapshot(now, previous, 1);
++      if (16'(now.lost - previous.lost) != FIFO_SLOTS)
++        fail($sformatf("patches lost went from %0d to %0d at a link reset with the FIFO full, expected %0d more",
++                       previous.lost, now.lost, FIFO_SLOTS));
++      previous = now;
++    end
++    if (previous.lost < 128) fail($sformatf("bench error: only %0d patches lost by the link resets", previous.lost));
+     wait_new_lines(20);
+     detect_mode = DETECT_OFF;
+     halt_lines();
+@@ -1418,11 +1536,12 @@ module dpc_tb;
      realtime      shift_start;
      power_on();
      write_config(4'h9, 1'b1);
@@ -325,7 +434,7 @@ index ea345ac..d47ca50 100644
      read_counters(previous);
      check_snapshot(previous, previous, 0);
  
-@@ -1535,7 +1602,7 @@ module dpc_tb;
+@@ -1535,7 +1654,7 @@ module dpc_tb;
      plan.beats[0]  = 31;
      plan.eol_at[0] = 30;
      plan_line(next_base(64), plan);
@@ -334,7 +443,7 @@ index ea345ac..d47ca50 100644
      detect_mode = DETECT_OFF;
      wait_quiet();
      check_counters_at_rest(1'b0);
-@@ -1550,7 +1617,7 @@ module dpc_tb;
+@@ -1550,7 +1669,7 @@ module dpc_tb;
      power_on();
      write_config(4'h7, 1'b1);
      detect_mode = DETECT_LINE;
@@ -343,7 +452,7 @@ index ea345ac..d47ca50 100644
      detect_mode = DETECT_OFF;
      wait_quiet();
  
-@@ -1581,6 +1648,91 @@ module dpc_tb;
+@@ -1581,6 +1700,91 @@ module dpc_tb;
      run_lines(12, 64, 64, 8, 0);
      detect_mode = DETECT_OFF;
      wait_quiet();
@@ -435,7 +544,7 @@ index ea345ac..d47ca50 100644
    endtask
  
    task automatic test_records();
-@@ -1594,9 +1746,9 @@ module dpc_tb;
+@@ -1594,9 +1798,9 @@ module dpc_tb;
      wait_core(200);
      write_config(4'ha, 1'b1);
  
@@ -447,7 +556,7 @@ index ea345ac..d47ca50 100644
      detect_mode = DETECT_OFF;
  
      // invalid, late and edge rows during traffic
-@@ -1611,20 +1763,21 @@ module dpc_tb;
+@@ -1611,22 +1815,23 @@ module dpc_tb;
          0: void'(send_record(newest + 1, 30));
          1: void'(send_record(newest + 1000, 31));
          2: void'(send_record(newest + 40000, 32));
@@ -465,18 +574,22 @@ index ea345ac..d47ca50 100644
      wait_lines_done();
      wait_quiet();
  
-     // one record per engine at the late limit, lines burst-written
+-    // one record per engine at the late limit, lines burst-written
 -    // Each batch is taken shortly before the next line is numbered, so the newest line is bottom + 14
 -    // at dispatch and the engines share the read slot while the writers hold one parity and then the
 -    // other. Row 0 of every window must still be read before line bottom + 17 rewrites it.
++    // one record per engine at the late limit, each parity held for 71 cycles of every line
 +    // Each batch is taken shortly before the next line is numbered, so the newest line is
 +    // bottom + LATE_LINES - 1 at dispatch and the engines share the read slot while the writers hold one
 +    // parity and then the other. Row 0 of every window must still be read before line
 +    // bottom - 15 + REWRITE_LINES rewrites it, and a read after that returns the new line's pixels.
      fork
-       run_lines(48, 64, 64, 8, 0);
+-      run_lines(48, 64, 64, 8, 0);
++      run_held_lines(48);
      join_none
-@@ -1668,7 +1821,7 @@ module dpc_tb;
+     for (int k = 0; k < 8; k++) begin
+       wait_new_lines(k == 0 ? 16 : 4);
+@@ -1668,7 +1873,7 @@ module dpc_tb;
      foreach (columns[i]) begin
        wait_new_lines(1);
        wait_core(20);
@@ -485,7 +598,7 @@ index ea345ac..d47ca50 100644
      end
      wait_lines_done();
      wait_quiet();
-@@ -1686,8 +1839,9 @@ module dpc_tb;
+@@ -1686,8 +1891,9 @@ module dpc_tb;
      wait_core(8);
    endtask
  
@@ -497,7 +610,7 @@ index ea345ac..d47ca50 100644
      lines_running++;
      for (int line = model.lines.newest + 1; line <= last; line++) begin
        longint     base;
-@@ -1695,10 +1849,11 @@ module dpc_tb;
+@@ -1695,10 +1901,11 @@ module dpc_tb;
        base      = next_base(rng_lines.range(64, 72));
        plan      = normal_line(8);
        plan.gaps = rng_lines.chance(20);
@@ -513,7 +626,7 @@ index ea345ac..d47ca50 100644
        plan_line(base, plan);
        wait_core_until(base);
      end
-@@ -1712,6 +1867,7 @@ module dpc_tb;
+@@ -1712,6 +1919,7 @@ module dpc_tb;
      int          straddling;
      int          mixed;
      int          incomplete;
@@ -521,7 +634,7 @@ index ea345ac..d47ca50 100644
      longint      wrap_cycle;
      patch_record rec;
      watchdog_ns = $realtime + 1.25 * (LINE_WRAP - model.lines.newest) * ISSUE_CYCLES * core_period + 2.0e6;
-@@ -1725,8 +1881,9 @@ module dpc_tb;
+@@ -1725,8 +1933,9 @@ module dpc_tb;
      $display("EVENT %0.1f ns: line %0d, %0d lines before the wrap", $realtime, model.lines.newest,
               LINE_WRAP - model.lines.newest);
  
@@ -532,7 +645,7 @@ index ea345ac..d47ca50 100644
      join_none
  
      // ordinary records, then a drained stream
-@@ -1750,13 +1907,13 @@ module dpc_tb;
+@@ -1750,13 +1959,13 @@ module dpc_tb;
      void'(send_record(LINE_WRAP, 91));
      void'(send_record(LINE_WRAP + 100, 92));
  
@@ -551,7 +664,7 @@ index ea345ac..d47ca50 100644
  
      // rows on both sides of the wrap in mixed order, 8 cycles apart, some of them still incomplete
      wait_line(LINE_WRAP + 2);
-@@ -1775,18 +1932,18 @@ module dpc_tb;
+@@ -1775,18 +1984,18 @@ module dpc_tb;
      offer_record(LINE_WRAP + 3, 249);
      ready_percent = 100;
  
@@ -575,7 +688,7 @@ index ea345ac..d47ca50 100644
      void'(send_record(newest + 1, 43));
      void'(send_record(newest - 32767, 44));
      void'(send_record(newest - 32768, 45));
-@@ -1803,7 +1960,7 @@ module dpc_tb;
+@@ -1803,7 +2012,7 @@ module dpc_tb;
      incomplete  = 0;
      foreach (model.records[i]) begin
        rec = model.records[i];
@@ -584,7 +697,7 @@ index ea345ac..d47ca50 100644
        if (rec.kind == REC_PENDING && !rec.delivered && rec.late_reached && rec.line < LINE_WRAP
            && rec.accept_cycle > wrap_cycle) late_across++;
        if (rec.delivered && rec.line >= LINE_WRAP && rec.line < LINE_WRAP + PATCH_ROWS - 1) straddling++;
-@@ -1812,8 +1969,8 @@ module dpc_tb;
+@@ -1812,8 +2021,8 @@ module dpc_tb;
      end
      $display("WRAP late after the wrap %0d, windows over the wrap %0d, older rows sent after the wrap %0d, incomplete row 65535 %0d",
               late_across, straddling, mixed, incomplete);
@@ -595,7 +708,7 @@ index ea345ac..d47ca50 100644
      if (late_across < 4) fail($sformatf("bench error: %0d records turned late after the wrap, expected 4 or more", late_across));
      if (straddling < 10) fail($sformatf("bench error: only %0d windows over the wrap were sent", straddling));
      if (mixed < 4) fail($sformatf("bench error: only %0d rows before the wrap were sent from the mixed queue", mixed));
-@@ -1834,7 +1991,7 @@ module dpc_tb;
+@@ -1834,7 +2043,7 @@ module dpc_tb;
      fork
        run_lines(1000, 64, 64, 8, 0);
      join_none
@@ -604,7 +717,7 @@ index ea345ac..d47ca50 100644
      read_counters(previous);
      check_snapshot(previous, previous, 0);
      for (int i = 0; i < 3; i++) begin
-@@ -1908,52 +2065,64 @@ module dpc_tb;
+@@ -1908,52 +2117,64 @@ module dpc_tb;
  
      // the configuration survives the core reset: headers keep tap c
      fork
@@ -701,7 +814,7 @@ index ea345ac..d47ca50 100644
      check_counters_at_rest(1'b0);
    endtask
  
-@@ -2199,6 +2368,7 @@ module dpc_tb;
+@@ -2199,6 +2420,7 @@ module dpc_tb;
        "high_water":  test_high_water();
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
