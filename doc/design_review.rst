@@ -609,3 +609,70 @@ release.
 
 The review also noted that the read path holds 645 registers in the power
 report, which the plan's per-unit table shows.
+
+Release 1.5: the 64-line derivative
+-----------------------------------
+
+The Status column says what is in the project now and what runs at the
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 22 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - L-1
+     - serious
+     - The record-delay goals measure what the bench offers, not the margin
+       the block keeps: an RTL and model that drop from bottom+39 would
+       still print 1,135 patches per 1,000 lines and a delay of 36.
+     - Every record of the workload and burst runs is offered 36 lines late;
+       a directed run holds records at the head across the limit and prints
+       the lag from which one is dropped, locked at exactly 47; the model and
+       bench patches were written from ``doc/lines64.rst`` apart from the RTL
+       patch.
+     - Sign-off ``goals`` on the four record-delay and late-limit figures;
+       ``make lines64-bench-32``.
+     - Landed and run: the queue_full run prints ``late_limit_lines`` 47 on
+       the derivative, 46 on the 32-line RTL and 48 on a scratch RTL with the
+       limit moved to 48; the bench fails 11 of its 12 runs on the 32-line RTL
+       (``runs/21``).
+   * - L-2
+     - serious
+     - CI ran only lock, design and bench on the derivative, so a mutant
+       holding bit 5 of the completion index at 0 would survive every
+       landing.
+     - CI runs the derivative's coverage and mutants beside the base
+       configuration's, the cores shared out between the two lanes.
+     - CI on a clean clone with those steps and its time.
+     - Landed: the ``lines64_function`` lane. The damaged-row run holds
+       damaged rows with bit 5 set and clear, and fails on a scratch RTL that
+       drops bit 5 of the flag index (``runs/21``).
+   * - L-3
+     - serious
+     - A core reset alone exposes up to 35 lines of stale records: a record
+       of old row 5 offered 20 lines after line 0 would be dispatched under
+       the old tag.
+     - The interface notes require the detector to drop every record of a
+       row numbered before ``rec_line0``; the core-reset run resets the core
+       about 20 lines after line 0 with records pending.
+     - The derivative's core-reset run.
+     - Landed and run: ``doc/lines64.rst`` "Core reset and the detector";
+       the core-reset run resets at 20 lines twice with records held, and
+       checks that every patch after a reset comes from a record made after
+       its ``rec_line0``; a detector that keeps its records fails it.
+   * - L-4
+     - minor
+     - Adding the 1024x64 bank to ``flow/lists/macros.txt`` would enter all
+       five released stamps.
+     - The derivative has its own macro list (``flow/lines64/macros.txt``)
+       and kit folder (``build/kit_lines64``), with today's as defaults.
+     - ``make release-compare`` after the change.
+     - Landed and run: the five released layouts rebuilt after the change
+       give final DEFs and netlists equal to releases 1.1 to 1.4 (10 of 10
+       files); the release build's comparison is in ``runs/21``.
