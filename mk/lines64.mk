@@ -80,7 +80,8 @@ lines64-check: $(LINES64_SRC)/design.json
 	$(MAKE) $(CHECK) $(LINES64_VARS)
 
 lines64-picture: $(LINES64_OUT)/final.odb
-	PICTURE_DEF=$(LINES64_OUT)/final.def PICTURE_PNG=doc/images/layout_lines64.png QT_QPA_PLATFORM=offscreen \
+	KIT_DIR=$(LINES64_KIT) GRADE_DIR=$(LINES64_SETTINGS) PICTURE_DEF=$(LINES64_OUT)/final.def \
+	  PICTURE_PNG=doc/images/layout_lines64.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl
 
 # FEED POINTS
