@@ -251,3 +251,42 @@ framing and join rules, the line counter and ``rec_line0``, the validity
 rules at insert, the rows before line 0, ``rec_ready``, the patch and its
 header, the stream, the ring and its registers, the counters' layout, the
 pass-through bus and the resets.
+
+Testbench
+---------
+
+The derivative's model and bench are a patch of their own
+(``eco/lines64/bench.patch``), applied after the RTL patch. The model keeps
+64 rows per plane and derives the late limit from the depth as
+64 - 15 - 2 = 47. The bench's detector offers every record 36 lines after its
+bottom row in the workload, burst, link-reset, ring-reset and damaged-row
+runs, and drops its held records at a core reset. The twelve runs are
+release 1.1's, with these directed cases moved to the new limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Derivative's case
+   * - queue_full
+     - ten patches fill the FIFO with the link held; two records accepted
+       36 lines late wait at the head; one FIFO slot is freed during line
+       bottom+46 and one during bottom+47; the first must be delivered and
+       the second dropped and counted late, and the run prints
+       ``FIGURE late_limit_lines``
+   * - core_reset
+     - core resets 20 to 60 lines after line 0, two of them with records
+       held by the detector; every patch after a reset must come from a
+       record made after its ``rec_line0``, and ``rec_ready`` stays low for
+       at least 34 cycles after each reset
+   * - records
+     - rows 0 to 15 after reset, records at lag 46 on every engine, the
+       2^16 wrap with records going late at 65,490 to 65,493, and a batch on
+       lines that hold each parity for 71 cycles
+   * - damaged_row
+     - damaged rows 40 and 110 (bit 5 set) and 77 and 83 (bit 5 clear), each
+       with a complete row 32 lines away, so that a flag index without bit 5
+       is seen
+   * - link_reset
+     - link resets with the FIFO full until 128 patches are counted lost

@@ -322,5 +322,35 @@ counts cells and macros over the core.
      - pass (main rules)
      - 58.0%, 73%, 57% placed
      - ``20_low_power``
+   * - ``8d4902d``
+     - 3
+     - 64-line derivative A1 (columns 40.16 um apart, settings not committed), global route
+     - +0.643
+     - 0
+     - +0.084
+     - 206
+     - not run
+     - 52.8% by the check
+     - ``21_lines64``
+   * - ``02c7e66``
+     - 3
+     - 64-line derivative A2, complete (signed off, every check but record)
+     - +0.758
+     - 0
+     - +0.091
+     - 0
+     - pass (main rules)
+     - 52.8% by the check
+     - ``21_lines64``
+   * - ``c275404``
+     - 3
+     - 64-line derivative A2 with refitted planned clocks, recorded (pass)
+     - +0.741
+     - 0
+     - +0.088 (removal +0.398)
+     - 0
+     - pass (main rules, extra rules)
+     - 52.8% by the check
+     - ``21_lines64``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.
