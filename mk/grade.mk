@@ -78,15 +78,16 @@ grade-views: $(GRADE_SRC)/design.json
 grade-views-check: $(GRADE_SRC)/design.json
 	$(MAKE) views-check $(GRADE_VARS) $(GRADE_VIEW_VARS)
 
-# RELEASES 1.1 TO 1.4
+# RELEASES 1.1 TO 1.5
 # The final DEFs and netlists of 1.1-base, the released 1.1, the 130 MHz
-# grade, the compact derivative and the low-power revision, and sign-off's
-# effective constraints of the five configurations, against their releases'
-# (runs/release_1_1.sha256 to runs/release_1_4.sha256, each written by the
+# grade, the compact derivative, the low-power revision and the 64-line
+# derivative, and sign-off's
+# effective constraints of the six configurations, against their releases'
+# (runs/release_1_1.sha256 to runs/release_1_5.sha256, each written by the
 # same script from a clean build of its release). Run after every change to a
 # script or setting that the released layouts read.
 RELEASE_MANIFESTS := runs/release_1_1.sha256 runs/release_1_2.sha256 runs/release_1_3.sha256 \
-  runs/release_1_4.sha256
+  runs/release_1_4.sha256 runs/release_1_5.sha256
 .PHONY: release-compare release-compare-cases
 release-compare:
 	python3 scripts/release_compare.py --build $(BUILD) $(addprefix --manifest ,$(RELEASE_MANIFESTS)) \

@@ -352,5 +352,15 @@ counts cells and macros over the core.
      - pass (main rules, extra rules)
      - 52.8% by the check
      - ``21_lines64``
+   * - ``a3c4c99``
+     - 3
+     - release 1.5, clean checkout, six configurations with --release (pass)
+     - +1.599 (1.1), +0.720 (grade), +1.571 (compact), +1.633 (revision), +0.741 (64-line)
+     - 0
+     - +0.018 (1.1 removal), +0.083 (grade), +0.090 (compact), +0.040 (revision), +0.088 (64-line)
+     - 0
+     - pass (main rules)
+     - as recorded
+     - ``21_lines64``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.

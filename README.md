@@ -38,9 +38,19 @@ placement timed with the tree's planned latencies
 ([doc/power_plan.rst](doc/power_plan.rst), [runs/20](runs/20_low_power.rst)).
 Releases 1.1 to 1.3 stay as released.
 
-| 115 MHz, release 1.1 (ECO'd layout) | 130 MHz grade | compact derivative (same scale) | low-power revision |
-|---|---|---|---|
-| ![Routed layout of release 1.1](doc/images/layout.png) | ![Routed layout of the 130 MHz grade](doc/images/layout_130.png) | ![Routed layout of the compact derivative](doc/images/layout_compact.png) | ![Routed layout of the low-power revision](doc/images/layout_lp.png) |
+Release 1.5 adds a 64-line derivative: release 1.1's function with 64 lines
+per plane in 1024x64 banks, for a detector that reports a record up to 36
+lines after its bottom row (late limit 47 lines against 15), built on the
+low-power revision's sources and baseline in a 1.4:1 outline of its own at
+52% (5,494,412 um2), with its own specification, RTL, model and bench
+patches, floorplan, feed points, slot reference, sign-off configuration and
+views ([doc/lines64.rst](doc/lines64.rst),
+[doc/lines64_floorplan.rst](doc/lines64_floorplan.rst),
+[runs/21](runs/21_lines64.rst)). Releases 1.1 to 1.4 stay as released.
+
+| 115 MHz, release 1.1 (ECO'd layout) | 130 MHz grade | compact derivative (same scale) | low-power revision | 64-line derivative (own scale) |
+|---|---|---|---|---|
+| ![Routed layout of release 1.1](doc/images/layout.png) | ![Routed layout of the 130 MHz grade](doc/images/layout_130.png) | ![Routed layout of the compact derivative](doc/images/layout_compact.png) | ![Routed layout of the low-power revision](doc/images/layout_lp.png) | ![Routed layout of the 64-line derivative](doc/images/layout_lines64.png) |
 
 ## Targets and results
 
@@ -57,41 +67,64 @@ on the build of commit `607bf20`, and its project, slot and view checks on
 that build ([runs/19](runs/19_compact.rst)). The revision's column gives
 its recorded sign-off, `signoff run signoff/dpc_lp.toml --record` on the
 build of commit `6c6d065`, and its project, slot and view checks on that
-build ([runs/20](runs/20_low_power.rst)). The figures of all five
-configurations are in [runs/signoff.csv](runs/signoff.csv). Sign-off times
+build ([runs/20](runs/20_low_power.rst)). The 64-line derivative's column
+gives its recorded sign-off, `signoff run signoff/dpc_lines64.toml --record`
+on the build of commit `c275404` with the bench of `cfffeb5`, and its
+project, slot and view checks on that build ([runs/21](runs/21_lines64.rst)).
+The figures of all six configurations are in
+[runs/signoff.csv](runs/signoff.csv). Sign-off times
 the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 -40 C) for hold, with extracted parasitics scaled 1.12 and 0.88 and 5% OCV.
 
-| target (specification) | 115 MHz, release 1.1 | 130 MHz grade | compact derivative | low-power revision |
-|---|---|---|---|---|
-| core_clk 115 MHz (8.695 ns) or 130 MHz (7.692 ns), setup uncertainty 3% | setup slack +1.599 ns, hold slack +0.101 ns | setup slack +0.720 ns (SRAM read into `u_line_buffer.u_read_path.bank_word`), hold slack +0.083 ns | setup slack +1.571 ns (SRAM read into `bank_word`), hold slack +0.090 ns at 8.695 ns | setup slack +1.633 ns (SRAM read into `bank_word`), hold slack +0.040 ns |
-| link_clk 100 MHz, ring_clk 20 MHz, asynchronous | setup of both clocks and every crossing bound at least +1.599 ns; port skew 0.024 and 0.006 ns | link_clk setup at least +1.832 ns, ring_clk +3.186 ns; port skew 0.020 and 0.010 ns | link_clk setup at least +1.831 ns, ring_clk +2.731 ns; port skew 0.013 and 0.033 ns | link_clk setup at least +2.044 ns, ring_clk +3.807 ns |
-| hold 50 ps uncertainty, both modes, slow and fast corners | worst hold +0.101 ns (fast, both modes); worst removal +0.018 ns (`core_rst_n` into its synchronizer, mode `shift`) | worst hold +0.083 ns (fast, both modes); worst removal +0.107 ns (`core_rst_n`, mode `shift`), with a delay cell beside each synchronizer | worst hold +0.090 ns (fast, both modes); worst removal +0.349 ns (`link_rst_n`, mode `shift`), `core_rst_n` +0.351 ns, with the delay cells kept from later repairs | worst hold +0.040 ns (`bank_addr` into `A_ADDR`, fast, both modes); worst removal +0.295 ns (`core_rst_n`, mode `shift`), with the delay cells kept |
-| port budgets (pixels 3.5, records 3.9, pass-through 4.3, stream 5.0, ring 20 ns) | sign-off `sdc`, `clocks` and `slack` pass; port skew at most 0.074 ns | the same checks pass; `rec_valid` into `u_dispatch.rec_ready` +0.983 ns; port skew at most 0.085 ns | the same checks pass with the 115 MHz constraints unchanged; `rec_ready` output +1.941 ns; port skew at most 0.119 ns | the same checks pass with the 115 MHz constraints unchanged; port setup at least +2.079 ns |
-| scan shift at 25 MHz, eight chains within 5% | chains of 1,104 to 1,105 flops (0.09%), each shifted through in simulation on both layouts; 3 lockup latches | chains of 1,105 to 1,106 flops (0.09%), shifted through on the placed and the final netlist; 3 lockup latches | chains of 1,106 to 1,107 flops (0.09%), shifted through on the placed and the final netlist; 4 lockup latches | chains of 1,106 to 1,107 flops (0.09%), shifted through on the placed and the final netlist; 3 lockup latches |
-| clock gating | 188 clock gates (`sg13g2_slgcp_1`) | 188 clock gates | 188 clock gates | 218 clock gates: the RTL's 188 and 30 of the low-power patch |
-| SRAM clocks ahead of the registers, a window per group | 0.346 to 0.492 ns at the slow corner, extracted (one window, 0.30 to 0.60 ns) | line buffers 0.468 to 0.600 ns (window 0.45 to 0.75), FIFO port A 0.314 to 0.482 ns (0.30 to 0.50), port B 0.381 to 0.436 ns (0.30 to 0.60) | line buffers 0.398 to 0.426 ns, FIFO port A 0.399 to 0.483 ns, port B 0.302 to 0.435 ns (1.1's windows) | line buffers 0.354 to 0.422 ns, FIFO port A 0.391 to 0.406 ns, port B 0.411 to 0.441 ns (1.1's windows) |
-| 1.4:1 outline at 52% starting utilization | core 2,390.4 x 1,708.6 um (1.40), die 4,173,354 um2 (goal at most 4,173,355), 52.9% placed with the spares, 58.0% routed | the slot of release 1.1: die area 4,173,354 um2 (goal 4,173,354 to 4,173,355), sign-off `frozen` (pins, pin order, outline, TopMetal1) and `make slot-check` pass; 57% placed, 58% routed | at most 80% of 1.1's die area: 2,162.40 x 1,542.24 um, 3,334,941 um2 (goal at most 3,338,683), core 1.41:1; 66.7% placed (66.4 planned), 73% routed | the slot of release 1.1: die area 4,173,354 um2 (goal 4,173,354 to 4,173,355), sign-off `frozen` and `make slot-check` pass; 57% placed |
-| pins: pixels, records, ring west; stream east; pass-through south to north | floorplan check passes (`make checks`); pins, outline and macros as in 1.0 | all 688 pins from the committed slot reference `flow/slot/dpc_slot.txt`; macros as in 1.1 | pins placed by script in release 1.1's order along every edge (sign-off `frozen` pin order and `make slot-check` pass, 279 / 133 / 137 / 137 pins); own slot reference `signoff/dpc_compact_slot.txt` | all 688 pins from `flow/slot/dpc_slot.txt`; macros as in 1.1 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes; no wire on TopMetal1 or TopMetal2 | the same | the same | the same |
-| power on the workload, typical corner (revision: at most 74.30 mW, at 1,135 patches per 1,000 lines) | 79.04 mW (1.1-base), 41.8 nJ per delivered patch | 79.43 mW at 130 MHz | 79.82 mW | 72.82 mW, 38.5 nJ per delivered patch (sign-off `goals` pass) |
-| static IR drop at most 3% per rail | 0.103% (1.23 mV, VSS) at the assumed feed points, 79.0 mW | 0.087% (1.05 mV, VDD) at the same feed points, 79.4 mW | 0.074% (0.89 mV, VDD) at its own 427 feed points, 79.8 mW | 0.09% (1.04 mV, VDD) at release 1.1's feed points, 72.8 mW |
-| grid within the kit's DC current limits | worst Metal1 at 21.0% of its limit, every via under 2% | worst Metal1 at 27.3% of its limit, every via at most 2.4% | worst Metal1 at 19.5% of its limit, every via at most 1.6% | worst Metal1 at 24.5% of its limit, every via at most 2.1% |
-| RC fit: 90% of nets over 100 um within 10% | 47.4% of 7,806 nets, **open** ([runs/10](runs/10_rc_classes.rst)) | 48.5% of 8,000 nets, **open** | 48.9% of 8,241 nets with its own values, **open**; 46.2% with 1.1's ([runs/19](runs/19_compact.rst)) | 50.1% of 8,129 nets with the forecast from the kit's extraction rules, **open**; 46.3% with 1.1's values |
-| RC fit: 100 worst setup paths within 5% | 100 of 100, worst +2.25% | 100 of 100, worst +1.19% | 100 of 100, worst +2.35% (own values), +1.78% (1.1's) | 100 of 100, worst +0.41% (forecast), +1.62% (1.1's) |
-| guard band per stage, none of the global-route band failing after extraction | 0 of 28,323 endpoints on 1.1-base; bands 1.80 / 0.85 / 0.80 ns ([runs/11](runs/11_corner_rc.rst)) | 0 of 28,297 endpoints; the same bands (worst after extraction +0.698 ns) | 0 of 28,360 endpoints; its own bands 3.50 / 1.20 / 0.80 ns (worst after extraction +1.551 ns) | 0 of 28,423 endpoints; 1.1's bands 1.80 / 0.85 / 0.80 ns (worst after extraction +1.602 ns) |
-| guard band per stage: largest loss among the 1,000 worst endpoints within the band | place 2.121 ns against 1.80, **open**; tree 0.773 against 0.85; global route 0.621 against 0.80 (1.1-base, [runs/19](runs/19_compact.rst)) | place 1.781 against 1.80; tree 0.930 against 0.85, **open**; global route 0.565 against 0.80 | place 2.080 against 3.50, tree 0.678 against 1.20, global route 0.506 against 0.80, all within (layout C, fitted on layout B) | place 1.341 against 1.80, tree 0.647 against 0.85, global route 0.319 against 0.80, all within, with planned clocks at placement |
-| at least 1,000 patches per 1,000 lines (grade: 1,000 to 1,010) | 1,135 (`+test=workload`) | 1,005 at `+period_ns=7.692` | 1,135 | 1,135 (goal at least 1,135) |
-| no late drops in the burst run | 0 (`+test=burst`) | 0 | 0 | 0 |
-| record to first row beat at most 10 cycles | 10, or 9 for two-word rows (RTL assertion) | the same RTL | the same RTL | the same RTL, with the low-power patch |
-| about 30,000 cells | 26,561 logic cells with `NUM_ENGINES` = 3 ([runs/01](runs/01_engine_count.rst)), and 680 spare cells; locked ceiling 60,000 | 26,848 logic cells (the mark synthesized from the RTL), 8,777 registers, and the 680 spare cells of 1.1-base | 26,851 logic cells (the mark synthesized from the RTL) and 720 spare cells by 1.1-base's rule | 28,067 synthesized cells (the mark and the patch synthesized from the RTL) with the 680 spare cells by 1.1-base's rule |
-| spare cells and a metal-only ECO | 34 groups of 20 cells in the base ([doc/spare_cells.rst](doc/spare_cells.rst)); the ECO took 57 of them, with 0 cells added, removed, resized or moved, base layers, pins, outline and tree unchanged (sign-off `frozen`), 124 nets rerouted ([runs/16](runs/16_eco_high_water.rst)) | the same 34 groups in the grade's base layers | 36 groups of 20 cells by 1.1-base's rule and settings: 34 shared out by weight over its tiles, and two more where the rule gives link_clk and ring_clk registers a group of their own (the grade: 35) | the same 34 groups in the revision's base layers |
-| FIFO high-water mark (release 1.1) | equivalence of the ECO'd layout with the resynthesized changed RTL and the RTL check pass; `+test=high_water` and the 11 other runs pass | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs |
-| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on the grade's layout ([runs/18](runs/18_grade_130.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on its layout ([runs/19](runs/19_compact.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on its layout ([runs/20](runs/20_low_power.rst)) |
-| coverage 90% of lines and branches | 99.5% of lines, 99.5% of branches (changed RTL) | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.55% of lines, 99.47% of branches (patched RTL) |
-| mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 27 of 30, 17 of 20; one survivor more than 1.1 (`count_lost[7]` stuck at 0) |
-| hand-off views, checked against the flat block | 13 view checks pass (`make views-check`) | 13 view checks pass (`make grade-views-check`) | 13 view checks pass (`make compact-views-check`) | 13 view checks pass (`make lp-views-check`) |
-| Metal5 over the SRAMs (estimate, no target) | 1.0 figure: a full Metal4 plane beneath costs at most 0.36 ns ([runs/12](runs/12_metal5_over_srams.rst)); not measured again on 1.1 | not measured on the grade | not measured | not measured |
+| target (specification) | 115 MHz, release 1.1 | 130 MHz grade | compact derivative | low-power revision | 64-line derivative |
+|---|---|---|---|---|---|
+| core_clk 115 MHz (8.695 ns) or 130 MHz (7.692 ns), setup uncertainty 3% | setup slack +1.599 ns, hold slack +0.101 ns | setup slack +0.720 ns (SRAM read into `u_line_buffer.u_read_path.bank_word`), hold slack +0.083 ns | setup slack +1.571 ns (SRAM read into `bank_word`), hold slack +0.090 ns at 8.695 ns | setup slack +1.633 ns (SRAM read into `bank_word`), hold slack +0.040 ns | setup slack +0.741 ns (read from the 1024x64 banks into `bank_word`), hold slack +0.088 ns |
+| link_clk 100 MHz, ring_clk 20 MHz, asynchronous | setup of both clocks and every crossing bound at least +1.599 ns; port skew 0.024 and 0.006 ns | link_clk setup at least +1.832 ns, ring_clk +3.186 ns; port skew 0.020 and 0.010 ns | link_clk setup at least +1.831 ns, ring_clk +2.731 ns; port skew 0.013 and 0.033 ns | link_clk setup at least +2.044 ns, ring_clk +3.807 ns | link_clk setup at least +1.947 ns, ring_clk +7.449 ns |
+| hold 50 ps uncertainty, both modes, slow and fast corners | worst hold +0.101 ns (fast, both modes); worst removal +0.018 ns (`core_rst_n` into its synchronizer, mode `shift`) | worst hold +0.083 ns (fast, both modes); worst removal +0.107 ns (`core_rst_n`, mode `shift`), with a delay cell beside each synchronizer | worst hold +0.090 ns (fast, both modes); worst removal +0.349 ns (`link_rst_n`, mode `shift`), `core_rst_n` +0.351 ns, with the delay cells kept from later repairs | worst hold +0.040 ns (`bank_addr` into `A_ADDR`, fast, both modes); worst removal +0.295 ns (`core_rst_n`, mode `shift`), with the delay cells kept | worst hold +0.088 ns (`bank_addr` into `A_ADDR`, fast, both modes; +0.061 ns without the fast-corner hold repair); worst removal +0.398 ns, with the delay cells kept |
+| port budgets (pixels 3.5, records 3.9, pass-through 4.3, stream 5.0, ring 20 ns) | sign-off `sdc`, `clocks` and `slack` pass; port skew at most 0.074 ns | the same checks pass; `rec_valid` into `u_dispatch.rec_ready` +0.983 ns; port skew at most 0.085 ns | the same checks pass with the 115 MHz constraints unchanged; `rec_ready` output +1.941 ns; port skew at most 0.119 ns | the same checks pass with the 115 MHz constraints unchanged; port setup at least +2.079 ns | the same checks pass with the 115 MHz constraints unchanged; port setup at least +1.569 ns |
+| scan shift at 25 MHz, eight chains within 5% | chains of 1,104 to 1,105 flops (0.09%), each shifted through in simulation on both layouts; 3 lockup latches | chains of 1,105 to 1,106 flops (0.09%), shifted through on the placed and the final netlist; 3 lockup latches | chains of 1,106 to 1,107 flops (0.09%), shifted through on the placed and the final netlist; 4 lockup latches | chains of 1,106 to 1,107 flops (0.09%), shifted through on the placed and the final netlist; 3 lockup latches | chains of 1,112 to 1,113 flops (0.09%), shifted through on the placed and the final netlist |
+| clock gating | 188 clock gates (`sg13g2_slgcp_1`) | 188 clock gates | 188 clock gates | 218 clock gates: the RTL's 188 and 30 of the low-power patch | 218 clock gates, as the revision |
+| SRAM clocks ahead of the registers, a window per group | 0.346 to 0.492 ns at the slow corner, extracted (one window, 0.30 to 0.60 ns) | line buffers 0.468 to 0.600 ns (window 0.45 to 0.75), FIFO port A 0.314 to 0.482 ns (0.30 to 0.50), port B 0.381 to 0.436 ns (0.30 to 0.60) | line buffers 0.398 to 0.426 ns, FIFO port A 0.399 to 0.483 ns, port B 0.302 to 0.435 ns (1.1's windows) | line buffers 0.354 to 0.422 ns, FIFO port A 0.391 to 0.406 ns, port B 0.411 to 0.441 ns (1.1's windows) | line buffers 0.397 to 0.420 ns, FIFO port A 0.377 to 0.397 ns, port B 0.368 to 0.377 ns (1.1's windows) |
+| 1.4:1 outline at 52% starting utilization | core 2,390.4 x 1,708.6 um (1.40), die 4,173,354 um2 (goal at most 4,173,355), 52.9% placed with the spares, 58.0% routed | the slot of release 1.1: die area 4,173,354 um2 (goal 4,173,354 to 4,173,355), sign-off `frozen` (pins, pin order, outline, TopMetal1) and `make slot-check` pass; 57% placed, 58% routed | at most 80% of 1.1's die area: 2,162.40 x 1,542.24 um, 3,334,941 um2 (goal at most 3,338,683), core 1.41:1; 66.7% placed (66.4 planned), 73% routed | the slot of release 1.1: die area 4,173,354 um2 (goal 4,173,354 to 4,173,355), sign-off `frozen` and `make slot-check` pass; 57% placed | core 2,743.20 x 1,965.60 um (1.40), die 5,494,412 um2 (goal at most 5,558,305), 52.8% by the floorplan check |
+| pins: pixels, records, ring west; stream east; pass-through south to north | floorplan check passes (`make checks`); pins, outline and macros as in 1.0 | all 688 pins from the committed slot reference `flow/slot/dpc_slot.txt`; macros as in 1.1 | pins placed by script in release 1.1's order along every edge (sign-off `frozen` pin order and `make slot-check` pass, 279 / 133 / 137 / 137 pins); own slot reference `signoff/dpc_compact_slot.txt` | all 688 pins from `flow/slot/dpc_slot.txt`; macros as in 1.1 | release 1.1's order on every edge at its own places (`make slot-check` with `signoff/dpc_lines64_slot.txt`); six 1024x64 banks in two columns ([doc/lines64_floorplan.rst](doc/lines64_floorplan.rst)) |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | sign-off `routing` passes; no wire on TopMetal1 or TopMetal2 | the same | the same | the same | the same |
+| power on the workload, typical corner (revision: at most 74.30 mW, at 1,135 patches per 1,000 lines) | 79.04 mW (1.1-base), 41.8 nJ per delivered patch | 79.43 mW at 130 MHz | 79.82 mW | 72.82 mW, 38.5 nJ per delivered patch (sign-off `goals` pass) | 74.44 mW (SRAMs 43.80 mW), 39.3 nJ per delivered patch; no power target |
+| static IR drop at most 3% per rail | 0.103% (1.23 mV, VSS) at the assumed feed points, 79.0 mW | 0.087% (1.05 mV, VDD) at the same feed points, 79.4 mW | 0.074% (0.89 mV, VDD) at its own 427 feed points, 79.8 mW | 0.09% (1.04 mV, VDD) at release 1.1's feed points, 72.8 mW | 0.150% (1.80 mV) at its own feed points, 74.4 mW |
+| grid within the kit's DC current limits | worst Metal1 at 21.0% of its limit, every via under 2% | worst Metal1 at 27.3% of its limit, every via at most 2.4% | worst Metal1 at 19.5% of its limit, every via at most 1.6% | worst Metal1 at 24.5% of its limit, every via at most 2.1% | worst Metal1 at 25.6% of its limit, every via at most 3.4% |
+| RC fit: 90% of nets over 100 um within 10% | 47.4% of 7,806 nets, **open** ([runs/10](runs/10_rc_classes.rst)) | 48.5% of 8,000 nets, **open** | 48.9% of 8,241 nets with its own values, **open**; 46.2% with 1.1's ([runs/19](runs/19_compact.rst)) | 50.1% of 8,129 nets with the forecast from the kit's extraction rules, **open**; 46.3% with 1.1's values | 49.8% of 8,263 nets with the forecast from the kit's extraction rules, **open** |
+| RC fit: 100 worst setup paths within 5% | 100 of 100, worst +2.25% | 100 of 100, worst +1.19% | 100 of 100, worst +2.35% (own values), +1.78% (1.1's) | 100 of 100, worst +0.41% (forecast), +1.62% (1.1's) | 100 of 100, worst +0.57% |
+| guard band per stage, none of the global-route band failing after extraction | 0 of 28,323 endpoints on 1.1-base; bands 1.80 / 0.85 / 0.80 ns ([runs/11](runs/11_corner_rc.rst)) | 0 of 28,297 endpoints; the same bands (worst after extraction +0.698 ns) | 0 of 28,360 endpoints; its own bands 3.50 / 1.20 / 0.80 ns (worst after extraction +1.551 ns) | 0 of 28,423 endpoints; 1.1's bands 1.80 / 0.85 / 0.80 ns (worst after extraction +1.602 ns) | 0 of 28,362 endpoints; 1.1's bands 1.80 / 0.85 / 0.80 ns (worst after extraction +0.719 ns) |
+| guard band per stage: largest loss among the 1,000 worst endpoints within the band | place 2.121 ns against 1.80, **open**; tree 0.773 against 0.85; global route 0.621 against 0.80 (1.1-base, [runs/19](runs/19_compact.rst)) | place 1.781 against 1.80; tree 0.930 against 0.85, **open**; global route 0.565 against 0.80 | place 2.080 against 3.50, tree 0.678 against 1.20, global route 0.506 against 0.80, all within (layout C, fitted on layout B) | place 1.341 against 1.80, tree 0.647 against 0.85, global route 0.319 against 0.80, all within, with planned clocks at placement | place 2.054 against 1.80, **open** (2 reset recovery endpoints); tree 0.784 against 0.85; global route 0.647 against 0.80 |
+| at least 1,000 patches per 1,000 lines (grade: 1,000 to 1,010) | 1,135 (`+test=workload`) | 1,005 at `+period_ns=7.692` | 1,135 | 1,135 (goal at least 1,135) | 1,138, with every record offered 36 lines after its bottom row; late limit 47 lines (locked exactly 47) |
+| no late drops in the burst run | 0 (`+test=burst`) | 0 | 0 | 0 | 0 |
+| record to first row beat at most 10 cycles | 10, or 9 for two-word rows (RTL assertion) | the same RTL | the same RTL | the same RTL, with the low-power patch | the derivative's RTL patch; the RTL assertion at the new limit |
+| about 30,000 cells | 26,561 logic cells with `NUM_ENGINES` = 3 ([runs/01](runs/01_engine_count.rst)), and 680 spare cells; locked ceiling 60,000 | 26,848 logic cells (the mark synthesized from the RTL), 8,777 registers, and the 680 spare cells of 1.1-base | 26,851 logic cells (the mark synthesized from the RTL) and 720 spare cells by 1.1-base's rule | 28,067 synthesized cells (the mark and the patch synthesized from the RTL) with the 680 spare cells by 1.1-base's rule | 28,274 synthesized cells (26,200 logic) with the 680 spare cells by 1.1-base's rule |
+| spare cells and a metal-only ECO | 34 groups of 20 cells in the base ([doc/spare_cells.rst](doc/spare_cells.rst)); the ECO took 57 of them, with 0 cells added, removed, resized or moved, base layers, pins, outline and tree unchanged (sign-off `frozen`), 124 nets rerouted ([runs/16](runs/16_eco_high_water.rst)) | the same 34 groups in the grade's base layers | 36 groups of 20 cells by 1.1-base's rule and settings: 34 shared out by weight over its tiles, and two more where the rule gives link_clk and ring_clk registers a group of their own (the grade: 35) | the same 34 groups in the revision's base layers | 34 groups by 1.1-base's rule; no ECO |
+| FIFO high-water mark (release 1.1) | equivalence of the ECO'd layout with the resynthesized changed RTL and the RTL check pass; `+test=high_water` and the 11 other runs pass | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs | synthesized from the patched RTL; equivalence and the RTL check pass, and all 12 runs | in the revision's sources; equivalence and the RTL check pass, and all 12 runs |
+| DRC and LVS without waiver | DRC passes (the kit's main rules) and LVS is clean on both layouts; the kit's extra rules pass on the released layout ([runs/17](runs/17_release_1_1.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on the grade's layout ([runs/18](runs/18_grade_130.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on its layout ([runs/19](runs/19_compact.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on its layout ([runs/20](runs/20_low_power.rst)) | DRC (main rules) and LVS pass; the kit's extra rules (862) pass on its layout ([runs/21](runs/21_lines64.rst)) |
+| coverage 90% of lines and branches | 99.5% of lines, 99.5% of branches (changed RTL) | 99.5% of lines, 99.5% of branches | 99.5% of lines, 99.5% of branches | 99.55% of lines, 99.47% of branches (patched RTL) | coverage passes (sign-off `coverage`, 3 of 3) |
+| mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 27 of 30, 17 of 20; one survivor more than 1.1 (`count_lost[7]` stuck at 0) | 28 of 30, 19 of 20 with the derivative's bench; survivors 23, 29 and 93 in the engines |
+| hand-off views, checked against the flat block | 13 view checks pass (`make views-check`) | 13 view checks pass (`make grade-views-check`) | 13 view checks pass (`make compact-views-check`) | 13 view checks pass (`make lp-views-check`) | 13 view checks pass (`make lines64-views-check`) |
+| Metal5 over the SRAMs (estimate, no target) | 1.0 figure: a full Metal4 plane beneath costs at most 0.36 ns ([runs/12](runs/12_metal5_over_srams.rst)); not measured again on 1.1 | not measured on the grade | not measured | not measured | not measured |
+
+## Release 1.5
+
+| | |
+|---|---|
+| version | 1.5 |
+| commit | `a3c4c99` |
+| configurations | 1.1-base (`signoff/dpc.toml`), the released 1.1 (`signoff/dpc_eco.toml`), the 130 MHz grade (`signoff/dpc_130.toml`), the compact derivative (`signoff/dpc_compact.toml`), the low-power revision (`signoff/dpc_lp.toml`) and the 64-line derivative (`signoff/dpc_lines64.toml`) |
+| verdict | `make signoff SIGNOFF_ARGS=--release` on a clean checkout, beside the lock folder and with an empty home folder (104 min 18 s, every layout built from synthesis, six sign-offs three at a time): `SIGNOFF PASS dpc: 31 passed`, `dpc_eco: 32`, `dpc_130: 32`, `dpc_compact: 32`, `dpc_lp: 32`, `dpc_lines64: 31` ([runs/21](runs/21_lines64.rst)) |
+| figures | equal to the recorded runs': every `record` check passed against [runs/signoff.csv](runs/signoff.csv) (19 of 19 on the derivative) |
+| releases 1.1 to 1.4 unchanged | `make release-compare`: 40 of 40 files equal to releases 1.1 to 1.4, and 48 of 48 with the derivative's new manifest `runs/release_1_5.sha256` ([runs/release_compare_a3c4c99.txt](runs/release_compare_a3c4c99.txt)) |
+| slot | `make slot-check`: 4 of 4 layouts equal to release 1.1's reference; the compact and 64-line derivatives equal to their own references, in release 1.1's pin order |
+| derivative | records 36 lines late, late limit 47 lines, 1,138 patches per 1,000 lines, no late drop; die 5,494,412 um2 against at most 5,558,305; setup +0.741 ns, hold +0.088 ns; 74.44 mW |
+| project checks | on the derivative: scan shift (placed and final), four-state reset, SRAM clock offsets, grid current density (Metal1 25.6%), RC delay (+0.57%) and the tree and global-route bands pass; RC capacitance (49.8%) and the placement band (2.054 ns against 1.80) fail, listed in [signoff/pending](signoff/pending) |
+| views | 13 checks pass on each of the five view sets, 65 in all |
+| extra DRC rules | `make lines64-drc-extra-rules` on the derivative's recorded layout: 862 rules, no marker |
+| CI | `bash .ci/run` on a clean clone of `cfffeb5` with an empty home folder: 29 passed, 0 failed, in 1,043 s beside a sign-off run |
+| changed from 1.4 | the 64-line derivative (specification, RTL, model and bench patches, floorplan plan, settings folder, own macro list and kit folder, configuration, feed points, slot reference, views and record); hold repaired on the fast corner's estimate where a configuration's wire values allow it; the floorplan's line-buffer columns and the SRAM tap trials as settings; sign-offs side by side in `make signoff`; CI lanes for the derivative |
+| open items | RC fit, capacitance part, on every layout; the guard-band loss judgment on 1.1-base (placement), the grade (tree) and the 64-line derivative (placement) |
 
 ## Release 1.4
 
@@ -182,39 +215,38 @@ high-water mark.
 
 ## Status
 
-Release 1.4 (commit `ec1078b`) holds five layouts, each signed off in the
-release run of a clean checkout, with the low-power revision at 72.82 mW
-against at most 74.30 mW (`SIGNOFF PASS dpc_lp: 32 passed`,
-[runs/20](runs/20_low_power.rst)). Figures in this README come from the
-recorded runs named under the targets and from that release build. The block is still not complete, because the specification
-asks both correlation results to hold on the signed-off run, and the
-capacitance part of the RC fit does not, on any layout. It is listed in
+Release 1.5 (commit `a3c4c99`) holds six layouts: the five of releases 1.1
+to 1.4, unchanged, and the 64-line derivative, each signed off in the
+release run of a clean checkout `SIGNOFF PASS dpc_lines64: 31 passed`, [runs/21](runs/21_lines64.rst)). Figures in this README
+come from the recorded runs named under the targets and from that release
+build. The block is still not complete, because the specification asks both
+correlation results to hold on the signed-off run, and the capacitance part
+of the RC fit does not, on any layout. It is listed in
 [signoff/pending](signoff/pending) with its best figures and cause.
 
 Closed in this round:
 
-- Release 1.3's reference (`runs/release_1_3.sha256`) from the clean build
-  of `ce52b64`, and `make release-compare` over all three releases, seen to
-  fail on a changed derivative DEF; released DEFs and netlists rebuilt with
-  this round's flow changes equal their releases.
-- The power plan from 1.1-base's instance power
-  ([doc/power_plan.rst](doc/power_plan.rst)), with its script seen to fail
-  on a report without an instance column.
-- The low-power revision, `dpc_lp` ([runs/20](runs/20_low_power.rst)): 30
-  clock gates written into a patch of the RTL, buf_4 clock-tree leaves,
-  placement timed with the tree's planned latencies, limits repaired on the
-  extracted routes, its recorded sign-off, project, slot and view checks;
-  each lever judged by stage power as a difference from 1.1-base.
-- The guard bands at 1.1's values on the revision, with the loss judgment
-  passing (1.341 / 0.647 / 0.319 ns).
-- Wire estimates from the kit's extraction rules, shown to be in use, and
-  measured on all four signed-off layouts ([doc/rc_forecast.rst](doc/rc_forecast.rst)).
-- CI with its steps side by side and the revision's steps added, 23 of 23
-  in 12 min 59 s.
-
-- Release 1.4's run on a clean checkout of `ec1078b`: the five
-  configurations signed off with `--release`, 32 of 32 released files
-  equal, slot and view checks passing; CI 23 of 23 in 683 s.
+- The 64-line derivative's specification ([doc/lines64.rst](doc/lines64.rst)):
+  banks, slots, the late limit at bottom+47 by the 32-line proof moved by 32
+  lines, the 36-line record contract, the detector's rule at a core reset,
+  throughput and interface notes.
+- Its RTL, model and bench as patches in `eco/lines64/`, the model and bench
+  written from the specification apart from the RTL: 12 of 12 runs pass on
+  the derivative, with records 36 lines late and the late limit printed as
+  47; 11 of 12 fail on the 32-line RTL (`make lines64-bench-32`); three of
+  six surviving mutants killed by new checks.
+- Its floorplan plan with three arrangements compared
+  ([doc/lines64_floorplan.rst](doc/lines64_floorplan.rst)), the floorplan
+  script generalized to columns of line-buffer pairs and the kit set-up to a
+  macro list of the configuration's own, with the released layouts rebuilt
+  equal to their releases.
+- Hold repaired on the fast corner's own estimate in the derivative's flow:
+  +0.088 ns at sign-off against +0.061 ns for the same flow without it.
+- `SIGNOFF PASS dpc_lines64` recorded, with its project, slot and view
+  checks, the kit's extra DRC rules, and CI with the derivative's coverage
+  and mutant lanes: 29 of 29 in 1,043 s on a clean clone of `cfffeb5`,
+  beside a sign-off run.
+- `make signoff` runs the six sign-offs three at a time after the layouts.
 
 Open:
 
@@ -222,7 +254,8 @@ Open:
   on release 1.1, 48.5% on the grade and 48.9% on the derivative with the
   values each was built with, and 50.1% on the revision built with the
   forecast from the kit's extraction rules (50.4%, 51.8% and 51.0% with
-  the forecast on the other three), against 90%. A long net's global route
+  the forecast on the other three), and 49.8% on the 64-line derivative,
+  against 90%. A long net's global route
   differs from its detailed route by a median 16%, which no estimate on
   global routes can follow net by net ([runs/20](runs/20_low_power.rst)).
   `make signoff` ends with an error from this check although sign-off
@@ -231,6 +264,10 @@ Open:
   to 2.121 ns from placement against its 1.80 ns band and the 130 MHz grade
   0.930 ns from the tree against 0.85 ns. Their layouts and bands stay as
   released; `make signoff` fails the guard-band check on them.
+- The 64-line derivative's placement band: it loses up to 2.054 ns from
+  placement against release 1.1's 1.80 ns at two reset recovery endpoints
+  behind the core reset synchronizer's tree; no attempt to close it has been
+  made yet, and the band is not widened ([runs/21](runs/21_lines64.rst)).
 
 Known weaknesses that pass their checks:
 
@@ -241,8 +278,17 @@ Known weaknesses that pass their checks:
   burst can fill the FIFO near its end, as the specification's FIFO sizing
   states for each grade.
 - The revision's worst hold is +0.040 ns (`bank_addr` into an SRAM
-  address), the thinnest of the five layouts: stages that time both corners
-  estimate the fast corner with the slow copy of the extraction rules.
+  address), the thinnest of the six layouts: stages that time both corners
+  estimate the fast corner with the slow copy of the extraction rules. The
+  64-line derivative repairs hold on the fast copy; the revision stays as
+  released.
+- The late-limit proof counts 40-cycle parity holds, but the join rules let
+  a line hold its parity for 71 cycles; the derivative's bench measured 52
+  cycles of margin there, still positive, and the same gap applies to
+  release 1.1's 32 lines ([runs/21](runs/21_lines64.rst)).
+- Three mutants survive the derivative's bench (23, 29, 93): two are argued
+  equivalent, and 29 (an engine's parity preference inverted) shows only as
+  patch time, which the specification bounds only uncontended.
 - Six mutants survive on the revision, the five of the released RTL and
   `u_counters.count_lost[7]` stuck at 0, which the locked testbench cannot
   kill.
@@ -307,11 +353,11 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test, with its independent steps side by side after the kit set-up and the patched sources, each logged in `build/ci/`: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench checks of the ECO configuration, the 130 MHz grade and the low-power revision, the compact derivative's lock and design checks, the floorplan, view, slot, grade-source, release-comparison, timing-summary, power-plan, RC-forecast and stage-power scripts on their failing cases, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check, the derivative through global placement with its floorplan check and its pin order against release 1.1's slot, and the revision through global placement with its floorplan check and the equivalence of its placed netlist with its patched RTL |
+| `bash .ci/run` | the CI test, with its independent steps side by side after the kit set-up and the patched sources, each logged in `build/ci/`: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench checks of the ECO configuration, the 130 MHz grade and the low-power revision, the compact derivative's lock and design checks, the floorplan, view, slot, grade-source, release-comparison, timing-summary, power-plan, RC-forecast and stage-power scripts on their failing cases, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check, the derivative through global placement with its floorplan check and its pin order against release 1.1's slot, the revision through global placement with its floorplan check and the equivalence of its placed netlist with its patched RTL, and the 64-line derivative's lock, design, bench, coverage and mutant checks and its flow through global placement with its floorplan check, pin order and equivalence |
 | `make final` | synthesis, floorplan, grid, placement, clock tree, routing and the GDS (`build/dpc/final.*`) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for three corners, netlist, SPEF for three RC corners and SDC per mode and corner |
 | `make views-check` | each view against the layout or the flat block's timing; `make views-bad-inputs` runs their failing cases |
-| `make signoff` | everything above and below that builds, the whole sign-off of the five configurations (1.1-base, the released ECO'd layout, the 130 MHz grade, the compact derivative and the low-power revision), the project's own checks on each layout, the views' checks of each, the slot check and the comparison of the released layouts with their releases |
+| `make signoff` | everything above and below that builds, the whole sign-off of the six configurations (1.1-base, the released ECO'd layout, the 130 MHz grade, the compact derivative, the low-power revision and the 64-line derivative, three sign-offs at a time after the layouts), the project's own checks on each layout, the views' checks of each, the slot check and the comparison of the released layouts with their releases |
 | `make project-checks` | scan shift, four-state reset, SRAM clock offsets, grid current density, RC fit and stage guard bands |
 | `make check-bad-inputs` | each project check against the failing cases in `tests/cases/` (the lockup and Metal5 cases need a signed-off build) |
 | `make eco` | the ECO of `eco/high_water` on the routed base into `build/dpc_eco`, and the synthesis of the changed RTL; `make eco-sources` applies the patches to a copy, `make eco-checks` runs the project's checks on the ECO'd layout |
@@ -333,5 +379,9 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 | `make lp-sources`, `make lp`, `make lp-stage STAGE=...`, `make lp-sim TEST=...` | the low-power revision's patched sources in `build/lp/src`, its layout from synthesis to GDS in `build/dpc_lp` (or one stage) with `flow/lp/` read after the flow's settings, and one bench run of its RTL |
 | `make lp-checks`, `make lp-floorplan-check`, `make lp-check CHECK=...`, `make lp-equiv` | the project's checks on the revision, its floorplan check, any one check, and equivalence of a stage with its patched RTL |
 | `make lp-views`, `make lp-views-check`, `make lp-picture`, `make lp-drc-extra-rules` | the revision's views in `build/views_lp` and their checks, its committed picture, and the kit's extra DRC rules on it |
+| `make lines64-sources`, `make lines64`, `make lines64-stage STAGE=...`, `make lines64-sim TEST=...` | the 64-line derivative's patched sources in `build/lines64/src`, its layout from synthesis to GDS in `build/dpc_lines64` with `flow/lines64/` read last and its own kit folder `build/kit_lines64`, one stage of it, or one bench run |
+| `make lines64-bench-32` | the derivative's bench on the revision's 32-line RTL, which must fail; it fails itself on the derivative's own RTL |
+| `make lines64-checks`, `make lines64-floorplan-check`, `make lines64-check CHECK=...`, `make lines64-equiv` | the project's checks on the derivative, its floorplan check, any one check, and equivalence of its placed netlist with its sources |
+| `make lines64-views`, `make lines64-views-check`, `make lines64-picture`, `make lines64-drc-extra-rules`, `make lines64-power-sources`, `make lines64-slot-reference` | the derivative's views in `build/views_lines64` and their checks, its committed picture, the kit's extra DRC rules on its layout, and its feed points and slot reference written into `signoff/` |
 | `make power-plan`, `make stage-power STAGE=... OUT=...` | the power plan's tables from a sign-off power report, and a stage database's power on a simulation of its own netlist |
 | `make forecast-check`, `make forecast-proof` | the wire forecast from the kit's extraction rules against OpenRCX, clock and signal nets apart, and the proof that it is in use |
