@@ -122,7 +122,7 @@ the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 | project checks | on the derivative: scan shift (placed and final), four-state reset, SRAM clock offsets, grid current density (Metal1 25.6%), RC delay (+0.57%) and the tree and global-route bands pass; RC capacitance (49.8%) and the placement band (2.054 ns against 1.80) fail, listed in [signoff/pending](signoff/pending) |
 | views | 13 checks pass on each of the five view sets, 65 in all |
 | extra DRC rules | `make lines64-drc-extra-rules` on the derivative's recorded layout: 862 rules, no marker |
-| CI | `bash .ci/run` on a clean clone of `cfffeb5` with an empty home folder: 29 passed, 0 failed, in 1,043 s beside a sign-off run |
+| CI | `bash .ci/run` on a clean clone with an empty home folder: 29 passed, 0 failed, in 1,043 s on `cfffeb5` beside a sign-off run, and in 1,054 s on `6419803`, the release records' commit |
 | changed from 1.4 | the 64-line derivative (specification, RTL, model and bench patches, floorplan plan, settings folder, own macro list and kit folder, configuration, feed points, slot reference, views and record); hold repaired on the fast corner's estimate where a configuration's wire values allow it; the floorplan's line-buffer columns and the SRAM tap trials as settings; sign-offs side by side in `make signoff`; CI lanes for the derivative |
 | open items | RC fit, capacitance part, on every layout; the guard-band loss judgment on 1.1-base (placement), the grade (tree) and the 64-line derivative (placement) |
 
