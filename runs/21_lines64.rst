@@ -193,7 +193,8 @@ The layout of record is A2 with the refitted latencies and buf_4 leaves
 (build of ``c275404`` with the bench of ``cfffeb5``), recorded by
 ``signoff run signoff/dpc_lines64.toml --record``:
 ``SIGNOFF PASS dpc_lines64: 30 passed; not applicable: frozen, rebuilt,
-levels, record``. The project checks followed on the same build
+levels, record`` (output in ``runs/signoff_cfffeb5_lines64.txt``). The
+project checks followed on the same build
 (``make lines64-checks``, ``make lines64-views-check``).
 
 Setup by path class and clock, slow corner, mode ``func`` (``make
