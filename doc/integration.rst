@@ -540,8 +540,8 @@ choice, because each copy takes its tap identifier from its own segment and
 the block has no strap pins. We suggest chaining them in stack order. The
 ring pins sit at y = 220.5 to 223.0 um on the west edge of each copy
 (``ring_rst_n`` at 202.0 um), so each link is then a wire of about 1.73 mm up
-the west side of the stack. The ring master must keep the 8-cycle wait
-between ``ring_capture`` and ``ring_shift``.
+the west side of the stack. The ring master must keep ``ring_shift`` low in
+the 8 ``ring_clk`` cycles after the cycle with ``ring_capture``.
 
 From the Liberty views of release 1.0 (estimate, 1.0 figures, timed as above)
 ``ring_dout`` switches 1.06 to 3.23 ns after the ``ring_clk`` edge at the
@@ -728,10 +728,11 @@ The ECO keeps the grid and the feed points.
 IR share
 ~~~~~~~~
 
-The block's share of the supply drop is 3% of the supply on VDD and on VSS,
-36 mV at 1.2 V, measured from the feed points above to every cell and macro
-pin. The chip's drop from its pads to those feed points adds to ours, so the
-chip's own budget must leave 3% per rail for the block.
+The static drop is limited to 3% of the supply per rail, from the chip's
+pads to every cell and macro pin. The block's share of it is 0.5% (6 mV at
+1.2 V) on VDD and on VSS, measured from the feed points above. The chip's
+drop from its pads to those feed points adds to ours and has the other 2.5%
+(30 mV) per rail.
 
 .. list-table::
    :header-rows: 1
@@ -754,7 +755,7 @@ figures, which are estimates for the macros. The grid is also within the
 kit's DC current limits, with the worst Metal1 rail at 22% of its limit and
 every via under 2% in the 1.0 figures (``make current-density``, which
 ``make eco-checks`` repeats on the released layout). A chip that keeps our
-feed points may count the measured drop instead of the 3% share.
+feed points may count the measured drop instead of the 0.5% share.
 
 Metal5 over the SRAMs
 ---------------------
@@ -932,7 +933,7 @@ patches per 1,000 lines against 1,135, so its SRAMs draw less (40.5 against
 42.6 mW) while its clock trees and registers draw more, and link_clk and
 ring_clk keep their clocks. That is
 about 66 mA at 1.2 V, and the static IR drop of the grade is 0.087% (VDD)
-at the same feed points, inside the 3% share.
+at the same feed points, inside the block's 0.5% share.
 
 The chip sees the same slot in both grades:
 

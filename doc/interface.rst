@@ -269,7 +269,8 @@ the line whose sol was at the pins two cycles before the pulse, and must
 number the following lines as the block does. Records with rows from before
 the reset would otherwise be read against the wrong lines. A record taken
 two or more cycles before the cycle in which ``rec_line0`` is high is counted
-as invalid, because no line has opened when it is checked.
+as invalid, because no line has opened when it is checked, and one taken in
+the cycle before is checked against line 0.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -333,7 +334,9 @@ Validity and order
 ~~~~~~~~~~~~~~~~~~
 
 In the cycle after it is taken, a record is checked against the newest line
-number. It is invalid, counted as such and dropped, when:
+number. A line whose opening sol is at the pins in cycle t is the newest
+line for a record taken in cycle t+1 or later. A record is invalid, counted
+as such and dropped, when:
 
 - no line has opened since the core reset, or
 - its bottom row is ahead of the newest line (newest - bottom, as a 16-bit
@@ -361,7 +364,9 @@ A head whose row is not yet final waits, and the records behind it wait
 with it.
 
 When capture is disabled in the ring's configuration, ``rec_ready`` behaves
-as above, and every record taken is discarded without being counted.
+as above, and every record taken is discarded without being counted. A
+record taken while capture is disabled counts in neither term of the
+``rec_ready`` sum.
 
 Window
 ~~~~~~
@@ -468,15 +473,16 @@ that requested it, the arrival cycle included. Otherwise the snapshot is
 discarded and the segment is not touched. Bits 23:13 and 7:0 are never
 written by a snapshot.
 
-The ring master must wait at least 8 ``ring_clk`` cycles after the cycle with
-``ring_capture`` before it raises ``ring_shift``, and then read bit 8 in the
-word it shifts out. With the core out of reset the snapshot arrives at the
-third rising edge after the capture, or the fifth when the previous snapshot
-handshake was still closing. A capture in the first 4 cycles after a ring
+``ring_shift`` must stay low in the 8 ``ring_clk`` cycles after the cycle
+with ``ring_capture``, and the ring master then reads bit 8 in the word it
+shifts out. With the core out of reset the snapshot arrives at the third
+rising edge after the capture, or, while an earlier capture's handshake is
+still open, up to the eighth. A capture in the first 4 cycles after a ring
 reset is served once that reset has settled, and still arrives within 8
 cycles. A capture during a core reset, or in the first 16 core cycles after
 it, is answered only after that, and bit 8 then tells whether it arrived
-before the shift.
+before the shift. A capture whose answer a core reset cuts carries either
+the counts copied before the reset or those copied 16 cycles after it.
 
 Counters are cumulative since the core reset and wrap. A capture copies them
 and clears nothing. They are copied in the core cycle in which the core
