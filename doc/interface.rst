@@ -240,11 +240,20 @@ The three planes share one line counter. A plane tries to open a line:
 
 A plane that tries to open a line in cycle t succeeds in one of three ways.
 It joins the newest line when that line's number was issued in one of cycles
-t-8 to t. It takes the next number when the last number was issued in cycle
-t-64 or earlier. It takes number 0 when no line has opened since the core
-reset and the rules for line 0 below are met. Otherwise the attempt fails,
-and the plane drops its beats until its next sol, or until its next eol after
-which the following beat tries again.
+t-8 to t and the plane has not opened that line already. It takes the next
+number when the last number was issued in cycle t-64 or earlier, or in cycle
+t-56 or earlier on a beat with sol. It takes number 0 when no line has
+opened since the core reset and the rules for line 0 below are met. Planes
+that try in the cycle in which a number is issued all open that line.
+Otherwise the attempt fails, and the plane drops its beats until its next
+sol, or until its next eol after which the following beat tries again.
+
+With lines at least 64 cycles apart in every plane and the sols of one line
+within 8 cycles, every plane's next sol comes at least 56 cycles after the
+newest number, whichever plane took it. A plane that missed a line, or came
+late to it, therefore opens the next line on time. A plane that opened the
+newest line and tries again inside its join window, after an early eol or
+on a sol in its first 8 cycles, fails.
 
 Numbers count from 0 and wrap at 2^16. Row r of a plane is the line numbered
 r, and its slot (r mod 32) is rewritten when line r+32 opens.
@@ -281,7 +290,10 @@ Each of these counts a framing error for its plane:
 - a sol on a beat while the plane is in the middle of a line
 - an eol on a beat other than the 32nd of the line
 
-A plane counts at most one framing error per line number. Beats past the
+An error counts under the line number that is newest at the start of its
+cycle, and a plane counts at most one framing error per line number. A plane
+that has fallen behind the newest line counts its failed attempts, and an
+error in its own line, under the newest number. Beats past the
 32nd of a line are dropped, because the attempt to open a new line with them
 fails. A line cut short by a sol or an early eol leaves its row incomplete in
 that plane.
@@ -489,7 +501,8 @@ and clears nothing. They are copied in the core cycle in which the core
 first sees the request, before that cycle's events, so an event in that
 cycle is in the next snapshot. At rest (nothing queued or in flight),
 accepted = sent + late + invalid + lost. Patches committed before a core
-reset and sent after it count as sent, so sent can exceed that balance by
+reset and sent after it count as sent, and those that a later link reset
+aborts count as lost, so sent and lost together can exceed that balance by
 up to 10. A packet whose last beat is transferred while the core domain is
 in reset, or within about 8 core cycles after its release, is not counted.
 
@@ -733,7 +746,10 @@ second rising edge of its own clock after the port rises (at once when
        within a few ring cycles. The first ``pt_in`` transfer passed on is
        the one at the pins in the cycle after the internal release.
        Counters and the sequence number start from 0. Nothing is
-       dispatched for 8 cycles.
+       dispatched for 8 cycles. A later link reset counts the committed
+       patches that it aborts as lost, except when its realign request
+       has arrived by the end of those 8 cycles (as at power-on, when
+       the committed count is not yet known), when it counts none.
    * - link
      - ``m_axis_tvalid`` and ``m_axis_tlast`` low, ``m_axis_tready``
        ignored, the packet in progress is abandoned. The realign request

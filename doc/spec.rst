@@ -121,9 +121,12 @@ r+32.
 
 The three planes share one line counter. The first plane to open a line
 takes the next number and the others join it when they open within 8 cycles.
-A new number is issued only 64 or more cycles after the previous one, which
-is the shortest line period, so an extra beat or an early eol cannot open a
-line and shift every later number. After a core reset, line 0 opens only at
+A new number is issued to a beat without sol only 64 or more cycles after
+the previous one, which is the shortest line period, so an extra beat or an
+early eol in a line of 64 cycles cannot open a line and shift every later
+number. A sol needs 56 cycles (64 less the 8-cycle skew between planes), so
+that a plane that leads the plane which took the last number still opens the
+next line on time after it missed a line or came late to one. After a core reset, line 0 opens only at
 the first sol that follows 8 quiet cycles, and ``rec_line0`` marks it for the
 detector, which numbers its rows from there. The framing rules are given
 exactly in ``doc/interface.rst``.
@@ -974,7 +977,9 @@ The framing rules in ``doc/interface.rst`` are built so that no framing fault
 moves the line numbers. A plane with a lost sol opens its next line on its
 first beat, a plane with too many beats or an early eol is held off by the
 64-cycle spacing of numbers, and a plane out of step drops its beats until
-its next sol or eol. The cost of a fault is its row. A row that one plane did
+its next sol or eol. A plane that missed a line opens the next one on its
+sol, because a sol needs only 56 cycles after the newest number whichever
+plane took it. The cost of a fault is its row. A row that one plane did
 not finish is never complete, so the records on it are dropped as invalid
 once its status is final, and only those.
 
@@ -998,9 +1003,14 @@ Core reset alone
 - Queued records and the patches being cropped are abandoned, and their
   reservations return to the committed count. They are not counted, because
   the counters clear with the reset.
-- Committed patches stay in the FIFO and are sent whole.
+- Committed patches stay in the FIFO and are sent whole, or counted as lost
+  if a later link reset aborts them. The core reset keeps the committed
+  count and the flag that says it is known, which only a realignment or a
+  dispatch sets.
 - The FIFO dispatches nothing for the first 8 cycles after the reset, while
-  its synchronizers settle.
+  its synchronizers settle. A realign request that has arrived by the end
+  of those cycles may be the power-on one, so its abort counts no patch as
+  lost.
 - The pass-through valid stages clear.
 - The counters and the FIFO high-water mark restart from zero, and the core
   answers no snapshot request for 16 cycles.

@@ -3,10 +3,16 @@
 # copy. Its synthesis is the reference for equivalence, and the ECO stage
 # maps the change list onto the spare cells of the routed base layout.
 
+# ERRATA
+# The mends of the line numbering, the framing count and the lost count go
+# last onto every configuration's copy, the derivative's in its own widths.
+ERRATA_PATCHES := eco/errata/rtl.patch $(wildcard eco/errata/bench.patch)
+ERRATA_LINES64_PATCHES := eco/errata/lines64_rtl.patch $(wildcard eco/errata/lines64_bench.patch)
+
 ECO ?= high_water
 ECO_DIR := $(BUILD)/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/$(ECO)/rtl.patch eco/$(ECO)/bench.patch
+ECO_PATCHES := eco/$(ECO)/rtl.patch eco/$(ECO)/bench.patch $(ERRATA_PATCHES)
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 

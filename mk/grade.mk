@@ -13,7 +13,7 @@ GRADE_SRC_STAMP := $(BUILD)/grade_$(GRADE)/sources.sha
 GRADE_LIMITS := signoff/$(GRADE_NAME).limits.toml
 GRADE_SETTINGS := flow/grade_$(GRADE)
 GRADE_SDC := $(wildcard constraints/$(GRADE_NAME)_*.sdc)
-GRADE_PATCHES := eco/high_water/rtl.patch eco/high_water/bench.patch
+GRADE_PATCHES := eco/high_water/rtl.patch eco/high_water/bench.patch $(ERRATA_PATCHES)
 GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["files"]))')
 GRADE_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_SRC)/design.json"))["bench"]["files"]))')
 

@@ -12,7 +12,7 @@ LINES64_OUT := $(BUILD)/$(LINES64_NAME)
 LINES64_SRC := $(BUILD)/lines64/src
 LINES64_SRC_STAMP := $(BUILD)/lines64/sources.sha
 LINES64_SETTINGS := flow/lines64
-LINES64_PATCHES := $(LP_PATCHES) eco/lines64/rtl.patch eco/lines64/bench.patch
+LINES64_PATCHES := $(LP_BASE_PATCHES) eco/lines64/rtl.patch eco/lines64/bench.patch $(ERRATA_LINES64_PATCHES)
 LINES64_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LINES64_SRC)/design.json"))["files"]))')
 LINES64_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LINES64_SRC)/design.json"))["bench"]["files"]))')
 LINES64_SRAM_MODELS = $(SRAM_MODELS) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
@@ -113,7 +113,7 @@ lines64-drc-extra-rules:
 # there, so the bench must fail. Every run of the bench is made, and the
 # target fails unless some run fails. LINES64_TRIAL_PATCHES=$(LINES64_PATCHES)
 # gives the bad input, on which every run passes.
-LINES64_TRIAL_PATCHES ?= $(LP_PATCHES) eco/lines64/bench.patch
+LINES64_TRIAL_PATCHES ?= $(LP_BASE_PATCHES) eco/lines64/bench.patch eco/errata/rtl.patch $(wildcard eco/errata/lines64_bench.patch)
 LINES64_TRIAL := $(BUILD)/lines64_32
 .PHONY: lines64-bench-32
 lines64-bench-32: | $(BUILD)

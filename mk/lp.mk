@@ -10,7 +10,8 @@ LP_OUT := $(BUILD)/$(LP_NAME)
 LP_SRC := $(BUILD)/lp/src
 LP_SRC_STAMP := $(BUILD)/lp/sources.sha
 LP_SETTINGS := flow/lp
-LP_PATCHES := eco/high_water/rtl.patch eco/high_water/bench.patch eco/low_power/rtl.patch
+LP_BASE_PATCHES := eco/high_water/rtl.patch eco/high_water/bench.patch eco/low_power/rtl.patch
+LP_PATCHES := $(LP_BASE_PATCHES) $(ERRATA_PATCHES)
 LP_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_SRC)/design.json"))["files"]))')
 LP_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_SRC)/design.json"))["bench"]["files"]))')
 
