@@ -186,15 +186,14 @@ ci-flow: gplace
 	$(MAKE) equiv STAGE=gplace
 	$(MAKE) early checks check-cases
 
-# Six configurations: 1.1-base, the ECO'd layout released as 1.1, the
-# 130 MHz grade, the compact derivative, the low-power revision and the
-# 64-line derivative. The layouts are built first, one after another. Then
-# the sign-offs run side by side, SIGNOFF_JOBS at a time with SIGNOFF_CORES
-# each, and each configuration's own project checks follow its sign-off,
-# whose IR analysis gives the grid currents, whatever its verdict. The 1.1
-# views come from the released layout, the others' from their own. Last,
-# every layout against its slot, and the released layouts against their
-# releases (the revision's from release 1.4 on).
+# Six configurations: 1.1-base, the released 1.1, the 130 MHz grade, the
+# compact derivative, the low-power revision and the 64-line derivative. The
+# layouts are built first, one after another. Then the sign-offs run side by
+# side, SIGNOFF_JOBS at a time with SIGNOFF_CORES each, and each
+# configuration's own project checks follow its sign-off, whose IR analysis
+# gives the grid currents, whatever its verdict. The 1.1 views come from the
+# released layout, the others' from their own. Last, every layout against its
+# slot, and 1.1-base against release 1.1.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 5
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
@@ -204,7 +203,7 @@ SIGNOFF_CONFIGS := base eco 130 compact lp lines64
 signoff: final eco views grade grade-views compact compact-views lp lp-views lines64 lines64-views
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || status=1; \
-	$(MAKE) -k slot-check release-compare || status=1; \
+	$(MAKE) -k slot-check release-compare-base || status=1; \
 	exit $$status
 
 signoff-base:

@@ -1,33 +1,62 @@
-ECO flow
-========
+Changes after hand-off
+======================
 
-A change after hand-off is made on the routed base layout, in metal, with
-the spare cells that the base carries (``doc/spare_cells.rst``). The frozen
-design's RTL, bench and flow scripts stay as released, so ``make`` rebuilds
-the base database from them. The change itself lives in ``eco/NAME/``:
+Every change after the RTL freeze is a patch applied by make to a copy of the
+frozen sources. The frozen design's RTL, bench and flow scripts stay as
+released, so ``make`` rebuilds 1.1-base from them. Each change lives in a
+folder of ``eco/``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 78
 
-   * - File
-     - Holds
-   * - ``eco/NAME/rtl.patch``
-     - the RTL change, applied to a copy of ``rtl/``
-   * - ``eco/NAME/bench.patch``
-     - the model, testbench and bench-run changes, applied to a copy of
-       ``model/``, ``tb/`` and ``design.json``
-   * - ``eco/NAME/change.txt``
-     - the change list: the new gates and flops, and the existing register
-       pins that move, in the spare cells' kinds
+   * - Folder
+     - Change
+   * - ``eco/high_water``
+     - the patch FIFO high-water mark in the counter snapshot (release 1.1,
+       ``doc/spec.rst``), with its RTL and bench patches and the change list
+       of its metal-only ECO
+   * - ``eco/low_power``
+     - the clock gates of the low-power revision (``doc/power_plan.rst``)
+   * - ``eco/lines64``
+     - the 64-line derivative's RTL and bench (``doc/lines64.rst``)
+   * - ``eco/errata``
+     - the mends of the line numbering, the framing count and the lost
+       count (below), in every configuration but 1.1-base
 
-Release 1.1 has one ECO, ``eco/high_water`` (the patch FIFO high-water mark
-in the counter snapshot, ``doc/spec.rst``).
+A folder holds ``rtl.patch`` for a copy of ``rtl/`` and ``bench.patch`` for
+the model, testbench and bench runs in copies of ``model/``, ``tb/`` and
+``design.json``. Each configuration applies its chain in order, and the
+errata go last.
+
+Errata
+------
+
+The errata mend three faults of the frozen RTL that show at the ports:
+
+- A plane that leads the plane which took the last line number, and misses
+  a line or comes late to one, never opened a later line, because its sol
+  came less than 64 cycles after the number and outside the join window. A
+  sol now takes the next number 56 cycles after the last one
+  (``dpc_line_numbers``), and a plane may no longer join again the line it
+  has opened.
+- A plane counted a framing error on every failed sol, however many it had
+  counted for that line number. Each writer now counts at most one error for
+  each line number, under the number newest at the start of the error's
+  cycle (``dpc_line_writer``).
+- Patches committed before a core reset and aborted by a later link reset
+  were not counted as lost, because the core reset cleared the flag that
+  trusts the FIFO counts. The flag now keeps its value through a core reset
+  and is cleared only when a realign request is already there as the core
+  leaves its settle cycles (``dpc_patch_fifo``).
+
+``eco/errata/rtl.patch`` applies after the high-water mark's patch, with or
+without the low-power patch, and ``eco/errata/lines64_rtl.patch`` is the
+same mend in the 64-line derivative's widths. The interface
+(``doc/interface.rst``) gives the rules as they now are.
 
 Make targets
 ------------
-
-``ECO`` names the change (``high_water`` by default).
 
 .. list-table::
    :header-rows: 1
@@ -37,25 +66,33 @@ Make targets
      - Does
    * - ``make eco-sources``
      - copies ``rtl/``, ``tb/``, ``model/`` and ``design.json`` to
-       ``build/eco/NAME/src``, applies both patches and points the copy's
-       ``design.json`` at its own files (``scripts/eco_sources.py``)
-   * - ``make eco-synth``
-     - synthesizes the changed RTL with the release's synthesis script. This
-       netlist is what equivalence compares the ECO'd layout with
+       ``build/eco/high_water/src``, applies the high-water mark's and the
+       errata's patches and points the copy's ``design.json`` at its own
+       files (``scripts/eco_sources.py``)
    * - ``make eco``
-     - runs ``flow/eco.tcl`` on ``build/dpc/route.odb``, then the final stage
-       and the GDS, into ``build/dpc_eco``
+     - synthesizes and lays out the released 1.1 from that copy into
+       ``build/dpc_eco``, in release 1.1's slot with 1.1-base's settings
+       and ``flow/release_1_1``
    * - ``make eco-sim TEST=...``
      - a bench run of the changed RTL
    * - ``make eco-checks``
-     - the project's own checks on the ECO'd layout
+     - the project's own checks on the released 1.1's layout
 
-``make signoff`` builds the base and the ECO'd layout and runs both sign-off
-configurations, ``signoff/dpc.toml`` for 1.1-base and ``signoff/dpc_eco.toml``
-for the release.
+The metal-only ECO of release 1.1
+---------------------------------
+
+Releases 1.1 to 1.5 made the released 1.1 from the routed 1.1-base in
+metal, with the spare cells that the base carries (``doc/spare_cells.rst``),
+by ``flow/eco.tcl`` and the change list ``eco/high_water/change.txt``. The
+change list does not hold the errata, so make no longer runs that stage and
+the released 1.1 is laid out anew. The stage's scripts stay in the tree as
+they ran: at commit ``a3c4c99`` (release 1.5), ``make eco`` runs it on
+``build/dpc/route.odb`` and ``make eco-synth`` synthesizes the changed RTL
+that equivalence compared it with. The rest of this note describes that
+stage.
 
 The change list
----------------
+~~~~~~~~~~~~~~~
 
 The list is written by hand from the changed RTL, one spare cell a line, and
 equivalence judges it: sign-off proves the ECO'd netlist equal to the
@@ -80,7 +117,7 @@ scan input, scan enable and scan output net, and takes only its data input
 and, where given, its reset.
 
 The ECO stage
--------------
+~~~~~~~~~~~~~
 
 ``flow/eco.tcl`` reads the list and resolves every source on the base
 database before it changes anything. A spare is free while all its inputs
@@ -109,16 +146,14 @@ No cell is added, moved, resized or removed, and fill stays as placed, since
 every spare was placed and filled around in the base.
 
 Sign-off of an ECO
-------------------
+~~~~~~~~~~~~~~~~~~
 
-``signoff/dpc_eco.toml`` includes the same locked limits as the base. Its
-``[frozen]`` table starts from the base's final DEF and keeps
+At that commit ``signoff/dpc_eco.toml`` includes the same locked limits as
+the base. Its ``[frozen]`` table starts from the base's final DEF and keeps
 ``base_layers``, ``pins``, ``outline`` and ``clock_tree``, and its goals hold
 ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at
 0. Equivalence takes the resynthesized changed RTL as ``files.synth``. A new
 register that crosses clocks is held by a spare flop, so the crossing entries
-name those flops.
-
-The next ECO needs a new folder in ``eco/`` with its two patches and its
-change list, ``ECO=NAME`` (or the default changed), and new crossing entries
-where its flops cross clocks.
+name those flops. Now the configuration keeps the slot of release 1.1 as the
+low-power revision does (``pins``, ``pin_order``, ``outline`` and the
+TopMetal1 straps), and its crossing entries name the synthesized registers.

@@ -54,7 +54,7 @@ set repair_setup_cts $guard_band_cts
 set repair_setup_groute $guard_band_groute
 set repair_hold_groute $hold_margin
 
-if {$grade_dir ne ""} {
+if {$grade_dir ne "" && [file exists $grade_dir/margins.tcl]} {
   source $grade_dir/margins.tcl
 }
 

@@ -1,7 +1,7 @@
-# ECO
-# The frozen RTL and bench are copied and the change's patches applied to the
-# copy. Its synthesis is the reference for equivalence, and the ECO stage
-# maps the change list onto the spare cells of the routed base layout.
+# RELEASE 1.1 SOURCES
+# The frozen RTL and bench are copied and the high-water mark's patches and
+# the errata applied to the copy. The 130 MHz grade and the compact
+# derivative are built from the same sources.
 
 # ERRATA
 # The mends of the line numbering, the framing count and the lost count go
@@ -16,7 +16,7 @@ ECO_PATCHES := eco/$(ECO)/rtl.patch eco/$(ECO)/bench.patch $(ERRATA_PATCHES)
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
-.PHONY: eco-sources eco-synth eco eco-sim
+.PHONY: eco-sources eco eco-stage eco-equiv eco-sim
 
 # SOURCES
 $(ECO_STAMPS)/sources.sha: FORCE | $(BUILD)
@@ -33,52 +33,39 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/sources.sha
 
 eco-sources: $(ECO_SRC)/design.json
 
-# SYNTHESIS OF THE CHANGED RTL
-$(ECO_STAMPS)/synth.sha: $(ECO_SRC)/design.json $(KIT_DIR)/kit.tcl FORCE
-	@scripts/stamp.sh $@ NUM_ENGINES=$(NUM_ENGINES) $(ECO_SRC)/rtl $(SYNTH_SCRIPT) tools/tools.mk $(FLOW_SDC_FILES) \
-	  flow/rc.tcl $(KIT_OUTPUTS)
+# LAYOUT OF THE RELEASED 1.1
+# Release 1.1's function is laid out anew from these sources in release
+# 1.1's slot, with 1.1-base's settings and the folder flow/release_1_1 read
+# last. The metal-only ECO that made it from 1.1-base (flow/eco.tcl,
+# eco/high_water/change.txt) no longer maps the errata, and make does not
+# run it.
+ECO_SETTINGS := flow/release_1_1
+ECO_VARS = OUT=$(ECO_OUT) GRADE_DIR=$(ECO_SETTINGS) GRADE_STAMP="$(ECO_SETTINGS) flow/slot" \
+  RTL_FILES="$(ECO_RTL_FILES)"
 
-$(ECO_DIR)/synth.v: $(ECO_STAMPS)/synth.sha
-	mkdir -p $(ECO_DIR)/logs
-	BUILD_DIR=$(ECO_DIR) $(SYNTH_CMD) $(ECO_RTL_FILES) 2>&1 | tee $(ECO_DIR)/logs/synth.log
+eco: $(ECO_SRC)/design.json
+	$(MAKE) final $(ECO_VARS)
 
-eco-synth: $(ECO_DIR)/synth.v
+# Any stage alone, e.g. make eco-stage STAGE=gplace.
+eco-stage: $(ECO_SRC)/design.json
+	$(MAKE) $(STAGE) $(ECO_VARS)
 
-# ECO STAGE ON THE ROUTED BASE
-$(ECO_OUT)/stamps/eco.sha: $(OUT)/route.odb $(KIT_DIR)/kit.tcl FORCE
-	@scripts/stamp.sh $@ $(OUT)/route.odb flow/eco.tcl eco/$(ECO)/change.txt $(FLOW_COMMON) $(FLOW_SDC_FILES) \
-	  tools/tools.mk $(KIT_OUTPUTS)
-
-$(ECO_OUT)/eco.odb: $(ECO_OUT)/stamps/eco.sha
-	mkdir -p $(ECO_OUT)/logs
-	BUILD_DIR=$(ECO_OUT) ECO_BASE_DIR=$(OUT) ECO_CHANGE=eco/$(ECO)/change.txt \
-	  $(PNR_CMD) flow/eco.tcl 2>&1 | tee $(ECO_OUT)/logs/eco.log
-	test -s $@
-
-$(ECO_OUT)/final.odb: $(ECO_OUT)/eco.odb flow/final.tcl
-	BUILD_DIR=$(ECO_OUT) FINAL_FROM=eco $(PNR_CMD) flow/final.tcl 2>&1 | tee $(ECO_OUT)/logs/final.log
-	test -s $@
-
-$(ECO_OUT)/final.gds: $(ECO_OUT)/final.odb flow/gds.py
-	klayout -zz -r flow/gds.py -rd layout_def=$(ECO_OUT)/final.def -rd out=$@ -rd kit=$(KIT_DIR)/kit.tcl \
-	  2>&1 | tee $(ECO_OUT)/logs/gds.log
-	test -s $@
-
-eco: $(ECO_OUT)/final.gds $(ECO_DIR)/synth.v
+eco-equiv: $(ECO_SRC)/design.json
+	$(MAKE) equiv $(ECO_VARS)
 
 # Bench runs of the changed RTL, as make sim runs the frozen one.
 eco-sim: $(ECO_SRC)/design.json
 	$(MAKE) sim RTL_FILES="$(ECO_RTL_FILES)" \
 	  BENCH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))')"
 
-# PROJECT CHECKS OF THE ECO'D LAYOUT
-# The checks that read a final layout run again on the released one: scan
-# shift and the four-state reset on its netlist, the SRAM clock offsets, the
-# grid's current density from its own sign-off IR run, and the RC fit. The
-# guard bands judge the flow's stages, which the ECO does not run, so they
-# stay with 1.1-base. The ECO'd database is taken as built (-o).
-.PHONY: eco-checks
-eco-checks: eco
-	$(MAKE) -k -o $(ECO_OUT)/final.odb scan-shift reset-check clock-offsets current-density rc-check \
-	  OUT=$(ECO_OUT) SHIFT_STAGE=final RESET_STAGES=final \
-	  IR_DIR=$(BUILD)/signoff/$(DESIGN)_eco/ir SPEF_DIR=$(BUILD)/signoff/$(DESIGN)_eco/parasitics
+# PROJECT CHECKS OF THE RELEASED 1.1
+.PHONY: eco-checks eco-check
+eco-checks: $(ECO_SRC)/design.json
+	status=0; \
+	$(MAKE) -k project-checks $(ECO_VARS) IR_DIR=$(BUILD)/signoff/$(DESIGN)_eco/ir || status=1; \
+	$(MAKE) -k scan-shift reset-check $(ECO_VARS) SHIFT_STAGE=final RESET_STAGES=final || status=1; \
+	exit $$status
+
+# Any project check alone, e.g. make eco-check CHECK=guard-bands.
+eco-check: $(ECO_SRC)/design.json
+	$(MAKE) $(CHECK) $(ECO_VARS)

@@ -84,14 +84,20 @@ grade-views-check: $(GRADE_SRC)/design.json
 # derivative, and sign-off's
 # effective constraints of the six configurations, against their releases'
 # (runs/release_1_1.sha256 to runs/release_1_5.sha256, each written by the
-# same script from a clean build of its release). Run after every change to a
-# script or setting that the released layouts read.
+# same script from a clean build of its release). The errata change every
+# layout but 1.1-base's, so on later commits only release-compare-base, its
+# eight files against release 1.1, is expected to pass.
 RELEASE_MANIFESTS := runs/release_1_1.sha256 runs/release_1_2.sha256 runs/release_1_3.sha256 \
   runs/release_1_4.sha256 runs/release_1_5.sha256
-.PHONY: release-compare release-compare-cases
+.PHONY: release-compare release-compare-base release-compare-cases
 release-compare:
 	python3 scripts/release_compare.py --build $(BUILD) $(addprefix --manifest ,$(RELEASE_MANIFESTS)) \
 	  2>&1 | tee $(BUILD)/release_compare.log
+
+release-compare-base: | $(BUILD)
+	grep -E '^#|  (signoff/)?dpc/' runs/release_1_1.sha256 >$(BUILD)/release_1_1_base.sha256
+	python3 scripts/release_compare.py --build $(BUILD) --manifest $(BUILD)/release_1_1_base.sha256 \
+	  2>&1 | tee $(BUILD)/release_compare_base.log
 
 # A changed 1.1 constraint file, a changed grade DEF beside an equal 1.1
 # netlist, and a changed derivative DEF beside its equal netlist.

@@ -1,35 +1,22 @@
 include = ["signoff/dpc.limits.toml", "signoff/dpc_power.toml"]
-# The ECO of release 1.1 on the 1.1-base layout. The sources are the frozen
-# RTL and bench with the patches of eco/high_water applied by make.
+# Release 1.1's function: the frozen RTL and bench with the patches of
+# eco/high_water and eco/errata applied by make, synthesized and laid out
+# anew in the slot of release 1.1.
 design = "build/eco/high_water/src/design.json"
 
 [files]
-synth = "build/eco/high_water/synth.v"
+synth = "build/dpc_eco/synth.v"
 def = "build/dpc_eco/final.def"
 gds = "build/dpc_eco/final.gds"
 
 # FROZEN
-# A metal-only change: the base layout's cells, places and fill, its tree,
-# pins and outline stay as they are.
+# The layout drops into the slot of release 1.1: the same outline, pins and
+# pin order, and the same TopMetal1 straps, where the chip's TopMetal2 feeds
+# the grid. The start is the 1.1-base layout of the same build.
 [frozen]
 start = "build/dpc/final.def"
-keep = ["base_layers", "pins", "outline", "clock_tree"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+keep = ["pins", "pin_order", "outline"]
+layers = ["TopMetal1"]
 
 # PLATFORM
 # The layout is built on the kit's own technology LEF, whose Metal5 to TopMetal1
@@ -41,9 +28,8 @@ lef = [
 ]
 
 # DECKS
-# Above 10,000 cells a release runs the main rules only. The extra rules last
-# ran in full on the released layout of 1.1 (commit 17a0fad, make
-# drc-extra-rules) and found nothing (runs/17).
+# Above 10,000 cells a release runs the main rules only. The extra rules run
+# once on this layout in a folder of their own (make drc-extra-rules).
 [decks]
 extra_rules = false
 
@@ -115,11 +101,10 @@ from = ["u_counters.snap_data"]
 to = ["u_ring.segment"]
 reason = "snapshot held by the core until the request drops, and loaded into the segment only on the synchronized acknowledge"
 
-# The ECO holds the mark's snapshot copy (u_counters.snap_high_water in the
-# changed RTL) on these spare flops, as eco/high_water/change.txt maps it.
+# The mark's snapshot copy, synthesized from the changed RTL.
 [[crossing]]
 scheme = "qualified"
-from = ["spare_22_flop_1", "spare_22_flop_0", "spare_27_flop_0", "spare_27_flop_1"]
+from = ["u_counters.snap_high_water"]
 to = ["u_ring.segment"]
 reason = "snapshot copy of the high-water mark, loaded with the counter snapshot and held until the request drops, and loaded into segment bits 12:9 only on the synchronized acknowledge"
 
