@@ -240,20 +240,26 @@ The three planes share one line counter. A plane tries to open a line:
 
 A plane that tries to open a line in cycle t succeeds in one of three ways.
 It joins the newest line when that line's number was issued in one of cycles
-t-8 to t and the plane has not opened that line already. It takes the next
-number when the last number was issued in cycle t-64 or earlier, or in cycle
-t-56 or earlier on a beat with sol. It takes number 0 when no line has
-opened since the core reset and the rules for line 0 below are met. Planes
-that try in the cycle in which a number is issued all open that line.
-Otherwise the attempt fails, and the plane drops its beats until its next
-sol, or until its next eol after which the following beat tries again.
+t-8 to t, unless the plane has opened that line already. It takes the next
+number when the last number was issued in cycle t-64 or earlier. A sol that
+cuts no line short takes it from cycle t-56 on, when the last number went to
+a sol. It takes
+number 0 when no line has opened since the core reset and the rules for
+line 0 below are met. Planes that try in the cycle in which a number is
+issued all open that line. Otherwise the attempt fails, and the plane drops
+its beats until its next sol, or until its next eol after which the
+following beat tries again.
 
 With lines at least 64 cycles apart in every plane and the sols of one line
 within 8 cycles, every plane's next sol comes at least 56 cycles after the
 newest number, whichever plane took it. A plane that missed a line, or came
-late to it, therefore opens the next line on time. A plane that opened the
-newest line and tries again inside its join window, after an early eol or
-on a sol in its first 8 cycles, fails.
+late to it, therefore opens the next line on time.
+
+A plane that opened the newest line on a sol and tries again inside its join
+window, after an early eol or on a sol in its first 8 cycles, fails. A plane
+that opened it on a beat without sol (an extra beat, or its first beat after
+a lost sol or an early eol) joins it again on a sol inside the window and
+writes it from beat 0.
 
 Numbers count from 0 and wrap at 2^16. Row r of a plane is the line numbered
 r, and its slot (r mod 32) is rewritten when line r+32 opens.

@@ -122,9 +122,9 @@ therefore always served from the old row.
 Row i of the window (i = 0 at the top, row r0+i with r0 = bottom-15) is
 rewritten by line r0+64+i. A record is dispatched only while the newest line
 is at most bottom+46 = r0+61, so three more numbers (r0+62, r0+63 and r0+64)
-must be issued before row 0 is rewritten, and numbers are at least 64 cycles
-apart. In the worst case the newest line r0+61 was numbered 63 cycles before
-dispatch (cycle 0 here):
+must be issued before row 0 is rewritten, and numbers are at least 56 cycles
+apart (``doc/spec.rst``). At 64 cycles, the worst case is the newest line
+r0+61 numbered 63 cycles before dispatch (cycle 0 here):
 
 .. list-table::
    :header-rows: 1
@@ -150,12 +150,14 @@ The table is release 1.1's with every line number 32 higher: the distance
 from the last dispatch to the rewrite of the top row is the same three
 numbers, because the limit and the depth both moved by 32. The argument of
 ``doc/spec.rst`` then holds as it stands: row 0 is granted by cycle
-65 + 6N + 4, which is 87 for three engines, against the rewrite at cycle 129,
-and later rows of the same parity have their deadlines 128 cycles apart.
+73 + 6N + 4, which is 95 for three engines, against the rewrite at cycle 129,
+and later rows of the same parity have their deadlines at least 112 cycles
+apart.
 
 The limit is placed at the same distance from the rewrite as release 1.1's,
-so that the proof and its margin of at least 42 cycles carry over unchanged
-rather than being worked again on fewer numbers; the locked limits hold the
+so that the proof and its margin (34 cycles at 64-cycle numbers, at least 26
+when a sol takes a number after 56) carry over unchanged rather than being
+worked again on fewer numbers; the locked limits hold the
 lag from which a held record is dropped at exactly 47.
 
 Record port contract

@@ -121,12 +121,12 @@ r+32.
 
 The three planes share one line counter. The first plane to open a line
 takes the next number and the others join it when they open within 8 cycles.
-A new number is issued to a beat without sol only 64 or more cycles after
-the previous one, which is the shortest line period, so an extra beat or an
-early eol in a line of 64 cycles cannot open a line and shift every later
-number. A sol needs 56 cycles (64 less the 8-cycle skew between planes), so
-that a plane that leads the plane which took the last number still opens the
-next line on time after it missed a line or came late to one. After a core reset, line 0 opens only at
+A new number is issued only 64 or more cycles after the previous one, which
+is the shortest line period, so an extra beat or an early eol cannot open a
+line and shift every later number. A plane that leads the plane which took
+the last number, and missed that line or came late to it, sends its next sol
+up to 8 cycles before then, so a sol that cuts no line short takes a number
+after 56 cycles when the last number went to a sol. After a core reset, line 0 opens only at
 the first sol that follows 8 quiet cycles, and ``rec_line0`` marks it for the
 detector, which numbers its rows from there. The framing rules are given
 exactly in ``doc/interface.rst``.
@@ -887,8 +887,11 @@ r+32 has a number is therefore always served from the old row.
 Row i of the window (i = 0 at the top, row r0+i) is rewritten by line
 r0+32+i. A record is dispatched only while the newest line is at most
 bottom+14 = r0+29, so three more numbers must be issued before row 0 is
-rewritten, and numbers are at least 64 cycles apart. In the worst case the
-newest line r0+29 was numbered 63 cycles before dispatch (cycle 0 here):
+rewritten. Numbers are at least 56 cycles apart, and k numbers in a row
+span at least 64k - 8 cycles, since every plane's lines are at least 64
+cycles apart and the sols of one line lie within 8 cycles. The table gives
+the worst case at 64 cycles, with the newest line r0+29 numbered 63 cycles
+before dispatch (cycle 0 here):
 
 .. list-table::
    :header-rows: 1
@@ -911,16 +914,19 @@ newest line r0+29 was numbered 63 cycles before dispatch (cycle 0 here):
      - slot of row 1 is rewritten
 
 The top row is the one at risk. Later rows of the same parity have their
-deadlines 128 cycles apart, while an engine needs at most 6N cycles per row
+deadlines at least 112 cycles apart, while an engine needs at most 6N cycles per row
 with N engines sharing port A and the read slot (18 for three), so once row 0
 is read the rest follow well inside their deadlines.
 
-Row 0 can be held from cycle 1 to 40. The engine then reads rows of the
-other parity, and keeps doing so while that parity is granted. It turns back
-to row 0 no later than the first refusal of the other parity, which comes at
-the latest when line r0+31 takes that parity at cycle 65, or earlier when the
-other parity runs out of rows or another engine wins the read slot. From
-then on, with ``NUM_ENGINES`` = N:
+Row 0 can be held from cycle 1 to 40 by lines of 32 consecutive beats, and
+until 8 cycles after line r0+31 has its number (cycle 73) by a plane whose
+32nd beat comes as late as row completion allows. The engine then reads rows
+of the other parity, and keeps doing so while that parity is granted. It
+turns back to row 0 no later than the first refusal of the other parity,
+which comes at the latest when line r0+31 takes that parity at cycle 65, or
+earlier when the other parity runs out of rows or another engine wins the
+read slot, and reads it once the hold ends. From then on, with
+``NUM_ENGINES`` = N:
 
 - one of the engine's three row slots frees within 3N + 2 cycles, because
   port A serves engines with row beats in rotation and a slot is three beats
@@ -928,11 +934,13 @@ then on, with ``NUM_ENGINES`` = N:
   slot rotates among the engines whose parity is free
 - two more cycles cover the refusal and the switch of parity
 
-Row 0 is thus granted by cycle 65 + 6N + 4, which is 87 for three engines and
-81 for two, against the rewrite at cycle 129. The margin is at least 42
-cycles. When lines are further apart than 64 cycles, the refusal at line
-r0+31 and the rewrite at line r0+32 move apart by the same amount, so the
-margin does not shrink.
+Row 0 is thus granted by cycle 73 + 6N + 4, which is 95 for three engines and
+89 for two, against the rewrite at cycle 129. The margin is the time from the
+number of line r0+31 to that of line r0+32, less 6N + 12 cycles: 34 cycles
+for three engines at 64, and at least 26 when a sol takes line r0+32 after
+56 cycles. When lines are further apart, the refusal at line r0+31 and the
+rewrite at line r0+32 move apart by the same amount, so the margin does not
+shrink.
 
 FIFO sizing
 ~~~~~~~~~~~
@@ -973,15 +981,27 @@ Special cases
 Framing errors
 ~~~~~~~~~~~~~~
 
-The framing rules in ``doc/interface.rst`` are built so that no framing fault
-moves the line numbers. A plane with a lost sol opens its next line on its
-first beat, a plane with too many beats or an early eol is held off by the
-64-cycle spacing of numbers, and a plane out of step drops its beats until
-its next sol or eol. A plane that missed a line opens the next one on its
-sol, because a sol needs only 56 cycles after the newest number whichever
-plane took it. The cost of a fault is its row. A row that one plane did
-not finish is never complete, so the records on it are dropped as invalid
-once its status is final, and only those.
+The framing rules in ``doc/interface.rst`` are built so that a framing fault
+costs its row and leaves the line numbers alone. A plane with a lost sol
+opens its next line on its first beat, a plane with too many beats or an
+early eol is held off by the 64-cycle spacing of numbers, and a plane out of
+step drops its beats until its next sol or eol. A plane that missed a line
+opens the next one on its sol, because a sol needs only 56 cycles after the
+newest number whichever plane took it. A row that one plane did not finish
+is never complete, so the records on it are dropped as invalid once its
+status is final, and only those. Two faults can cost more:
+
+- A plane's sol that comes 56 or more cycles after its line's number takes
+  the next number. If the next line's sols come 56 or more cycles after
+  that late sol, they take the number after, and every later line is
+  numbered one high from then on. Otherwise the late line's row and the
+  next are lost.
+- An extra beat 64 or more cycles after its line's number takes the next
+  number. If the next line's sols come 64 or more cycles after the extra
+  beat, every later line is numbered one high from then on.
+
+A line numbered one high no longer matches the detector's rows, so its
+records are read against the wrong lines until the next core reset.
 
 Queue full and capture disabled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1178,10 +1198,19 @@ locked limits.
        reset, prints ``FIGURE burst_late_drops``
    * - ``+test=random +seed=1 +parts=2``
      - random lines, records, ``m_axis_tready`` and captures, with seed 1
-       and then seed 2, each part from a reset of all three domains
+       and then seed 2, each part from a reset of all three domains. With
+       the errata a tenth of the lines carry framing faults: the leading
+       plane missing a line, a plane 9 to 14 cycles late, an early eol with
+       a retry, a lost sol arriving late, two sols in mid-line
    * - ``+test=core_reset``
      - core reset alone in mid-traffic and mid-packet, a record in the first
        cycle after it, the detector restarting on ``rec_line0``
+   * - ``+test=core_reset,lost_after_core_reset``
+     - with the errata, the same, then from a new power-on: the link held,
+       2 to 8 patches committed, the core reset alone for 2 to 29 cycles and
+       a link reset after ``rec_ready`` rises, once with a dispatch between
+       the resets and once with the link reset inside the core reset; the
+       lost count between two snapshots
    * - ``+test=link_reset``
      - link reset alone in mid-packet, mid-crop and 0 to 3 link cycles
        after a TLAST, at several offsets, one long enough for records to go
@@ -1192,6 +1221,14 @@ locked limits.
    * - ``+test=framing``
      - lost sol, short and long lines, extra beat, early eol, core reset
        released inside the plane skew
+   * - ``+test=framing,framing_once,line_recovery``
+     - with the errata, the same, then from new power-ons: repeated faults
+       under one line number in one plane (two sols outside the window, an
+       early eol with a second attempt and a second early eol, two sols in
+       mid-line), each counted once; lines 64 cycles apart with the test
+       plane 2 and 4 cycles ahead of the others, missing its line 6, and
+       then 10 cycles late to it, with one record on each row and the
+       records sent checked exactly
    * - ``+test=queue_full``
      - queue held full with ``rec_valid`` high every cycle
    * - ``+test=records``
@@ -1218,7 +1255,8 @@ Every run checks whole, correct and unduplicated packets against the model,
 the counter balance at rest (accepted = sent + late + invalid + lost, with
 nothing queued), the pass-through latency, ``rec_line0`` and the high-water
 mark of every snapshot. The bench keeps to twelve runs, the most that
-sign-off takes, so the two random seeds share one run. Each part draws
+sign-off takes, so the two random seeds share one run, and the errata's
+tests run after two of the released runs, each from its own power-on. Each part draws
 exactly what a run of its seed alone would.
 
 The bench cannot see the FIFO's counts, so it judges the mark at the end of

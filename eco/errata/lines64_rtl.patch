@@ -1,18 +1,21 @@
 diff -ruN a/rtl/dpc_line_buffer.sv b/rtl/dpc_line_buffer.sv
 --- a/rtl/dpc_line_buffer.sv
 +++ b/rtl/dpc_line_buffer.sv
-@@ -46,8 +46,9 @@
+@@ -46,10 +46,12 @@
    logic [2:0]        pix_sol;
    logic [2:0]        pix_eol;
    logic [2:0][63:0]  pix_data;
 -  logic              open_ok;
 +  logic [2:0]        open_ok;
-   logic [5:0]        open_slot;
 +  logic              number_issued;
+   logic [5:0]        open_slot;
    logic [2:0]        open_request;
    logic [2:0]        open_sol;
++  logic [2:0]        open_fresh;
    logic [2:0]        row_done;
-@@ -71,8 +72,9 @@
+   logic [2:0]        wr_valid;
+   logic [2:0]        wr_parity;
+@@ -71,10 +73,12 @@
        .pix_eol       (pix_eol[p]),
        .pix_data      (pix_data[p]),
        .line_valid    (line_valid),
@@ -22,8 +25,15 @@ diff -ruN a/rtl/dpc_line_buffer.sv b/rtl/dpc_line_buffer.sv
 +      .number_issued (number_issued),
        .open_request  (open_request[p]),
        .open_sol      (open_sol[p]),
++      .open_fresh    (open_fresh[p]),
        .row_done      (row_done[p]),
-@@ -96,6 +98,7 @@
+       .framing_error (ev_framing[p]),
+       .wr_valid      (wr_valid[p]),
+@@ -93,9 +97,11 @@
+     .rst_n            (rst_n),
+     .open_request     (open_request),
+     .open_sol         (open_sol),
++    .open_fresh       (open_fresh),
      .row_done         (row_done),
      .open_ok          (open_ok),
      .open_slot        (open_slot),
@@ -34,9 +44,11 @@ diff -ruN a/rtl/dpc_line_buffer.sv b/rtl/dpc_line_buffer.sv
 diff -ruN a/rtl/dpc_line_numbers.sv b/rtl/dpc_line_numbers.sv
 --- a/rtl/dpc_line_numbers.sv
 +++ b/rtl/dpc_line_numbers.sv
-@@ -6,8 +6,9 @@
+@@ -5,9 +5,11 @@
+   // per plane, in the writers' framing cycle
    input  logic [2:0]  open_request,
    input  logic [2:0]  open_sol,
++  input  logic [2:0]  open_fresh,     // a sol that cuts no line short
    input  logic [2:0]  row_done,
 -  output logic        open_ok,
 +  output logic [2:0]  open_ok,
@@ -45,10 +57,11 @@ diff -ruN a/rtl/dpc_line_numbers.sv b/rtl/dpc_line_numbers.sv
    // status
    output logic        rec_line0,
    output logic        line_valid,
-@@ -19,20 +20,35 @@
+@@ -19,20 +21,44 @@
  
    localparam int JOIN_CYCLES = 8;
    localparam int QUIET_CYCLES = 8;
++  localparam int LINE_SPACING = 64;
 +  localparam int SOL_SPACING = 56;
  
    // NUMBER ISSUE
@@ -57,38 +70,64 @@ diff -ruN a/rtl/dpc_line_numbers.sv b/rtl/dpc_line_numbers.sv
    logic [3:0]  quiet_cycles;       // cycles without sol, saturates at 8
    logic [6:0]  since_issue;        // cycles since the last number, saturates at 64
 -  logic        issue_ok;
++  logic        issued_on_sol;      // the last number went to a sol
 +  logic        spaced;
 +  logic        sol_spaced;
 +  logic [2:0]  issue_ok;
    logic        issue;
    logic [15:0] next_number;
 +  logic [2:0]  in_newest;          // the plane has opened the newest line
++  logic [2:0]  newest_on_sol;      // and opened it on a sol
  
 -  // Line 0 needs a sol after a quiet spell, and later numbers need 64 cycles of spacing.
 -  assign issue_ok = line_valid ? since_issue[6] : (quiet_cycles[3] & (|open_sol));
 -  assign open_ok = line_window_open | issue_ok;
 -  assign issue = (|open_request) & issue_ok;
 +  // Line 0 needs a sol after a quiet spell, and later numbers need 64 cycles
-+  // of spacing. A sol needs only 56, so that a plane that leads the one which
-+  // issued the last number by up to 8 cycles still takes the next number.
-+  assign spaced = since_issue[6];
-+  assign sol_spaced = (since_issue >= 7'(SOL_SPACING));
++  // of spacing. A plane that leads the plane which took the last number by
++  // up to 8 cycles, and missed that line or came late to it, sends its next
++  // sol as early as 56 cycles after the number. Such a sol takes the next
++  // number when it cuts no line short and the last number went to a sol. An
++  // extra beat, a stray sol inside a line, and a line after a number that
++  // went to a beat without sol still need the full 64.
++  assign spaced = (since_issue >= 7'(LINE_SPACING));
++  assign sol_spaced = (since_issue >= 7'(SOL_SPACING)) & issued_on_sol;
 +
 +  always_comb begin
 +    for (int p = 0; p < 3; p++) begin
-+      issue_ok[p] = line_valid ? (open_sol[p] ? sol_spaced : spaced) : (quiet_cycles[3] & (|open_sol));
++      issue_ok[p] = line_valid ? (spaced | (open_fresh[p] & sol_spaced)) : (quiet_cycles[3] & (|open_sol));
 +    end
 +  end
 +
++  // A plane may join the newest line again only on a sol, and only if it
++  // opened that line on a beat without sol.
 +  assign issue = |(open_request & issue_ok);
-+  assign open_ok = {3{issue}} | ({3{line_window_open}} & ~in_newest);
++  assign open_ok = {3{issue}} | ({3{line_window_open}} & (~in_newest | (open_sol & ~newest_on_sol)));
 +  assign number_issued = issue;
    assign next_number = line_valid ? line_newest + 16'd1 : 16'd0;
    assign open_slot = issue ? next_number[5:0] : line_newest[5:0];
  
-@@ -76,7 +92,13 @@
+@@ -41,6 +67,7 @@
+       sampling <= 1'b0;
+       quiet_cycles <= 4'd0;
+       since_issue <= 7'd0;
++      issued_on_sol <= 1'b0;
+       line_valid <= 1'b0;
+       line_newest <= 16'd0;
+       line_wrapped <= 1'b0;
+@@ -55,6 +82,7 @@
+       end
+       if (issue) begin
+         since_issue <= 7'd1;
++        issued_on_sol <= |(open_request & open_sol);
+       end else if (!since_issue[6]) begin
+         since_issue <= since_issue + 7'd1;
+       end
+@@ -75,16 +103,26 @@
+   // Age of each plane's row: 0 newest, 1 the line before, 2 older or none.
    logic [2:0][1:0] plane_age;
    logic [2:0]      opened;
++  logic [2:0]      opened_on_sol;
  
 -  assign opened = open_request & {3{open_ok}};
 +  assign opened = open_request & open_ok;
@@ -96,38 +135,52 @@ diff -ruN a/rtl/dpc_line_numbers.sv b/rtl/dpc_line_numbers.sv
 +  always_comb begin
 +    for (int p = 0; p < 3; p++) begin
 +      in_newest[p] = (plane_age[p] == 2'd0);
++      newest_on_sol[p] = in_newest[p] & opened_on_sol[p];
 +    end
 +  end
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -143,10 +165,12 @@
+       plane_age <= {3{2'd2}};
++      opened_on_sol <= 3'b000;
+     end else begin
+       for (int p = 0; p < 3; p++) begin
+         if (opened[p]) begin
+           plane_age[p] <= 2'd0;
++          opened_on_sol[p] <= open_sol[p];
+         end else if (issue & (plane_age[p] != 2'd2)) begin
+           plane_age[p] <= plane_age[p] + 2'd1;
+         end
+@@ -143,10 +181,12 @@
  
    always_ff @(posedge clk) begin
      if (rst_n) begin
 -      assert (!(line_window_open & issue_ok))
-+      assert (!(line_window_open & sol_spaced))
++      assert (!(line_window_open & (since_issue >= 7'(SOL_SPACING))))
          else $error("join window and new line number overlap");
 -      assert (!(issue & line_valid & (since_issue < 7'd64)))
 +      assert (!(issue & line_valid & (since_issue < 7'(SOL_SPACING))))
          else $error("line number issued %0d cycles after the last one", since_issue);
-+      assert (!(issue & line_valid & ~spaced & ~(|(open_request & open_sol))))
-+        else $error("line number issued to a beat without sol %0d cycles after the last one", since_issue);
++      assert (!(issue & line_valid & ~spaced & ~(|(open_request & open_fresh))))
++        else $error("line number issued early %0d cycles after the last one without a fresh sol", since_issue);
      end
    end
  
 diff -ruN a/rtl/dpc_line_writer.sv b/rtl/dpc_line_writer.sv
 --- a/rtl/dpc_line_writer.sv
 +++ b/rtl/dpc_line_writer.sv
-@@ -11,6 +11,7 @@
+@@ -11,8 +11,10 @@
    input  logic        line_valid,
    input  logic        open_ok,
    input  logic [5:0]  open_slot,
 +  input  logic        number_issued,
    output logic        open_request,
    output logic        open_sol,
++  output logic        open_fresh,
    output logic        row_done,
-@@ -77,7 +78,8 @@
+   output logic        framing_error,     // registered pulse
+   // bank write, one cycle after framing
+@@ -77,7 +79,8 @@
    logic         last_beat;
    logic         cut_short;
    logic         ended_short;
@@ -137,7 +190,7 @@ diff -ruN a/rtl/dpc_line_writer.sv b/rtl/dpc_line_writer.sv
    logic         error_now;
  
    assign attempt = beat_sol | (beat_valid & (state == LINE_ENDED));
-@@ -90,8 +92,10 @@
+@@ -90,8 +93,10 @@
    assign cut_short = beat_sol & (state == IN_LINE);
    assign ended_short = write & beat_eol & (beat_index != 5'd31);
  
@@ -150,7 +203,7 @@ diff -ruN a/rtl/dpc_line_writer.sv b/rtl/dpc_line_writer.sv
  
    always_comb begin
      state_next = state;
-@@ -120,13 +124,8 @@
+@@ -120,18 +125,14 @@
        if (opened) begin
          slot <= open_slot;
        end
@@ -165,6 +218,12 @@ diff -ruN a/rtl/dpc_line_writer.sv b/rtl/dpc_line_writer.sv
      end
    end
  
+   assign open_request = attempt;
+   assign open_sol = beat_sol;
++  assign open_fresh = beat_sol & ~cut_short;
+   assign row_done = last_beat;
+ 
+   // WRITE REGISTERS
 diff -ruN a/rtl/dpc_patch_fifo.sv b/rtl/dpc_patch_fifo.sv
 --- a/rtl/dpc_patch_fifo.sv
 +++ b/rtl/dpc_patch_fifo.sv
