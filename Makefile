@@ -26,6 +26,7 @@ include mk/slot.mk
 include mk/compact.mk
 include mk/lp.mk
 include mk/lines64.mk
+include mk/errata_bench.mk
 include mk/power.mk
 include mk/forecast.mk
 include mk/stage_power.mk

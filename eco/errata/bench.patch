@@ -1,0 +1,795 @@
+Testbench, model and bench runs for the errata: line numbers after a
+missing or late line in the leading plane, one framing error per plane and
+line number, and patches held across a core reset counted as lost by a later
+link reset. The model issues a number before the planes join, lets a sol
+that cuts no line short take it 56 cycles after the last one when that one
+went to a sol, lets a plane open the newest line again only on a sol and
+only if it opened it without one, and counts each error under the number
+that is newest at the start of its cycle. A core reset keeps committed
+patches for the lost count and the high-water mark's bounds. The random run
+adds framing faults to a tenth of its lines. The bench keeps to twelve runs,
+so the new tests run after framing and core_reset in those runs, each from
+its own power-on.
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -73,10 +73,10 @@
+       "+test=workload",
+       "+test=burst",
+       "+test=random +seed=1 +parts=2",
+-      "+test=core_reset",
++      "+test=core_reset,lost_after_core_reset",
+       "+test=link_reset",
+       "+test=ring_reset",
+-      "+test=framing",
++      "+test=framing,framing_once,line_recovery",
+       "+test=queue_full",
+       "+test=records",
+       "+test=ring",
+diff -ruN a/model/dpc_model_pkg.sv b/model/dpc_model_pkg.sv
+--- a/model/dpc_model_pkg.sv
++++ b/model/dpc_model_pkg.sv
+@@ -14,6 +14,8 @@
+   // LINE TIMING
+   localparam int JOIN_CYCLES   = 8;
+   localparam int ISSUE_CYCLES  = 64;
++  localparam int SOL_CYCLES    = ISSUE_CYCLES - JOIN_CYCLES;   // spacing of a number taken on a sol
++  localparam int NO_ERROR      = -2;      // a plane's error line before its first error, not "no line yet"
+   localparam int LINE0_QUIET   = 8;
+   localparam int LINE_WRAP     = 65536;   // the 16-bit line counter wraps here
+ 
+@@ -122,7 +124,10 @@
+     int              plane_line[PLANES];
+     int              plane_beats[PLANES];
+     int              joined[PLANES];
++    bit              joined_on_sol[PLANES];
++    bit              issued_on_sol;         // the newest number went to a sol
+     int              error_line[PLANES];
++    int              cycle_newest;          // newest number at the start of the cycle
+     int              framing[PLANES];
+     bit [PLANES-1:0] row_done[int];
+     longint          complete_cycle[int];
+@@ -146,9 +151,10 @@
+     endfunction
+ 
+     function void start_epoch();
+-      in_reset   = 1;
+-      line0_open = 0;
+-      newest     = -1;
++      in_reset      = 1;
++      line0_open    = 0;
++      newest        = -1;
++      issued_on_sol = 0;
+       sol_cycles.delete();
+       issue_cycle.delete();
+       row_done.delete();
+@@ -158,7 +164,8 @@
+         plane_line[p]  = -1;
+         plane_beats[p] = 0;
+         joined[p]      = -1;
+-        error_line[p]  = -1;
++        joined_on_sol[p] = 0;
++        error_line[p]  = NO_ERROR;
+         framing[p]     = 0;
+       end
+     endfunction
+@@ -190,10 +197,49 @@
+         in_reset      = 0;
+         release_cycle = cycle;
+       end
++      cycle_newest = newest;
++      take_number(cycle, valid, sol);
+       for (int p = 0; p < PLANES; p++)
+         if (valid[p]) take_beat(p, cycle, sol[p], eol[p], data[p]);
+     endfunction
+ 
++    // A plane tries to open a line on a sol and on any beat after its line has ended.
++    function bit attempts(int p, bit sol);
++      case (state[p])
++        PLANE_IDLE:                          return 1;
++        PLANE_WAKE, PLANE_LINE, PLANE_DROP: return sol;
++        default:                             return 0;
++      endcase
++    endfunction
++
++    // A sol that cuts no line short takes a number after SOL_CYCLES when the newest number went to a
++    // sol. Anything else waits ISSUE_CYCLES.
++    function bit may_take(int p, longint t, bit sol);
++      longint since;
++      if (newest < 0) return 0;
++      since = t - issue_cycle[newest];
++      if (since >= ISSUE_CYCLES) return 1;
++      return sol && state[p] != PLANE_LINE && since >= SOL_CYCLES && issued_on_sol;
++    endfunction
++
++    // The number is issued before the planes are taken in turn, so that every plane that tries in
++    // the cycle in which one of them takes a number joins that line.
++    function void take_number(longint t, bit valid[PLANES], bit sol[PLANES]);
++      bit take;
++      bit on_sol;
++      take   = 0;
++      on_sol = 0;
++      for (int p = 0; p < PLANES; p++)
++        if (valid[p] && attempts(p, sol[p])) begin
++          if (may_take(p, t, sol[p])) take = 1;
++          if (sol[p]) on_sol = 1;
++        end
++      if (!take) return;
++      issued_on_sol = on_sol;
++      newest++;
++      issue_cycle[newest] = t;
++    endfunction
++
+     // Line 0 needs LINE0_QUIET sol-free cycles out of reset. The internal reset ends up to PIPE_MAX
+     // cycles after the port, so each possible end is tried and a split verdict is ambiguous.
+     function int line0_decision(longint t);
+@@ -233,59 +279,58 @@
+               issue_cycle[0] = t;
+               for (int q = 0; q < PLANES; q++)
+                 if (q != p && state[q] == PLANE_IGNORE) state[q] = PLANE_WAKE;
+-              join_line(p, 0);
++              issued_on_sol  = 1;
++              join_line(p, 0, 1'b1);
+               write_beat(p, t, eol, data);
+             end
+           end
+         end
+         PLANE_WAKE: begin
+-          if (sol) open_line(p, t, eol, data);
++          if (sol) open_line(p, t, sol, eol, data);
+           else note_ambiguity($sformatf("plane %0d beat without sol after line 0 at core cycle %0d", p, t));
+         end
+-        PLANE_IDLE: open_line(p, t, eol, data);
++        PLANE_IDLE: open_line(p, t, sol, eol, data);
+         PLANE_LINE: begin
+           if (sol) begin
+-            framing_error(p, plane_line[p]);
+-            open_line(p, t, eol, data);
++            framing_error(p);
++            open_line(p, t, sol, eol, data);
+           end
+           else write_beat(p, t, eol, data);
+         end
+         PLANE_DROP: begin
+-          if (sol) open_line(p, t, eol, data);
++          if (sol) open_line(p, t, sol, eol, data);
+           else if (eol) state[p] = PLANE_IDLE;
+         end
+         default: ;
+       endcase
+     endfunction
+ 
+-    function void open_line(int p, longint t, bit eol, logic [63:0] data);
++    // A plane joins the newest line again only on a sol, and only if it opened it on a beat without sol.
++    function void open_line(int p, longint t, bit sol, bit eol, logic [63:0] data);
+       longint since;
+       since = t - issue_cycle[newest];
+-      if (joined[p] != newest && since <= JOIN_CYCLES) join_line(p, newest);
+-      else if (since >= ISSUE_CYCLES) begin
+-        newest++;
+-        issue_cycle[newest] = t;
+-        join_line(p, newest);
+-      end
++      if (since <= JOIN_CYCLES && (joined[p] != newest || (sol && !joined_on_sol[p]))) join_line(p, newest, sol);
+       else begin
+-        framing_error(p, newest);
++        framing_error(p);
+         state[p] = eol ? PLANE_IDLE : PLANE_DROP;
+         return;
+       end
+       write_beat(p, t, eol, data);
+     endfunction
+ 
+-    function void join_line(int p, int line);
+-      state[p]       = PLANE_LINE;
+-      plane_line[p]  = line;
+-      plane_beats[p] = 0;
+-      joined[p]      = line;
++    function void join_line(int p, int line, bit sol);
++      state[p]         = PLANE_LINE;
++      plane_line[p]    = line;
++      plane_beats[p]   = 0;
++      joined[p]        = line;
++      joined_on_sol[p] = sol;
+     endfunction
+ 
+-    function void framing_error(int p, int line);
+-      if (error_line[p] != line) begin
++    // An error counts under the number that was newest at the start of its cycle, once per number.
++    function void framing_error(int p);
++      if (error_line[p] != cycle_newest) begin
+         framing[p]++;
+-        error_line[p] = line;
++        error_line[p] = cycle_newest;
+       end
+     endfunction
+ 
+@@ -307,7 +352,7 @@
+         state[p] = PLANE_IDLE;
+       end
+       else if (eol) begin
+-        framing_error(p, line);
++        framing_error(p);
+         state[p] = PLANE_IDLE;
+       end
+     endfunction
+@@ -367,7 +412,8 @@
+     longint       late_cycle;
+     bit           lost_allowed;
+     bit           abandon_allowed;
+-    realtime      dispatched_by = -1.0;   // set where the bench knows the record has left the queue
++    realtime      dispatched_by = -1.0;   // set where the bench knows the record's patch is committed
++    int           lost_epoch = -1;        // epoch of the last link reset that found it unsent
+ 
+     function string describe();
+       return $sformatf("record tag %06h bottom %0d column %0d (epoch %0d, accepted at core cycle %0d)",
+@@ -405,6 +451,7 @@
+     window_t        restarts[$];
+     window_t        realigns[$];
+     realtime        core_resets[$];
++    realtime        power_ons[$];
+     slot_fact_t     facts[$];
+     mark_snapshot_t snapshots[$];
+ 
+@@ -442,28 +489,30 @@
+     endfunction
+ 
+     // Last moment a record can hold a slot. A record that was never sent leaves at the first link
+-    // realignment or core reset after its known dispatch, else at the last one after its acceptance,
+-    // since it may have waited in the queue through the earlier ones. One never dispatched holds none.
++    // realignment after its known commit, since a core reset keeps committed patches, else at the last
++    // realignment or core reset after its acceptance, since it may have waited in the queue through the
++    // earlier ones. None outlasts the next power-on. One never dispatched holds none.
+     function realtime hold_end(patch_record rec);
+       realtime first;
+       realtime last;
++      realtime limit;
+       if (rec.kind == REC_INVALID || rec.kind == REC_LATE || rec.kind == REC_INCOMPLETE || rec.kind == REC_DISCARDED)
+         return -1.0;
+       if (rec.delivered) return rec.delivered_time + READ_LAG_NS;
+       first = -1.0;
+       last  = -1.0;
++      limit = 1.0e18;
++      foreach (power_ons[i])
++        if (power_ons[i] >= rec.accept_time && power_ons[i] < limit) limit = power_ons[i];
+       foreach (realigns[i])
+-        if (realigns[i].to >= rec.accept_time) begin
++        if (realigns[i].to >= rec.accept_time && realigns[i].from <= limit) begin
+           if (realigns[i].to > last) last = realigns[i].to;
+           if (rec.dispatched_by >= 0.0 && realigns[i].to >= rec.dispatched_by
+               && (first < 0.0 || realigns[i].to < first)) first = realigns[i].to;
+         end
+       foreach (core_resets[i])
+-        if (core_resets[i] >= rec.accept_time) begin
+-          if (core_resets[i] > last) last = core_resets[i];
+-          if (rec.dispatched_by >= 0.0 && core_resets[i] >= rec.dispatched_by
+-              && (first < 0.0 || core_resets[i] < first)) first = core_resets[i];
+-        end
++        if (core_resets[i] >= rec.accept_time && core_resets[i] <= limit && core_resets[i] > last) last = core_resets[i];
++      if (rec.dispatched_by >= 0.0 && first < 0.0) return limit;
+       return (first >= 0.0) ? first : last;
+     endfunction
+ 
+@@ -696,7 +745,10 @@
+ 
+     function void mark_link_reset();
+       foreach (records[i])
+-        if (!records[i].delivered) records[i].lost_allowed = 1;
++        if (!records[i].delivered) begin
++          records[i].lost_allowed = 1;
++          records[i].lost_epoch   = lines.epoch;
++        end
+     endfunction
+ 
+     // Compare a received packet with its record. Returns the first wrong beat, or -1.
+diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
+--- a/tb/dpc_tb.sv
++++ b/tb/dpc_tb.sv
+@@ -183,6 +183,8 @@
+     int eol_at   [PLANES];
+     bit no_sol   [PLANES];
+     int last_gap [PLANES];
++    bit [63:0] sol_extra [PLANES];     // beats that also carry sol
++    bit [63:0] eol_extra [PLANES];     // beats that also carry eol
+     bit gaps;
+   } line_plan_t;
+ 
+@@ -222,6 +224,8 @@
+       plan.eol_at[p]   = LINE_BEATS - 1;
+       plan.no_sol[p]   = 1'b0;
+       plan.last_gap[p] = 0;
++      plan.sol_extra[p] = '0;
++      plan.eol_extra[p] = '0;
+     end
+     plan.gaps = 1'b0;
+     return plan;
+@@ -238,8 +242,8 @@
+       for (int b = first; b < last && b < plan.beats[p]; b++) begin
+         pixel_beat_t beat;
+         if (b == plan.beats[p] - 1) t += plan.last_gap[p];
+-        beat.sol  = (b == 0) && !plan.no_sol[p];
+-        beat.eol  = (b == plan.eol_at[p]);
++        beat.sol  = ((b == 0) && !plan.no_sol[p]) || plan.sol_extra[p][b];
++        beat.eol  = (b == plan.eol_at[p]) || plan.eol_extra[p][b];
+         beat.data = pixel_word(plan_count, p, b, seed);
+         schedule[p].at[t] = beat;
+         t++;
+@@ -275,15 +279,64 @@
+     while (core_cycle < cycle) @(posedge core_clk);
+   endtask
+ 
++  // FRAMING FAULTS
++  // One plane of one line in fault_percent of the lines of run_lines: the leading plane's line
++  // missing, a plane that starts 9 to 14 cycles after the line, an early eol followed by a retry and
++  // a second early eol, a lost sol that comes a few beats late, or two sols in mid-line. Each keeps
++  // the plane's 32nd beat inside its slot.
++  // A missing leading plane leaves the number to a later one. Its line and the next follow at the
++  // shortest spacing, so that the next line's sol comes 56 to 63 cycles after that number.
++  int fault_percent = 0;
++  bit tight_spacing = 1'b0;
++
++  function automatic line_plan_t faulty_line(line_plan_t plan, int kind);
++    int lead;
++    int plane;
++    int first;
++    lead = 0;
++    for (int p = 1; p < PLANES; p++)
++      if (plan.offset[p] < plan.offset[lead]) lead = p;
++    plane = rng_lines.below(PLANES);
++    case (kind)
++      0: begin
++        plan.beats[lead] = 0;
++        for (int p = 0; p < PLANES; p++)
++          if (p != lead) plan.offset[p] = rng_lines.range(1, JOIN_CYCLES);
++        tight_spacing = 1'b1;
++      end
++      1: plan.offset[plane] = rng_lines.range(JOIN_CYCLES + 1, JOIN_CYCLES + 6);
++      2: begin
++        first = rng_lines.range(1, 3);
++        plan.eol_extra[plane][first]     = 1'b1;
++        plan.eol_extra[plane][first + 3] = 1'b1;
++      end
++      3: begin
++        plan.no_sol[plane]                              = 1'b1;
++        plan.sol_extra[plane][rng_lines.range(1, 4)] = 1'b1;
++      end
++      default: begin
++        first = rng_lines.range(2, 8);
++        plan.sol_extra[plane][first]                           = 1'b1;
++        plan.sol_extra[plane][rng_lines.range(first + 2, 16)] = 1'b1;
++      end
++    endcase
++    return plan;
++  endfunction
++
+   // Lines of 32 beats, one plane opening each line at its base, the others up to max_skew later.
+   task automatic run_lines(int count, int spacing_low, int spacing_high, int max_skew, int gap_percent);
+     lines_running++;
+     for (int n = 0; n < count && !stop_lines; n++) begin
+       longint     base;
+       line_plan_t plan;
+-      base      = next_base(rng_lines.range(spacing_low, spacing_high));
+-      plan      = normal_line(max_skew);
+-      plan.gaps = rng_lines.chance(gap_percent);
++      int         fault;
++      fault = (fault_percent > 0 && rng_lines.chance(fault_percent)) ? rng_lines.below(5) : -1;
++      if (fault == 0) tight_spacing = 1'b1;
++      base          = next_base(tight_spacing ? spacing_low : rng_lines.range(spacing_low, spacing_high));
++      tight_spacing = 1'b0;
++      plan          = normal_line(max_skew);
++      plan.gaps     = rng_lines.chance(gap_percent);
++      if (fault >= 0) plan = faulty_line(plan, fault);
+       plan_line(base, plan);
+       wait_core_until(base);
+     end
+@@ -835,6 +888,8 @@
+     int accepted_high;
+     int sent_low;
+     int sent_high;
++    int framing_low  [PLANES];
++    int framing_high [PLANES];
+   } snapshot_bounds_t;
+ 
+   snapshot_bounds_t snapshot_bounds;
+@@ -869,9 +924,11 @@
+     epoch = model.lines.epoch;
+     snapshot_bounds.accepted_low = model.counts(epoch).accepted - 2;
+     snapshot_bounds.sent_low     = delivered_now() - 2;
++    foreach (snapshot_bounds.framing_low[p]) snapshot_bounds.framing_low[p] = model.lines.framing[p] - 1;
+     ring_wait(6);
+     snapshot_bounds.accepted_high = model.counts(epoch).accepted + model.counts(epoch).accepted_maybe;
+     snapshot_bounds.sent_high     = delivered_now();
++    foreach (snapshot_bounds.framing_high[p]) snapshot_bounds.framing_high[p] = model.lines.framing[p];
+     ring_wait(4 + hold);
+     word      = random_word();
+     word[7:0] = ring_image[7:0];
+@@ -899,6 +956,13 @@
+     if (now.sent < snapshot_bounds.sent_low || now.sent > snapshot_bounds.sent_high)
+       fail($sformatf("patches sent reads %0d, bench saw %0d to %0d around the capture", now.sent,
+                      snapshot_bounds.sent_low, snapshot_bounds.sent_high));
++
++    // An error reaches the counter a few cycles after its beat, and a plane counts at most one in that time.
++    for (int p = 0; p < PLANES; p++)
++      if (snapshot_bounds.framing_high[p] < 256
++          && (now.framing[p] < snapshot_bounds.framing_low[p] || now.framing[p] > snapshot_bounds.framing_high[p]))
++        fail($sformatf("framing errors of plane %0d read %0d, the model counted %0d to %0d around the capture", p,
++                       now.framing[p], snapshot_bounds.framing_low[p], snapshot_bounds.framing_high[p]));
+     if (compare_before) begin
+       if (now.accepted < previous.accepted || now.sent < previous.sent || now.late < previous.late
+           || now.invalid < previous.invalid || now.lost < previous.lost)
+@@ -921,6 +985,7 @@
+     int        lost_high;
+     int        delivered;
+     int        old_sent;
++    int        old_lost;
+     int        balance;
+     read_counters(counters);
+     epoch         = model.lines.epoch;
+@@ -931,9 +996,14 @@
+     late_low      = 0;
+     late_high     = 0;
+     lost_high     = 0;
++    old_lost      = 0;
+     foreach (model.records[i]) begin
+       patch_record rec;
+       rec = model.records[i];
++
++      // A core reset keeps the committed patches, and a later link reset counts them as lost.
++      if (rec.epoch < epoch && !rec.delivered && rec.lost_epoch == epoch
++          && (rec.kind == REC_PENDING || rec.kind == REC_EITHER)) old_lost++;
+       if (rec.epoch != epoch || rec.kind == REC_DISCARDED) continue;
+       if (rec.kind == REC_LATE) begin
+         late_high++;
+@@ -947,6 +1017,8 @@
+     end
+     delivered = delivered_epoch.exists(epoch) ? delivered_epoch[epoch] : 0;
+     old_sent  = old_delivered.exists(epoch) ? old_delivered[epoch] : 0;
++    if (old_lost > FIFO_SLOTS) old_lost = FIFO_SLOTS;
++    lost_high += old_lost;
+ 
+     $display("COUNTERS %s: accepted %0d sent %0d late %0d invalid %0d lost %0d framing %0d %0d %0d (bench: delivered %0d)",
+              test_name, counters.accepted, counters.sent, counters.late, counters.invalid, counters.lost,
+@@ -959,7 +1031,8 @@
+       fail($sformatf("late drops read %0d, expected %0d to %0d", counters.late, late_low, late_high));
+     if (!late_allowed && counters.late != 0) fail($sformatf("late drops read %0d where none may occur", counters.late));
+     if (counters.lost > lost_high)
+-      fail($sformatf("patches lost reads %0d, at most %0d could be lost", counters.lost, lost_high));
++      fail($sformatf("patches lost reads %0d, at most %0d could be lost (%0d of them from before the core reset)",
++                     counters.lost, lost_high, old_lost));
+     if (counters.sent < delivered || counters.sent > delivered + old_sent)
+       fail($sformatf("patches sent reads %0d, bench received %0d whole packets (%0d of them from before the core reset)",
+                      counters.sent, delivered + old_sent, old_sent));
+@@ -967,7 +1040,7 @@
+       if (counters.framing[p] != (model.lines.framing[p] & 8'hff))
+         fail($sformatf("framing errors of plane %0d read %0d, expected %0d", p, counters.framing[p], model.lines.framing[p]));
+     balance = counters.sent + counters.late + counters.invalid + counters.lost - counters.accepted;
+-    if (balance < 0 || balance > old_sent)
++    if (balance < 0 || balance > old_sent + old_lost)
+       fail($sformatf("counters do not balance at rest: sent %0d + late %0d + invalid %0d + lost %0d against accepted %0d",
+                      counters.sent, counters.late, counters.invalid, counters.lost, counters.accepted));
+   endtask
+@@ -1057,6 +1130,7 @@
+     link_rst_n = 1'b0;
+     ring_rst_n = 1'b0;
+     model.marks.core_resets.push_back($realtime);
++    model.marks.power_ons.push_back($realtime);
+     #(0.5);
+     test_mode = 1'b0;
+     #(399.5);
+@@ -1115,14 +1189,15 @@
+     rec_valid = 1'b0;
+   endtask
+ 
+-  // Releases at the first safe cycle, with a record offered in the first cycle after the reset.
+-  task automatic core_reset_release(longint release_cycle = -1);
++  // Releases at the first safe cycle, with a record offered in the first cycle after the reset unless
++  // offer is cleared.
++  task automatic core_reset_release(longint release_cycle = -1, bit offer = 1'b1);
+     @(posedge core_clk);
+     if (release_cycle < 0) begin
+       while (!release_is_safe(core_cycle + 1)) @(posedge core_clk);
+     end
+     else wait_core_until(release_cycle - 1);
+-    access_after_reset = 1'b1;
++    access_after_reset = offer;
+     pt_access          = 1'b1;
+     @(negedge core_clk);
+     core_rst_n = 1'b1;
+@@ -1289,10 +1364,12 @@
+     random_threads  = 3;
+     fork
+       begin
++        fault_percent = 10;
+         for (int chunk = 0; chunk < 8; chunk++) begin
+           run_lines(rng.range(20, 34), 64, 100, 8, 50);
+           wait_core(rng.range(0, 600));
+         end
++        fault_percent  = 0;
+         random_traffic = 1'b0;
+         random_threads--;
+       end
+@@ -2130,6 +2207,208 @@
+     check_counters_at_rest(1'b0);
+   endtask
+ 
++  // LINE NUMBERS AFTER A MISSING OR LATE LINE
++  // Test, ref and diff open line n in cycles 64n, 64n + 2 and 64n + 4. In line 6 test sends nothing,
++  // so ref takes number 6 on its sol, 66 cycles after number 5, and test takes number 7 on its sol
++  // 62 cycles later: only row 6 is lost. In the second case test starts line 6 ten cycles late and
++  // joins it in the last cycle of its window, so no row is lost. Each row has one record, offered
++  // OFFER_LINES lines after it.
++  localparam int OFFER_LINES   = 2;
++  localparam int RECOVERY_ROWS = 14;
++  localparam int MISSING_LINE  = 6;
++
++  task automatic recovery_case(bit late);
++    line_plan_t  plan;
++    longint      start;
++    logic [23:0] tags[RECOVERY_ROWS];
++    counters_t   counters;
++    int          lost;
++    string       what;
++    what = late ? "test plane 10 cycles late in line 6" : "test plane missing in line 6";
++    power_on();
++    write_config(4'h6, 1'b1);
++    start = core_cycle + 20;
++    for (int n = 0; n < RECOVERY_ROWS + OFFER_LINES + 2; n++) begin
++      plan        = normal_line(0);
++      plan.offset = '{0, 2, 4};
++      if (n == MISSING_LINE && late) plan.offset[0] = 10;
++      if (n == MISSING_LINE && !late) plan.beats[0] = 0;
++      plan_line(start + ISSUE_CYCLES * n, plan);
++    end
++    for (int row = 0; row < RECOVERY_ROWS; row++) begin
++      wait_line(row + OFFER_LINES);
++      wait_core(16);
++      tags[row] = send_record(row, rng_records.below(256));
++    end
++    wait_core_until(last_line_end + 2);
++    wait_quiet();
++
++    // exact outcome
++    lost = late ? 0 : 1;
++    foreach (tags[row]) begin
++      bit sent;
++      sent = late || row != MISSING_LINE;
++      if (!model.by_tag.exists(int'(tags[row]))) fail($sformatf("%s: the record on row %0d was not taken", what, row));
++      else if (model.by_tag[int'(tags[row])].delivered != sent)
++        fail($sformatf("%s: the record on row %0d was %s", what, row, sent ? "not sent" : "sent"));
++    end
++    read_counters(counters);
++    if (counters.accepted != RECOVERY_ROWS || counters.sent != RECOVERY_ROWS - lost || counters.invalid != lost
++        || counters.late != 0 || counters.lost != 0)
++      fail($sformatf("%s: counters accepted %0d sent %0d invalid %0d late %0d lost %0d, expected %0d %0d %0d 0 0", what,
++                     counters.accepted, counters.sent, counters.invalid, counters.late, counters.lost, RECOVERY_ROWS,
++                     RECOVERY_ROWS - lost, lost));
++    for (int p = 0; p < PLANES; p++)
++      if (counters.framing[p] != 0)
++        fail($sformatf("%s: %0d framing errors in plane %0d, expected none", what, counters.framing[p], p));
++    check_counters_at_rest(1'b0);
++  endtask
++
++  task automatic test_line_recovery();
++    recovery_case(1'b0);
++    recovery_case(1'b1);
++  endtask
++
++  // FRAMING ERRORS ONCE PER NUMBER
++  // Lines 64 cycles apart with no skew. In the faulty line diff sends only the beats listed, at these
++  // offsets from the line's start, and the next line starts 200 cycles after it. Each case is one
++  // error in diff: two sols outside the join window; an early eol, a retry inside the window and a
++  // second early eol; two sols in the line that diff opened on a sol, the first inside the window.
++  task automatic framing_case(int number);
++    int          at[$];
++    bit          sols[$];
++    bit          eols[$];
++    string       what;
++    line_plan_t  plan;
++    longint      base;
++    counters_t   earlier;
++    counters_t   later;
++    case (number)
++      0: begin
++        what = "two sols after the join window";
++        at   = '{10, 11, 20, 21};
++        sols = '{1, 0, 1, 0};
++        eols = '{0, 0, 0, 0};
++      end
++      1: begin
++        what = "early eol, retry in the window, second early eol";
++        at   = '{0, 1, 2, 3, 4, 5, 6};
++        sols = '{1, 0, 0, 0, 0, 0, 0};
++        eols = '{0, 0, 0, 1, 0, 0, 1};
++      end
++      default: begin
++        what = "sols in mid-line inside and after the window";
++        at   = '{0, 1, 2, 3, 4, 5, 6, 12, 13};
++        sols = '{1, 0, 0, 0, 0, 1, 0, 1, 0};
++        eols = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
++      end
++    endcase
++    read_counters(earlier);
++    run_lines(4, ISSUE_CYCLES, ISSUE_CYCLES, 0, 0);
++    base          = next_base(ISSUE_CYCLES);
++    plan          = normal_line(0);
++    plan.beats[2] = 0;
++    plan_line(base, plan);
++    foreach (at[i]) begin
++      pixel_beat_t beat;
++      beat.sol  = sols[i];
++      beat.eol  = eols[i];
++      beat.data = pixel_word(plan_count, 2, i, seed);
++      schedule[2].at[base + at[i]] = beat;
++    end
++    plan_line(base + 200, normal_line(0));
++    run_lines(4, ISSUE_CYCLES, ISSUE_CYCLES, 0, 0);
++    read_counters(later);
++    for (int p = 0; p < PLANES; p++) begin
++      int rise;
++      rise = (later.framing[p] - earlier.framing[p]) & 8'hff;
++      if (rise != ((p == 2) ? 1 : 0))
++        fail($sformatf("%s: framing errors of plane %0d rose by %0d, expected %0d", what, p, rise, (p == 2) ? 1 : 0));
++    end
++  endtask
++
++  task automatic test_framing_once();
++    power_on();
++    write_config(4'h1, 1'b1);
++    detect_mode = DETECT_LINE;
++    run_lines(20, ISSUE_CYCLES, ISSUE_CYCLES, 0, 0);
++    for (int number = 0; number < 3; number++) framing_case(number);
++    run_lines(OFFER_LINES + 4, ISSUE_CYCLES, ISSUE_CYCLES, 0, 0);
++    detect_mode = DETECT_OFF;
++    wait_quiet();
++    check_counters_at_rest(1'b0);
++  endtask
++
++  // PATCHES HELD ACROSS A CORE RESET
++  // With the link held, patches committed before a core reset stay in the FIFO, and a link reset after
++  // it counts them as lost, with one more dispatched between the two resets in the second case. In
++  // the third the link reset is still requesting its realignment when the core leaves its settle
++  // cycles, as at power-on, and counts none.
++  task automatic core_reset_alone();
++    longint release_cycle;
++    core_reset_assert();
++    release_cycle = core_cycle + rng.range(3, 12);
++    while (!release_is_safe(release_cycle)) release_cycle++;
++    core_reset_release(release_cycle, 1'b0);
++  endtask
++
++  task automatic test_lost_after_core_reset();
++    counters_t earlier;
++    counters_t later;
++    int        held;
++    int        expected;
++    string     what;
++    power_on();
++    write_config(4'he, 1'b1);
++    fork
++      run_lines(5000, ISSUE_CYCLES, ISSUE_CYCLES, 8, 0);
++    join_none
++    wait_new_lines(20);
++    for (int number = 0; number < 3; number++) begin
++      held = rng.range(2, 8);
++      ready_percent = 0;
++      offer_burst(held);
++      expected = held;
++      if (number < 2) begin
++        core_reset_alone();
++        wait_ready(10000.0);
++        if (number == 1) begin
++          wait_new_lines(3);
++          offer_burst(1);
++          expected++;
++        end
++        what = $sformatf("%0d patches held across a core reset", expected);
++        read_counters(earlier, 0, what, 1);
++        if (earlier.accepted != number || earlier.sent != 0 || earlier.lost != 0 || earlier.late != 0 || earlier.invalid != 0)
++          fail($sformatf("%s: counters accepted %0d sent %0d lost %0d late %0d invalid %0d before the link reset", what,
++                         earlier.accepted, earlier.sent, earlier.lost, earlier.late, earlier.invalid));
++        link_reset(rng.range(2, 20));
++      end
++      else begin
++        expected = 0;
++        what     = $sformatf("%0d patches held into a link reset overlapping a core reset", held);
++        earlier  = '{default: 0};
++        fork
++          link_reset(400);
++          begin
++            repeat (20) @(negedge link_clk);
++            core_reset_alone();
++          end
++        join
++        wait_ready(10000.0);
++      end
++      ready_percent = 100;
++      wait_new_lines(2);
++      read_counters(later, 0, $sformatf("%s, after the link reset", what), number < 2);
++      if (16'(later.lost - earlier.lost) != expected || later.sent != earlier.sent)
++        fail($sformatf("%s: patches lost went from %0d to %0d and sent from %0d to %0d, expected %0d more lost", what,
++                       earlier.lost, later.lost, earlier.sent, later.sent, expected));
++    end
++    halt_lines();
++    wait_quiet();
++    check_counters_at_rest(1'b1);
++  endtask
++
+   // MAIN
+   // A later seed also starts the pixel data and the line plans afresh, and the segment and the
+   // configuration as a power-on leaves them.
+@@ -2157,7 +2436,43 @@
+     end
+   endfunction
+ 
++  task automatic run_test(string name);
++    test_name = name;
++    case (name)
++      "workload":              test_workload();
++      "burst":                 test_burst();
++      "random":                test_random();
++      "core_reset":            test_core_reset();
++      "link_reset":            test_link_reset();
++      "ring_reset":            test_ring_reset();
++      "framing":               test_framing();
++      "queue_full":            test_queue_full();
++      "records":               test_records();
++      "ring":                  test_ring();
++      "damaged_row":           test_damaged_row();
++      "high_water":            test_high_water();
++      "line_recovery":         test_line_recovery();
++      "framing_once":          test_framing_once();
++      "lost_after_core_reset": test_lost_after_core_reset();
++      default:                 fail($sformatf("unknown test %s", name));
++    endcase
++  endtask
++
++  // A run may name several tests, separated by commas, so that the bench keeps to twelve runs. Each
++  // later test starts from its own power-on with the seed's generators started afresh, and so draws
++  // what a run of its own would, with a watchdog of its own.
++  function automatic void split_tests(string list, ref string names[$]);
++    int from;
++    from = 0;
++    for (int i = 0; i <= list.len(); i++)
++      if (i == list.len() || list[i] == ",") begin
++        names.push_back(list.substr(from, i - 1));
++        from = i + 1;
++      end
++  endfunction
++
+   initial begin
++    string names[$];
+     for (int p = 0; p < PLANES; p++) begin
+       pix_valid[p] = 1'b0;
+       pix_sol[p]   = 1'b0;
+@@ -2184,21 +2499,16 @@
+       end
+     join_none
+     $display("TEST %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+-    case (test_name)
+-      "workload":    test_workload();
+-      "burst":       test_burst();
+-      "random":      test_random();
+-      "core_reset":  test_core_reset();
+-      "link_reset":  test_link_reset();
+-      "ring_reset":  test_ring_reset();
+-      "framing":     test_framing();
+-      "queue_full":  test_queue_full();
+-      "records":     test_records();
+-      "ring":        test_ring();
+-      "damaged_row": test_damaged_row();
+-      "high_water":  test_high_water();
+-      default:       fail($sformatf("unknown test %s", test_name));
+-    endcase
++    split_tests(test_name, names);
++    foreach (names[i]) begin
++      if (i > 0) begin
++        check_fates();
++        start_seed(seed);
++        watchdog_ns = $realtime + 2.0e6;
++        $display("EVENT %0.1f ns: test %s", $realtime, names[i]);
++      end
++      run_test(names[i]);
++    end
+     check_marks();
+     check_fates();
+     $display("TEST %s done: %0d records, %0d packets (%0d row beats checked whole, %0d in part), %0d core cycles",
