@@ -255,6 +255,19 @@ except the SRAM clock slew, which ``flow/cts.tcl`` sets for both grades.
      - per group
      - per group
      - the windows above
+   * - planned clock latency at placement (core, link, ring)
+     - none
+     - 1.75, 1.07, 1.35 ns
+     - the mean register leaf of each clock on the grade's first tree with
+       the errata. With ideal clocks the lane gates' enables in the crop
+       engines lost 2.224 ns from placement to extraction, 0.67 ns of it the
+       gate's clock ahead of its registers
+   * - wire values
+     - 1.1's (``flow/rc.tcl``)
+     - the forecast from the kit's extraction rules (``flow/lp/rc.tcl``)
+     - with 1.1's values the same enables lost 1.095 ns from the tree stage
+       to extraction against the 0.85 ns band, with planned clocks at
+       placement
 
 The bands were measured on layouts with over 1.1 ns of worst setup slack.
 At 7.692 ns the SRAM reads are projected below the clock-tree band, and

@@ -19,10 +19,10 @@ GRADE_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(op
 
 # The grade's own variables for every make call that builds or checks it.
 GRADE_VARS = OUT=$(GRADE_OUT) FLOW_SDC=constraints/$(GRADE_NAME)_flow.sdc GRADE_DIR=$(GRADE_SETTINGS) \
-  GRADE_STAMP="$(GRADE_SETTINGS) $(GRADE_SDC) flow/slot" RTL_FILES="$(GRADE_RTL_FILES)" \
+  GRADE_STAMP="$(GRADE_SETTINGS) flow/lp/rc.tcl $(GRADE_SDC) flow/slot" RTL_FILES="$(GRADE_RTL_FILES)" \
   MARGINS=$(GRADE_SETTINGS)/margins.tcl
 
-.PHONY: grade-sources grade grade-sim grade-checks
+.PHONY: grade-sources grade grade-sim grade-checks grade-check
 
 # SOURCES
 $(GRADE_SRC_STAMP): FORCE | $(BUILD)
@@ -58,6 +58,10 @@ grade-checks: $(GRADE_SRC)/design.json
 	$(MAKE) -k project-checks $(GRADE_VARS) IR_DIR=$(BUILD)/signoff/$(GRADE_NAME)/ir || status=1; \
 	$(MAKE) -k scan-shift reset-check $(GRADE_VARS) SHIFT_STAGE=final RESET_STAGES=final || status=1; \
 	exit $$status
+
+# Any project check alone, e.g. make grade-check CHECK=guard-bands.
+grade-check: $(GRADE_SRC)/design.json
+	$(MAKE) $(CHECK) $(GRADE_VARS)
 
 # VIEWS OF THE GRADE
 # From the grade's own database into a folder of their own, with the grade's

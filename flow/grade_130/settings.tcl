@@ -40,3 +40,17 @@ set reset_sync_inputs {
   ring_rst_n u_ring_rst_sync.stage*
 }
 set reset_sync_delay_cell sg13g2_dlygate4sd3_1
+
+# PLANNED CLOCKS
+# Placement times the clock gates' enables as the tree will. The latencies
+# are the mean register leaf of each clock on the grade's first tree laid
+# out with the errata: without them the lane gates' enables in the crop
+# engines lost 2.224 ns from placement to extraction against the 1.80 ns
+# band, 0.67 ns of it the gate's clock arriving ahead of the registers.
+set planned_clock_latency {core_clk 1.75 link_clk 1.07 ring_clk 1.35}
+
+# WIRES
+# rc.tcl links to the revision's forecast from the kit's extraction rules
+# (flow/lp/rc.tcl). With 1.1's values the same enables lost 1.095 ns from the
+# tree stage to extraction against the 0.85 ns band, with planned clocks at
+# placement.
