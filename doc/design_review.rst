@@ -9,7 +9,9 @@ release 1.1 was reviewed in the same way, with the released interface as
 well, and gave ER-1 to ER-5. The 130 MHz grade of release 1.2 was reviewed
 with the released project and release 1.1's extracted sign-off timing, and
 gave SG-1 to SG-4. The compact derivative of release 1.3 was reviewed with the
-released project and its locked limits, and gave C-1 to C-5. Each finding is
+released project and its locked limits, and gave C-1 to C-5. The errata's
+rules and RTL patch were reviewed with the released interface, and gave E-1
+to E-4. Each finding is
 covered by a testbench run (named by its
 plusargs), an assertion in the RTL, a layout run, a sign-off check or a
 check of the project's own.
@@ -676,3 +678,77 @@ release.
      - Landed and run: the five released layouts rebuilt after the change
        give final DEFs and netlists equal to releases 1.1 to 1.4 (10 of 10
        files); the release build's comparison is in ``runs/21``.
+
+Errata
+------
+
+The errata mend three faults seen at the ports (``doc/eco.rst``). Their
+first RTL patch gave a sol the next number 56 cycles after the last one and
+let no plane join again a line it had opened. The review worked cases
+through that patch in simulation of the line buffer and the FIFO, and on
+paper for the late limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 22 16
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - E-1
+     - serious
+     - Lines 112 cycles apart, the reference plane's line 2 sol 56 cycles
+       late: it took number 3, and every later line was numbered one high
+       with no framing error. Lines 120 apart with one extra beat 64 cycles
+       after line 2's number: the extra beat took 3 and line 3 took 4 after
+       56 cycles.
+     - A sol takes a number after 56 cycles only when it cuts no line short
+       and the last number went to a sol, so the extra beat's number holds
+       line 3 to 64 cycles. A line 56 or more cycles late still takes the
+       next number, since no rule that sees only the past can tell it from
+       the next line of a plane that missed one; the specification gives
+       what it costs.
+     - ``+test=framing,framing_once,line_recovery`` (line_recovery's fault
+       cases: the line period changing to 96 cycles with the leading plane
+       missing a line, the late line at 112 and the extra beat at 120,
+       each asserting what the specification says they cost).
+     - Landed; the run passes on every chain, and ``make
+       errata-bench-before`` fails every errata test on the unmended RTL
+       (``runs/22``).
+   * - E-2
+     - minor
+     - Lines 64 apart: an extra beat that coincides with the other planes'
+       next sol opens that line, and the plane's own sol 4 cycles later
+       failed as a second attempt, so the row was lost. The same after an
+       early eol whose trailing beat falls in the next line's window, and
+       for a stray sol at beat 28 that took the next number after 56
+       cycles.
+     - A plane that opened the newest line on a beat without sol joins it
+       again on a sol inside the window, and a sol that cuts a line short
+       needs the full 64 cycles.
+     - The same run (the extra beat on the next number, the trailing beat
+       after an early eol, the stray sol at beat 28), each with its rows
+       and framing counts.
+     - Landed (``runs/22``).
+   * - E-3
+     - minor
+     - The late-limit text kept rows of one parity 128 cycles apart, which
+       numbers 56 cycles apart no longer give.
+     - At least 112 cycles, against the 6N cycles an engine needs per row.
+     - ``doc/spec.rst``, Late limit.
+     - Landed.
+   * - E-4
+     - minor
+     - The late-limit margin counted 40-cycle parity holds, but a plane may
+       write its 32nd beat up to 8 cycles after the next line's number, so
+       row 0 can be held until then; at 64-cycle numbers the margin is 34
+       cycles, not 42.
+     - The proof holds row 0 until 8 cycles after line r0+31's number:
+       at least 26 cycles with a 56-cycle number, 34 at 64.
+     - ``doc/spec.rst`` and ``doc/lines64.rst``, Late limit; the line-buffer
+       assertion that no read of a row is granted once its slot's next line
+       has a number, in every bench run.
+     - Landed.

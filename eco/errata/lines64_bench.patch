@@ -11,6 +11,12 @@ and the high-water mark's bounds. The random run adds framing faults to a
 tenth of its lines. Records in the line-number test are offered 36 lines
 after their row. The bench keeps to twelve runs, so the new tests run after
 framing and core_reset in those runs, each from its own power-on.
+The line-number test also runs six directed framing faults, each from its
+own power-on and with its lost rows and framing counts given exactly: a
+longer line period with the leading plane missing, a late sol and an extra
+beat at long periods, an extra beat beside the next line's sols, an early eol
+with a trailing beat in the next join window, and a sol 56 cycles into a
+line.
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
@@ -510,7 +516,7 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
          random_traffic = 1'b0;
          random_threads--;
        end
-@@ -2351,6 +2428,208 @@
+@@ -2351,6 +2428,367 @@
      check_counters_at_rest(1'b0);
    endtask
  
@@ -571,9 +577,168 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +    check_counters_at_rest(1'b0);
 +  endtask
 +
++  // LINE NUMBERS AFTER FRAMING FAULTS
++  // Each case starts from its own power-on, with one record per row offered OFFER_LINES lines after
++  // it. Lines are 32 consecutive beats with eol on the last unless the case changes them, and the
++  // lost rows, framing counts and line count are worked out from the line number rules by hand.
++  // Every case ends at number FAULT_LINES - 1, one line earlier where the lines are numbered one high.
++  localparam int FAULT_CASES = 6;
++  localparam int FAULT_LINES = RECOVERY_ROWS + OFFER_LINES + 2;
++
++  function automatic void put_beat(int plane, longint at, bit sol, bit eol, int index);
++    pixel_beat_t beat;
++    beat.sol  = sol;
++    beat.eol  = eol;
++    beat.data = pixel_word(plan_count, plane, index, seed);
++    schedule[plane].at[at] = beat;
++    if (at + 1 > last_line_end) last_line_end = at + 1;
++  endfunction
++
++  // One plane's line, its beats step cycles apart.
++  function automatic void put_line(int plane, longint start, int beats, int eol_at, int step);
++    plan_count++;
++    for (int b = 0; b < beats; b++) put_beat(plane, start + step * b, b == 0, b == eol_at, b);
++  endfunction
++
++  // Sol cycle of plane p's line n in each case, from the first line's, or -1 for no line.
++  function automatic longint fault_line_start(int number, int plane, int n);
++    case (number)
++      0: return (n == 6 && plane == 0) ? -1 : ISSUE_CYCLES * n + ((n >= 6) ? 32 : 0) + 2 * plane;
++      1: return 112 * n + ((plane != 1 || n < 2) ? 0 : (n == 2) ? 56 : 8);
++      2: return 120 * n;
++      3: return ISSUE_CYCLES * n + ((plane == 1) ? 4 : 0);
++      4: return ISSUE_CYCLES * n + ((plane == 1) ? 8 : 0);
++      default: return ISSUE_CYCLES * n + ((plane == 2) ? 2 : 0);
++    endcase
++  endfunction
++
++  task automatic fault_case(int number);
++    longint      start;
++    longint      base;
++    string       what;
++    logic [31:0] lost;
++    int          framing[PLANES];
++    int          lines;
++    int          beats;
++    int          step;
++    longint      extra;
++    bit          extra_sol;
++    logic [23:0] tags[RECOVERY_ROWS];
++    counters_t   counters;
++    power_on();
++    write_config(4'h7, 1'b1);
++    start       = core_cycle + 20;
++    lost        = '0;
++    lines       = FAULT_LINES;
++    step        = 1;
++    extra       = -1;
++    extra_sol   = 1'b0;
++    case (number)
++
++      // line 6 96 cycles after line 5, without test
++      // Ref takes number 6 and test's next sol, 62 cycles after it, takes number 7.
++      0: begin
++        what    = "line 6 starting 96 cycles after line 5 without test";
++        lost[6] = 1'b1;
++        framing = '{0, 0, 0};
++      end
++
++      // ref 56 cycles late in line 2, lines 112 cycles apart
++      // Ref's late sol takes number 3, and test's and diff's line 3 takes number 4 with ref joining
++      // 8 cycles later, so rows 2 and 3 each miss a plane and every later line is numbered one high.
++      1: begin
++        what        = "ref 56 cycles late in line 2 of lines 112 cycles apart";
++        lost[2]     = 1'b1;
++        lost[3]     = 1'b1;
++        framing     = '{0, 0, 0};
++        lines       = FAULT_LINES - 1;
++      end
++
++      // extra ref beat 64 cycles after number 2, lines 120 cycles apart
++      // The beat takes number 3 without sol, so the sols of line 3, 56 cycles later, all fail and
++      // count one error in each plane. Row 2 is whole and line 4 takes number 4.
++      2: begin
++        what    = "extra ref beat 64 cycles after number 2 of lines 120 cycles apart";
++        lost[3] = 1'b1;
++        framing = '{1, 1, 1};
++        extra   = 2 * 120 + ISSUE_CYCLES;
++      end
++
++      // ref's 33rd beat of line 3 beside the sols of line 4
++      // The beat opens line 4 without sol, and ref's sol 4 cycles later joins it again. That sol
++      // falls inside the line the beat opened, so it counts one error in ref.
++      3: begin
++        what    = "ref's 33rd beat of line 3 in the cycle of line 4's sols";
++        framing = '{0, 1, 0};
++        extra   = 4 * ISSUE_CYCLES;
++      end
++
++      // ref 8 cycles behind, eol on its 20th beat of line 2 and its 21st beat inside line 3's window
++      // Ref counts the early eol under number 2 and its sol inside the line that the trailing beat
++      // opened under number 3.
++      4: begin
++        what    = "ref's early eol in line 2 and a trailing beat in line 3's window";
++        lost[2] = 1'b1;
++        framing = '{0, 2, 0};
++        extra   = 3 * ISSUE_CYCLES + 4;
++      end
++
++      // a beat every second cycle, diff 2 behind, sol on ref's beat 28 of line 2
++      // The sol cuts ref's line short 56 cycles after number 2 and fails. Ref drops the rest of the
++      // line and opens line 3 on its sol.
++      default: begin
++        what      = "sol on ref's beat 28 of line 2, a beat every second cycle";
++        lost[2]   = 1'b1;
++        framing   = '{0, 1, 0};
++        step      = 2;
++        extra     = 2 * ISSUE_CYCLES + 56;
++        extra_sol = 1'b1;
++      end
++    endcase
++
++    for (int n = 0; n < lines; n++)
++      for (int p = 0; p < PLANES; p++) begin
++        base = fault_line_start(number, p, n);
++        if (base < 0) continue;
++        beats = (number == 4 && p == 1 && n == 2) ? 20 : LINE_BEATS;
++        put_line(p, start + base, beats, beats - 1, step);
++      end
++    if (extra >= 0) put_beat(1, start + extra, extra_sol, 1'b0, 0);
++
++    for (int row = 0; row < RECOVERY_ROWS; row++) begin
++      wait_line(row + OFFER_LINES);
++      wait_core(16);
++      tags[row] = send_record(row, rng_records.below(256));
++    end
++    wait_core_until(last_line_end + 2);
++    wait_quiet();
++    if (model.lines.newest != FAULT_LINES - 1)
++      fail($sformatf("%s: the model numbered the last line %0d, expected %0d", what, model.lines.newest, FAULT_LINES - 1));
++
++    // exact outcome
++    foreach (tags[row]) begin
++      bit sent;
++      sent = !lost[row];
++      if (!model.by_tag.exists(int'(tags[row]))) fail($sformatf("%s: the record on row %0d was not taken", what, row));
++      else if (model.by_tag[int'(tags[row])].delivered != sent)
++        fail($sformatf("%s: the record on row %0d was %s", what, row, sent ? "not sent" : "sent"));
++    end
++    read_counters(counters);
++    if (counters.accepted != RECOVERY_ROWS || counters.sent != RECOVERY_ROWS - $countones(lost)
++        || counters.invalid != $countones(lost) || counters.late != 0 || counters.lost != 0)
++      fail($sformatf("%s: counters accepted %0d sent %0d invalid %0d late %0d lost %0d, expected %0d %0d %0d 0 0", what,
++                     counters.accepted, counters.sent, counters.invalid, counters.late, counters.lost, RECOVERY_ROWS,
++                     RECOVERY_ROWS - $countones(lost), $countones(lost)));
++    for (int p = 0; p < PLANES; p++)
++      if (counters.framing[p] != framing[p])
++        fail($sformatf("%s: %0d framing errors in plane %0d, expected %0d", what, counters.framing[p], p, framing[p]));
++    check_counters_at_rest(1'b0);
++  endtask
++
 +  task automatic test_line_recovery();
 +    recovery_case(1'b0);
 +    recovery_case(1'b1);
++    for (int number = 0; number < FAULT_CASES; number++) fault_case(number);
 +  endtask
 +
 +  // FRAMING ERRORS ONCE PER NUMBER
@@ -719,7 +884,7 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
    // MAIN
    // A later seed also starts the pixel data and the line plans afresh, and the segment and the
    // configuration as a power-on leaves them.
-@@ -2378,7 +2657,43 @@
+@@ -2378,7 +2816,43 @@
      end
    endfunction
  
@@ -763,7 +928,7 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
      for (int p = 0; p < PLANES; p++) begin
        pix_valid[p] = 1'b0;
        pix_sol[p]   = 1'b0;
-@@ -2405,21 +2720,16 @@
+@@ -2405,21 +2879,16 @@
        end
      join_none
      $display("TEST %s seed %0d core period %0.3f ns", test_name, seed, core_period);
