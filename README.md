@@ -326,8 +326,10 @@ Known weaknesses that pass their checks:
   for more logic.
 
 The frozen RTL of releases 1.0 and 1.1 is `rtl/`, which the lock compares;
-the change of 1.1 is the patch in `eco/high_water/`, and the low-power
-revision's clock gates are the patch in `eco/low_power/`.
+the change of 1.1 is the patch in `eco/high_water/`, the low-power
+revision's clock gates are the patch in `eco/low_power/`, the 64-line
+derivative's the patches in `eco/lines64/`, and the errata the patches in
+`eco/errata/`.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), chip integration is covered in
@@ -353,22 +355,24 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test, with its independent steps side by side after the kit set-up and the patched sources, each logged in `build/ci/`: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench checks of the ECO configuration, the 130 MHz grade and the low-power revision, the compact derivative's lock and design checks, the floorplan, view, slot, grade-source, release-comparison, timing-summary, power-plan, RC-forecast and stage-power scripts on their failing cases, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check, the derivative through global placement with its floorplan check and its pin order against release 1.1's slot, the revision through global placement with its floorplan check and the equivalence of its placed netlist with its patched RTL, and the 64-line derivative's lock, design, bench, coverage and mutant checks and its flow through global placement with its floorplan check, pin order and equivalence |
+| `bash .ci/run` | the CI test, with its independent steps side by side after the kit set-up and the patched sources, each logged in `build/ci/`: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench checks of the released 1.1, the 130 MHz grade and the low-power revision, the compact derivative's lock and design checks, the errata's tests on the unmended sources (which must fail), the floorplan, view, slot, grade-source, release-comparison, timing-summary, power-plan, RC-forecast and stage-power scripts on their failing cases, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check, the released 1.1 through global placement with the equivalence of its placed netlist with its sources, the derivative through global placement with its floorplan check and its pin order against release 1.1's slot, the revision through global placement with its floorplan check and the equivalence of its placed netlist with its patched RTL, and the 64-line derivative's lock, design, bench, coverage and mutant checks and its flow through global placement with its floorplan check, pin order and equivalence |
 | `make final` | synthesis, floorplan, grid, placement, clock tree, routing and the GDS (`build/dpc/final.*`) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for three corners, netlist, SPEF for three RC corners and SDC per mode and corner |
 | `make views-check` | each view against the layout or the flat block's timing; `make views-bad-inputs` runs their failing cases |
-| `make signoff` | everything above and below that builds, the whole sign-off of the six configurations (1.1-base, the released ECO'd layout, the 130 MHz grade, the compact derivative, the low-power revision and the 64-line derivative, three sign-offs at a time after the layouts), the project's own checks on each layout, the views' checks of each, the slot check and the comparison of the released layouts with their releases |
+| `make signoff` | everything above and below that builds, the whole sign-off of the six configurations (1.1-base, the released 1.1, the 130 MHz grade, the compact derivative, the low-power revision and the 64-line derivative, three sign-offs at a time after the layouts), the project's own checks on each layout, the views' checks of each, the slot check and the comparison of 1.1-base with release 1.1 |
 | `make project-checks` | scan shift, four-state reset, SRAM clock offsets, grid current density, RC fit and stage guard bands |
 | `make check-bad-inputs` | each project check against the failing cases in `tests/cases/` (the lockup and Metal5 cases need a signed-off build) |
-| `make eco` | the ECO of `eco/high_water` on the routed base into `build/dpc_eco`, and the synthesis of the changed RTL; `make eco-sources` applies the patches to a copy, `make eco-checks` runs the project's checks on the ECO'd layout |
+| `make eco-sources`, `make eco`, `make eco-stage STAGE=...`, `make eco-equiv` | the released 1.1's sources (the frozen RTL and bench with the patches of `eco/high_water` and `eco/errata`) in `build/eco/high_water/src`, and its layout from synthesis to GDS in `build/dpc_eco` in release 1.1's slot (or one stage, or equivalence of a stage with the sources); the metal-only ECO of releases 1.1 to 1.5 runs with `make eco` at commit `a3c4c99` ([doc/eco.rst](doc/eco.rst)) |
+| `make eco-checks`, `make eco-check CHECK=...` | the project's checks on the released 1.1's layout, or any one check |
+| `make errata-bench-before`, `make errata-bench-before-lines64` | the errata's three tests on the sources without the errata's RTL patch, on release 1.1's chain and the 64-line derivative's; each target fails unless every test fails |
 | `make drc-extra-rules` | the kit's DRC with its extra rules on the released layout |
 | `make lockup-paths`, `make m5-over-macros` | lockup-latch paths in mode `shift`, and the Metal5-over-SRAM bound, on sign-off's extraction |
 | `make sim TEST=workload` | one testbench run in the simulator |
 | `make grade-sources`, `make grade` | the 130 MHz grade's sources (release 1.1's RTL and bench with the mark's patches, core clock at 7.692 ns) in `build/grade_130/src`, and its layout from synthesis to GDS in `build/dpc_130` |
-| `make grade-checks`, `make grade-views`, `make grade-views-check` | the project's checks on the grade's layout with its windows and bands; its views in `build/views_130` and their checks |
+| `make grade-checks`, `make grade-check CHECK=...`, `make grade-views`, `make grade-views-check` | the project's checks on the grade's layout with its windows and bands, or any one of them; its views in `build/views_130` and their checks |
 | `make grade-sim TEST=workload` | one bench run of the grade's sources at 7.692 ns |
 | `make slot-check`, `make slot-cases` | the four layouts of the 115 MHz slot (with the low-power revision) against its reference `flow/slot/dpc_slot.txt`, the derivative against its own (`signoff/dpc_compact_slot.txt`) and its pin order against 1.1's, and the checks' failing cases |
-| `make release-compare` | the final DEFs and netlists of 1.1-base, the released 1.1, the grade, the derivative and the revision, and sign-off's effective constraints of their configurations, against their releases' (`runs/release_1_1.sha256` to `runs/release_1_4.sha256`) |
+| `make release-compare`, `make release-compare-base` | the final DEFs and netlists of the six layouts and sign-off's effective constraints of their configurations against their releases' (`runs/release_1_1.sha256` to `runs/release_1_5.sha256`), for a release checkout; and 1.1-base's eight files alone against release 1.1, which `make signoff` runs, since the errata change the other layouts |
 | `make grade-drc-extra-rules`, `make grade-picture` | the kit's extra DRC rules on the grade's layout, and its committed picture |
 | `make compact`, `make compact-stage STAGE=...` | the compact derivative from synthesis to GDS in `build/dpc_compact`, or one stage of it, with `flow/compact/` read after the flow's settings |
 | `make compact-checks`, `make compact-floorplan-check`, `make compact-check CHECK=...` | the project's checks on the derivative, its floorplan check, or any one check |
