@@ -40,6 +40,10 @@ set reset_sync_inputs {
   ring_rst_n u_ring_rst_sync.stage*
 }
 set reset_sync_delay_cell sg13g2_dlygate4sd3_1
+# Laid out again with the errata, the grade's later repairs took the cell off
+# core_rst_n (removal -0.024 ns in shift at the fast corner), so the cells
+# are kept from them, as in the other layouts.
+set reset_sync_keep 1
 
 # PLANNED CLOCKS
 # Placement times the clock gates' enables as the tree will. The latencies
