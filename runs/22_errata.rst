@@ -251,6 +251,14 @@ grade's settings, unlike the other layouts', did not keep it
 (``reset_sync_keep``). ``e61def9`` keeps it, and the grade's sign-off was
 run again on that commit in the same build.
 
+::
+
+   SIGNOFF PASS dpc_lp: 31 passed; not applicable: rebuilt, levels, record
+
+The 64-line derivative's sign-off and the grade's second one were still
+running when this was written; the README's table says which rows are
+recorded.
+
 LATER_RESULTS
 
 1.1-base's rows in ``runs/signoff.csv`` came out unchanged.

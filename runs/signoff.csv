@@ -31,34 +31,34 @@ dpc_130,timed_endpoints,38643
 dpc_130,wire_length_um,3.35821e+06
 dpc_compact,bench_burst_late_drops,0
 dpc_compact,bench_patches_per_kline,1135
-dpc_compact,cell_area_um2,875143
+dpc_compact,cell_area_um2,873928
 dpc_compact,core_area_um2,3.25526e+06
 dpc_compact,die_area_um2,3.33494e+06
 dpc_compact,excepted_endpoints,280
 dpc_compact,exceptions,18
-dpc_compact,hold_slack_ns,0.090366
+dpc_compact,hold_slack_ns,0.091127
 dpc_compact,max_delays_ns,68.695
 dpc_compact,period_ns,8.695
-dpc_compact,power_mw,79.8218
-dpc_compact,setup_slack_ns,1.57108
-dpc_compact,synth_cells,28751
-dpc_compact,timed_endpoints,38649
-dpc_compact,wire_length_um,3.60695e+06
+dpc_compact,power_mw,79.7237
+dpc_compact,setup_slack_ns,1.59824
+dpc_compact,synth_cells,28811
+dpc_compact,timed_endpoints,38675
+dpc_compact,wire_length_um,3.51136e+06
 dpc_eco,bench_burst_late_drops,0
 dpc_eco,bench_patches_per_kline,1135
-dpc_eco,cell_area_um2,865667
+dpc_eco,cell_area_um2,868882
 dpc_eco,core_area_um2,4.08414e+06
 dpc_eco,die_area_um2,4.17335e+06
 dpc_eco,excepted_endpoints,280
 dpc_eco,exceptions,18
-dpc_eco,hold_slack_ns,0.018267
+dpc_eco,hold_slack_ns,0.104356
 dpc_eco,max_delays_ns,68.695
 dpc_eco,period_ns,8.695
-dpc_eco,power_mw,79.0433
-dpc_eco,setup_slack_ns,1.59893
-dpc_eco,synth_cells,28754
-dpc_eco,timed_endpoints,38623
-dpc_eco,wire_length_um,3.38824e+06
+dpc_eco,power_mw,79.2547
+dpc_eco,setup_slack_ns,1.57155
+dpc_eco,synth_cells,28771
+dpc_eco,timed_endpoints,38661
+dpc_eco,wire_length_um,3.41328e+06
 dpc_lines64,bench_burst_late_drops,0
 dpc_lines64,bench_late_limit_lines,47
 dpc_lines64,bench_patches_per_kline,1138
@@ -78,16 +78,16 @@ dpc_lines64,timed_endpoints,39005
 dpc_lines64,wire_length_um,3.73367e+06
 dpc_lp,bench_burst_late_drops,0
 dpc_lp,bench_patches_per_kline,1135
-dpc_lp,cell_area_um2,858643
+dpc_lp,cell_area_um2,857204
 dpc_lp,core_area_um2,4.08414e+06
 dpc_lp,die_area_um2,4.17335e+06
 dpc_lp,excepted_endpoints,280
 dpc_lp,exceptions,18
-dpc_lp,hold_slack_ns,0.039784
+dpc_lp,hold_slack_ns,0.075777
 dpc_lp,max_delays_ns,68.695
 dpc_lp,period_ns,8.695
-dpc_lp,power_mw,72.818
-dpc_lp,setup_slack_ns,1.63335
-dpc_lp,synth_cells,28067
-dpc_lp,timed_endpoints,38715
-dpc_lp,wire_length_um,3.44241e+06
+dpc_lp,power_mw,72.9129
+dpc_lp,setup_slack_ns,1.62807
+dpc_lp,synth_cells,28135
+dpc_lp,timed_endpoints,38737
+dpc_lp,wire_length_um,3.40914e+06
