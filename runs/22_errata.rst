@@ -255,9 +255,10 @@ run again on that commit in the same build.
 
    SIGNOFF PASS dpc_lp: 31 passed; not applicable: rebuilt, levels, record
 
-The 64-line derivative's sign-off and the grade's second one were still
-running when this was written; the README's table says which rows are
-recorded.
+   SIGNOFF PASS dpc_lines64: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The grade's second sign-off was still running when this was written; the
+README's table says which rows are recorded.
 
 LATER_RESULTS
 

@@ -63,19 +63,19 @@ dpc_lines64,bench_burst_late_drops,0
 dpc_lines64,bench_late_limit_lines,47
 dpc_lines64,bench_patches_per_kline,1138
 dpc_lines64,bench_record_delay_lines,36
-dpc_lines64,cell_area_um2,868838
+dpc_lines64,cell_area_um2,864335
 dpc_lines64,core_area_um2,5.39203e+06
 dpc_lines64,die_area_um2,5.49433e+06
-dpc_lines64,excepted_endpoints,300
+dpc_lines64,excepted_endpoints,296
 dpc_lines64,exceptions,18
-dpc_lines64,hold_slack_ns,0.088408
+dpc_lines64,hold_slack_ns,0.069317
 dpc_lines64,max_delays_ns,68.695
 dpc_lines64,period_ns,8.695
-dpc_lines64,power_mw,74.4429
-dpc_lines64,setup_slack_ns,0.741391
-dpc_lines64,synth_cells,28274
-dpc_lines64,timed_endpoints,39005
-dpc_lines64,wire_length_um,3.73367e+06
+dpc_lines64,power_mw,74.5968
+dpc_lines64,setup_slack_ns,0.737254
+dpc_lines64,synth_cells,28240
+dpc_lines64,timed_endpoints,39023
+dpc_lines64,wire_length_um,3.67839e+06
 dpc_lp,bench_burst_late_drops,0
 dpc_lp,bench_patches_per_kline,1135
 dpc_lp,cell_area_um2,857204
