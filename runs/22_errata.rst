@@ -260,6 +260,24 @@ run again on that commit in the same build.
 The grade's second sign-off was still running when this was written; the
 README's table says which rows are recorded.
 
+The project, slot and view checks of the same run:
+
+- Scan shift on the placed and final netlists, the four-state reset, the
+  SRAM clock offsets and the grid's current density pass on every layout.
+- The RC check's capacitance part fails on every layout, as listed: 47.4%
+  (1.1-base), 49.3% (released 1.1), 51.3% (grade, first layout), 48.9%
+  (compact), 51.0% (revision), 48.7% (64-line), against 90%.
+- The guard bands fail where listed: 1.1-base, the revision and the 64-line
+  derivative at placement.
+- ``make slot-check`` passes on all six layouts, and ``make
+  release-compare-base`` finds 8 of 8 of 1.1-base's files equal to release
+  1.1.
+- 64 of 65 view checks pass; the revision's slow Liberty view misses the
+  flat block's ``ring_shift`` setup by 10.2 ps against a limit of 10 ps
+  (listed as ``views_lp_timing_model``).
+
+The make run took 192 min 42 s.
+
 LATER_RESULTS
 
 1.1-base's rows in ``runs/signoff.csv`` came out unchanged.

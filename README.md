@@ -291,6 +291,10 @@ Open:
   at five reset recovery endpoints behind test_mode, both through
   test-control trees that repairs build after placement and hold repair
   pads. No attempt to close them has been made, and no band is widened.
+- The revision's slow-corner Liberty view times `ring_shift` 10.2 ps away
+  from the flat block against the view check's 10 ps (`make
+  lp-views-check`, 2 items); the other 64 view checks pass. Not
+  investigated yet.
 - 1.1-base keeps the frozen RTL and so the three faults; it is the locked
   level's sign-off and the slot's reference, not a shipped layout.
 
