@@ -278,7 +278,7 @@ The project, slot and view checks of the same run:
 
 The make run took 192 min 42 s.
 
-LATER_RESULTS
+Run again on e61def9: SIGNOFF PASS dpc_130: 31 passed; its capacitance fit 51.2% of 7,991.
 
 1.1-base's rows in ``runs/signoff.csv`` came out unchanged.
 

@@ -16,19 +16,19 @@ dpc,timed_endpoints,38599
 dpc,wire_length_um,3.37602e+06
 dpc_130,bench_burst_late_drops,0
 dpc_130,bench_patches_per_kline,1005
-dpc_130,cell_area_um2,866438
+dpc_130,cell_area_um2,865545
 dpc_130,core_area_um2,4.08414e+06
 dpc_130,die_area_um2,4.17335e+06
 dpc_130,excepted_endpoints,280
 dpc_130,exceptions,18
-dpc_130,hold_slack_ns,0.083218
+dpc_130,hold_slack_ns,0.044023
 dpc_130,max_delays_ns,67.692
 dpc_130,period_ns,7.692
-dpc_130,power_mw,79.4308
-dpc_130,setup_slack_ns,0.719496
-dpc_130,synth_cells,29300
-dpc_130,timed_endpoints,38643
-dpc_130,wire_length_um,3.35821e+06
+dpc_130,power_mw,79.0012
+dpc_130,setup_slack_ns,0.786064
+dpc_130,synth_cells,29409
+dpc_130,timed_endpoints,38665
+dpc_130,wire_length_um,3.31731e+06
 dpc_compact,bench_burst_late_drops,0
 dpc_compact,bench_patches_per_kline,1135
 dpc_compact,cell_area_um2,873928

@@ -134,7 +134,7 @@ delay cells (below). Figures are sign-off's, with extracted parasitics.
 | configuration | sign-off | setup (ns) | hold, func / shift incl. removal (ns) | power (mW), SRAMs | IR drop | synthesized cells | patches per 1,000 lines | guard-band losses place / tree / groute (ns) |
 |---|---|---|---|---|---|---|---|---|
 | released 1.1 (`signoff/dpc_eco.toml`) | SIGNOFF PASS, 31 passed | +1.572 | +0.104 / +0.104 | 79.25, 42.65 | 0.069% | 28,771 | 1,135 | 1.524 / 0.467 / 0.246 (pass) |
-| 130 MHz grade (`signoff/dpc_130.toml`) | running | | | | | | | 0.817 / 0.459 / 0.287 (pass) |
+| 130 MHz grade (`signoff/dpc_130.toml`) | SIGNOFF PASS, 31 passed | +0.786 | +0.044 / +0.044 | 79.00, 40.50 | 0.085% | 29,409 | 1,005 | 0.817 / 0.459 / 0.287 (pass) |
 | compact derivative (`signoff/dpc_compact.toml`) | SIGNOFF PASS, 31 passed | +1.598 | +0.091 / +0.091 | 79.72, 42.65 | 0.075% | 28,811 | 1,135 | 1.893 / 0.596 / 0.349 (pass, own bands) |
 | low-power revision (`signoff/dpc_lp.toml`) | SIGNOFF PASS, 31 passed | +1.628 | +0.076 / +0.076 | 72.91, 42.66 | 0.112% | 28,135 | 1,135 | **2.199** / 0.596 / 0.326 (placement open) |
 | 64-line derivative (`signoff/dpc_lines64.toml`) | SIGNOFF PASS, 30 passed | +0.737 | +0.069 / +0.069 | 74.60, 43.80 | 0.295% | 28,240 | 1,138 | **2.294** / 0.682 / 0.514 (placement open) |
