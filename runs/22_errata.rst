@@ -286,6 +286,6 @@ CI
 --
 
 ``bash .ci/run`` on a clean clone of ``be82f44`` with an empty home folder:
-33 passed, 0 failed, in 1,871 s, beside two extra-rule DRC runs and a bench
+33 passed, 0 failed, in 1,871 s, beside two extra-rule DRC runs and other
 bench runs. The derivative's function lane (coverage and mutants on the
 longer bench) took 1,870 s of it, over the 20-minute aim.
