@@ -302,7 +302,7 @@ that has fallen behind the newest line counts its failed attempts, and an
 error in its own line, under the newest number. Beats past the
 32nd of a line are dropped, because the attempt to open a new line with them
 fails. A line cut short by a sol or an early eol leaves its row incomplete in
-that plane.
+that plane, unless the plane joins that line again (Line numbers).
 
 Row completion
 ~~~~~~~~~~~~~~
