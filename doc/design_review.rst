@@ -11,7 +11,7 @@ with the released project and release 1.1's extracted sign-off timing, and
 gave SG-1 to SG-4. The compact derivative of release 1.3 was reviewed with the
 released project and its locked limits, and gave C-1 to C-5. The errata's
 rules and RTL patch were reviewed with the released interface, and gave E-1
-to E-4. Each finding is
+to E-4. E-5 was found at the ports on the mended sources afterwards. Each finding is
 covered by a testbench run (named by its
 plusargs), an assertion in the RTL, a layout run, a sign-off check or a
 check of the project's own.
@@ -705,12 +705,10 @@ paper for the late limit.
        with no framing error. Lines 120 apart with one extra beat 64 cycles
        after line 2's number: the extra beat took 3 and line 3 took 4 after
        56 cycles.
-     - A sol takes a number after 56 cycles only when it cuts no line short
-       and the last number went to a sol, so the extra beat's number holds
-       line 3 to 64 cycles. A line 56 or more cycles late still takes the
-       next number, since no rule that sees only the past can tell it from
-       the next line of a plane that missed one; the specification gives
-       what it costs.
+     - An extra beat takes no number alone (E-5). A line 56 or more cycles
+       late still takes the next number, since no rule that sees only the
+       past can tell it from the next line of a plane that missed one; the
+       specification gives what it costs.
      - ``+test=framing,framing_once,line_recovery`` (line_recovery's fault
        cases: the line period changing to 96 cycles with the leading plane
        missing a line, the late line at 112 and the extra beat at 120,
@@ -728,7 +726,7 @@ paper for the late limit.
        cycles.
      - A plane that opened the newest line on a beat without sol joins it
        again on a sol inside the window, and a sol that cuts a line short
-       needs the full 64 cycles.
+       takes no number alone (E-5).
      - The same run (the extra beat on the next number, the trailing beat
        after an early eol, the stray sol at beat 28), each with its rows
        and framing counts.
@@ -752,3 +750,23 @@ paper for the late limit.
        assertion that no read of a row is granted once its slot's next line
        has a number, in every bench run.
      - Landed.
+   * - E-5
+     - serious
+     - Lines 200 cycles apart, beats every third cycle: the difference
+       plane's eol on beat 22 with the rest of the line sent, a sol on its
+       beat 23, or one extra beat after its eol took the next number 69 or
+       95 cycles after line 3's, and every later line was numbered one high.
+       The spacing of numbers held a faulty beat off only in lines no longer
+       than 64 cycles.
+     - A number is issued only at a line start, 56 or more cycles after the
+       last: on a sol that cuts no line short, or on the attempts of two
+       planes within 8 cycles. One plane's other attempt fails at any line
+       period. A leading plane with a lost sol, or whose sol cuts its last
+       line short, loses that line's row; a sol on a beat after the plane's
+       line has ended counts as a line start, like a late line's. The
+       specification gives both costs.
+     - The same run: the three faults at 200 cycles, a line without sol in
+       every plane and a line cut short in every plane, each with its rows,
+       framing counts and line count; the RTL assertion that no number goes
+       to one plane's attempt without a fresh sol, in every bench run.
+     - Landed (``runs/23``).

@@ -34,12 +34,15 @@ Errata
 
 The errata mend three faults of the frozen RTL that show at the ports:
 
-- A plane that leads the plane which took the last line number, and misses
-  a line or comes late to one, never opened a later line, because its sol
-  came less than 64 cycles after the number and outside the join window. A
-  sol now takes the next number 56 cycles after the last one
-  (``dpc_line_numbers``), and a plane may no longer join again the line it
-  has opened.
+- Line numbers. A plane that leads the plane which took the last number,
+  and misses a line or comes late to one, never opened a later line, because
+  its sol came less than 64 cycles after the number and outside the join
+  window. And in a line longer than 64 cycles an extra beat, the beat after
+  an early eol or a sol in mid-line took the next number and moved every
+  later one. A number is now issued only at a line start, 56 or more cycles
+  after the last one: on a sol that cuts no line short, or on the attempts
+  of two planes within 8 cycles (``dpc_line_numbers``). A plane may no
+  longer join again the line it has opened.
 - A plane counted a framing error on every failed sol, however many it had
   counted for that line number. Each writer now counts at most one error for
   each line number, under the number newest at the start of the error's

@@ -241,14 +241,21 @@ The three planes share one line counter. A plane tries to open a line:
 A plane that tries to open a line in cycle t succeeds in one of three ways.
 It joins the newest line when that line's number was issued in one of cycles
 t-8 to t, unless the plane has opened that line already. It takes the next
-number when the last number was issued in cycle t-64 or earlier. A sol that
-cuts no line short takes it from cycle t-56 on, when the last number went to
-a sol. It takes
-number 0 when no line has opened since the core reset and the rules for
-line 0 below are met. Planes that try in the cycle in which a number is
-issued all open that line. Otherwise the attempt fails, and the plane drops
-its beats until its next sol, or until its next eol after which the
-following beat tries again.
+number when the last number was issued in cycle t-56 or earlier and the
+attempt is a line start: a sol that cuts no line short, or any other attempt
+when a second plane tries in cycle t, or tried in one of cycles t-8 to t-1
+and failed, 56 or more cycles after the last number too. It takes number 0
+when no line has opened since the core reset and the rules for line 0 below
+are met. Planes that try in the cycle in which a number is issued all open
+that line. Otherwise the attempt fails, and the plane drops its beats until
+its next sol, or until its next eol after which the following beat tries
+again.
+
+An attempt other than a sol that cuts no line short is a beat without sol or
+a sol in the middle of the plane's line. At a line start every plane tries
+within 8 cycles, so such attempts from two planes open the line, while one
+plane's alone is an extra beat, the beat after an early eol or a sol in
+mid-line, and fails at any line period.
 
 With lines at least 64 cycles apart in every plane and the sols of one line
 within 8 cycles, every plane's next sol comes at least 56 cycles after the

@@ -121,12 +121,14 @@ r+32.
 
 The three planes share one line counter. The first plane to open a line
 takes the next number and the others join it when they open within 8 cycles.
-A new number is issued only 64 or more cycles after the previous one, which
-is the shortest line period, so an extra beat or an early eol cannot open a
-line and shift every later number. A plane that leads the plane which took
-the last number, and missed that line or came late to it, sends its next sol
-up to 8 cycles before then, so a sol that cuts no line short takes a number
-after 56 cycles when the last number went to a sol. After a core reset, line 0 opens only at
+A number is issued only at a line start, 56 or more cycles after the
+previous one: on a sol that cuts no line short, or on any other attempt when
+a second plane tries within 8 cycles, as every plane does at a line start.
+One plane's extra beat, early eol or sol in mid-line therefore fails at any
+line period and cannot shift the later numbers. Lines are at least 64 cycles
+apart and the sols of one line lie within 8 cycles, so every plane's next
+sol comes 56 or more cycles after the newest number, and a plane that missed
+a line or came late to it opens the next on time. After a core reset, line 0 opens only at
 the first sol that follows 8 quiet cycles, and ``rec_line0`` marks it for the
 detector, which numbers its rows from there. The framing rules are given
 exactly in ``doc/interface.rst``.
@@ -982,23 +984,29 @@ Framing errors
 ~~~~~~~~~~~~~~
 
 The framing rules in ``doc/interface.rst`` are built so that a framing fault
-costs its row and leaves the line numbers alone. A plane with a lost sol
-opens its next line on its first beat, a plane with too many beats or an
-early eol is held off by the 64-cycle spacing of numbers, and a plane out of
-step drops its beats until its next sol or eol. A plane that missed a line
-opens the next one on its sol, because a sol needs only 56 cycles after the
-newest number whichever plane took it. A row that one plane did not finish
-is never complete, so the records on it are dropped as invalid once its
-status is final, and only those. Two faults can cost more:
+in one plane costs at most its row and leaves the line numbers alone, at any
+line period. A plane with too many beats, an early eol or a sol in mid-line
+tries to open a line alone and fails, and drops its beats until its next sol
+or eol. A plane with a lost sol opens its line on its first beat when another
+plane has opened it or tries beside it. A plane out of step drops its beats
+until its next sol or eol. A plane that missed a line opens the next one on
+its sol, because a sol needs only 56 cycles after the newest number
+whichever plane took it. A row that one plane did not finish is never
+complete, so the records on it are dropped as invalid once its status is
+final, and only those. These cost more:
 
-- A plane's sol that comes 56 or more cycles after its line's number takes
-  the next number. If the next line's sols come 56 or more cycles after
-  that late sol, they take the number after, and every later line is
-  numbered one high from then on. Otherwise the late line's row and the
-  next are lost.
-- An extra beat 64 or more cycles after its line's number takes the next
-  number. If the next line's sols come 64 or more cycles after the extra
-  beat, every later line is numbered one high from then on.
+- A plane that leads the others into a line tries alone when its first beat
+  has no sol or its sol cuts its last line short, so the attempt fails and
+  the line takes its number from the next plane. The plane loses the new
+  line's row, and with the cut the row of the line cut short too.
+- A sol that cuts no line short and comes 56 or more cycles after the
+  newest number takes the next number, since at the pins it is a line's
+  first sol. A plane's sol that comes 56 or more cycles after its line's
+  number, and a sol on a beat after the plane's line has ended, do so. If
+  the next line's sols come 56 or more cycles after that sol, they take the
+  number after, and every later line is numbered one high from then on.
+  Otherwise the next line's row is lost, and with the late sol the late
+  line's row too.
 
 A line numbered one high no longer matches the detector's rows, so its
 records are read against the wrong lines until the next core reset.
@@ -1227,8 +1235,11 @@ locked limits.
        early eol with a second attempt and a second early eol, two sols in
        mid-line), each counted once; lines 64 cycles apart with the test
        plane 2 and 4 cycles ahead of the others, missing its line 6, and
-       then 10 cycles late to it, with one record on each row and the
-       records sent checked exactly
+       then 10 cycles late to it, and eleven framing faults (among them an
+       early eol, a sol in mid-line and an extra beat in lines 200 cycles
+       apart, a line without sol and a line cut short in every plane), each
+       from its own power-on with one record on each row, and the records
+       sent, framing counts and line count checked exactly
    * - ``+test=queue_full``
      - queue held full with ``rec_valid`` high every cycle
    * - ``+test=records``

@@ -1,21 +1,25 @@
 Testbench, model and bench runs for the errata: line numbers after a
-missing or late line in the leading plane, one framing error per plane and
-line number, and patches held across a core reset counted as lost by a later
-link reset. The model issues a number before the planes join, lets a sol
-that cuts no line short take it 56 cycles after the last one when that one
-went to a sol, lets a plane open the newest line again only on a sol and
-only if it opened it without one, and counts each error under the number
-that is newest at the start of its cycle. A core reset keeps committed
-patches for the lost count and the high-water mark's bounds. The random run
-adds framing faults to a tenth of its lines. The bench keeps to twelve runs,
-so the new tests run after framing and core_reset in those runs, each from
-its own power-on.
-The line-number test also runs six directed framing faults, each from its
-own power-on and with its lost rows and framing counts given exactly: a
-longer line period with the leading plane missing, a late sol and an extra
-beat at long periods, an extra beat beside the next line's sols, an early eol
-with a trailing beat in the next join window, and a sol 56 cycles into a
-line.
+missing or late line in the leading plane and after framing faults in lines
+of any period, one framing error per plane and line number, and patches held
+across a core reset counted as lost by a later link reset. The model issues
+a number before the planes join, only at a line start 56 or more cycles
+after the last one: on a sol that cuts no line short, or on any other
+attempt when a second plane tries in the same cycle or tried in vain in one
+of the 8 cycles before. It lets a plane open the newest line again only on a
+sol and only if it opened it without one, and counts each error under the
+number that is newest at the start of its cycle. A core reset keeps
+committed patches for the lost count and the high-water mark's bounds. The
+random run adds framing faults to a tenth of its lines. The bench keeps to
+twelve runs, so the new tests run after framing and core_reset in those
+runs, each from its own power-on.
+The line-number test also runs eleven directed framing faults, each from its
+own power-on and with its lost rows, framing counts and line count given
+exactly: a longer line period with the leading plane missing, a late sol and
+an extra beat at long periods, an extra beat beside the next line's sols, an
+early eol with a trailing beat in the next join window, a sol 56 cycles into
+a line, an early eol, a sol in mid-line and an extra beat in lines 200
+cycles apart, a line without sol in every plane, and a line cut short in
+every plane.
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
@@ -39,7 +43,7 @@ diff -ruN a/model/dpc_model_pkg.sv b/model/dpc_model_pkg.sv
    // LINE TIMING
    localparam int JOIN_CYCLES   = 8;
    localparam int ISSUE_CYCLES  = 64;
-+  localparam int SOL_CYCLES    = ISSUE_CYCLES - JOIN_CYCLES;   // spacing of a number taken on a sol
++  localparam int SOL_CYCLES    = ISSUE_CYCLES - JOIN_CYCLES;   // spacing of line numbers
 +  localparam int NO_ERROR      = -2;      // a plane's error line before its first error, not "no line yet"
    localparam int LINE0_QUIET   = 8;
    localparam int LINE_WRAP     = 65536;   // the 16-bit line counter wraps here
@@ -49,13 +53,13 @@ diff -ruN a/model/dpc_model_pkg.sv b/model/dpc_model_pkg.sv
      int              plane_beats[PLANES];
      int              joined[PLANES];
 +    bit              joined_on_sol[PLANES];
-+    bit              issued_on_sol;         // the newest number went to a sol
++    longint          tried_cycle[PLANES];   // the plane's last failed attempt that could have taken a number
      int              error_line[PLANES];
 +    int              cycle_newest;          // newest number at the start of the cycle
      int              framing[PLANES];
      bit [PLANES-1:0] row_done[int];
      longint          complete_cycle[int];
-@@ -146,9 +151,10 @@
+@@ -146,9 +151,9 @@
      endfunction
  
      function void start_epoch();
@@ -65,21 +69,21 @@ diff -ruN a/model/dpc_model_pkg.sv b/model/dpc_model_pkg.sv
 +      in_reset      = 1;
 +      line0_open    = 0;
 +      newest        = -1;
-+      issued_on_sol = 0;
        sol_cycles.delete();
        issue_cycle.delete();
        row_done.delete();
-@@ -158,7 +164,8 @@
+@@ -158,7 +163,9 @@
          plane_line[p]  = -1;
          plane_beats[p] = 0;
          joined[p]      = -1;
 -        error_line[p]  = -1;
 +        joined_on_sol[p] = 0;
 +        error_line[p]  = NO_ERROR;
++        tried_cycle[p] = -1000;
          framing[p]     = 0;
        end
      endfunction
-@@ -190,10 +197,49 @@
+@@ -190,10 +197,50 @@
          in_reset      = 0;
          release_cycle = cycle;
        end
@@ -98,30 +102,31 @@ diff -ruN a/model/dpc_model_pkg.sv b/model/dpc_model_pkg.sv
 +      endcase
 +    endfunction
 +
-+    // A sol that cuts no line short takes a number after SOL_CYCLES when the newest number went to a
-+    // sol. Anything else waits ISSUE_CYCLES.
-+    function bit may_take(int p, longint t, bit sol);
-+      longint since;
-+      if (newest < 0) return 0;
-+      since = t - issue_cycle[newest];
-+      if (since >= ISSUE_CYCLES) return 1;
-+      return sol && state[p] != PLANE_LINE && since >= SOL_CYCLES && issued_on_sol;
++    // A number is issued at a line start, SOL_CYCLES or more cycles after the last one: on a sol that
++    // cuts no line short, or on any other attempt when a second plane tries in the same cycle or tried
++    // in vain in one of the JOIN_CYCLES cycles before. One plane's other attempt alone fails.
++    function bit spaced(longint t);
++      return newest >= 0 && t - issue_cycle[newest] >= SOL_CYCLES;
 +    endfunction
 +
 +    // The number is issued before the planes are taken in turn, so that every plane that tries in
 +    // the cycle in which one of them takes a number joins that line.
 +    function void take_number(longint t, bit valid[PLANES], bit sol[PLANES]);
 +      bit take;
-+      bit on_sol;
-+      take   = 0;
-+      on_sol = 0;
++      bit candidate[PLANES];
++      take = 0;
++      for (int p = 0; p < PLANES; p++) candidate[p] = valid[p] && attempts(p, sol[p]) && spaced(t);
 +      for (int p = 0; p < PLANES; p++)
-+        if (valid[p] && attempts(p, sol[p])) begin
-+          if (may_take(p, t, sol[p])) take = 1;
-+          if (sol[p]) on_sol = 1;
++        if (candidate[p]) begin
++          if (sol[p] && state[p] != PLANE_LINE) take = 1;
++          for (int q = 0; q < PLANES; q++)
++            if (q != p && (candidate[q] || (t - tried_cycle[q] >= 1 && t - tried_cycle[q] <= JOIN_CYCLES)))
++              take = 1;
 +        end
-+      if (!take) return;
-+      issued_on_sol = on_sol;
++      if (!take) begin
++        for (int p = 0; p < PLANES; p++) if (candidate[p]) tried_cycle[p] = t;
++        return;
++      end
 +      newest++;
 +      issue_cycle[newest] = t;
 +    endfunction
@@ -129,12 +134,11 @@ diff -ruN a/model/dpc_model_pkg.sv b/model/dpc_model_pkg.sv
      // Line 0 needs LINE0_QUIET sol-free cycles out of reset. The internal reset ends up to PIPE_MAX
      // cycles after the port, so each possible end is tried and a split verdict is ambiguous.
      function int line0_decision(longint t);
-@@ -233,59 +279,58 @@
+@@ -233,59 +280,57 @@
                issue_cycle[0] = t;
                for (int q = 0; q < PLANES; q++)
                  if (q != p && state[q] == PLANE_IGNORE) state[q] = PLANE_WAKE;
 -              join_line(p, 0);
-+              issued_on_sol  = 1;
 +              join_line(p, 0, 1'b1);
                write_beat(p, t, eol, data);
              end
@@ -514,7 +518,7 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
          random_traffic = 1'b0;
          random_threads--;
        end
-@@ -2130,6 +2207,367 @@
+@@ -2130,6 +2207,433 @@
      check_counters_at_rest(1'b0);
    endtask
  
@@ -577,10 +581,13 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +
 +  // LINE NUMBERS AFTER FRAMING FAULTS
 +  // Each case starts from its own power-on, with one record per row offered OFFER_LINES lines after
-+  // it. Lines are 32 consecutive beats with eol on the last unless the case changes them, and the
-+  // lost rows, framing counts and line count are worked out from the line number rules by hand.
-+  // Every case ends at number FAULT_LINES - 1, one line earlier where the lines are numbered one high.
-+  localparam int FAULT_CASES = 6;
++  // it. Lines are 32 beats with sol on the first and eol on the last unless the case changes them,
++  // consecutive or a few cycles apart, and the lost rows, framing counts and line count are worked
++  // out from the line number rules by hand. Every case ends at number FAULT_LINES - 1, one line
++  // earlier where the lines are numbered one high.
++  localparam int FAULT_CASES = 11;
++  localparam int LONG_PERIOD = 200;      // lines of a beat every third cycle, 200 cycles apart
++  localparam int LONG_STEP   = 3;
 +  localparam int FAULT_LINES = RECOVERY_ROWS + OFFER_LINES + 2;
 +
 +  function automatic void put_beat(int plane, longint at, bit sol, bit eol, int index);
@@ -592,10 +599,10 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +    if (at + 1 > last_line_end) last_line_end = at + 1;
 +  endfunction
 +
-+  // One plane's line, its beats step cycles apart.
-+  function automatic void put_line(int plane, longint start, int beats, int eol_at, int step);
++  // One plane's line, its beats step cycles apart, with eol on beat eol_at (none for -1).
++  function automatic void put_line(int plane, longint start, int beats, int eol_at, int step, bit sol = 1'b1);
 +    plan_count++;
-+    for (int b = 0; b < beats; b++) put_beat(plane, start + step * b, b == 0, b == eol_at, b);
++    for (int b = 0; b < beats; b++) put_beat(plane, start + step * b, sol && b == 0, b == eol_at, b);
 +  endfunction
 +
 +  // Sol cycle of plane p's line n in each case, from the first line's, or -1 for no line.
@@ -606,7 +613,9 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +      2: return 120 * n;
 +      3: return ISSUE_CYCLES * n + ((plane == 1) ? 4 : 0);
 +      4: return ISSUE_CYCLES * n + ((plane == 1) ? 8 : 0);
-+      default: return ISSUE_CYCLES * n + ((plane == 2) ? 2 : 0);
++      5: return ISSUE_CYCLES * n + ((plane == 2) ? 2 : 0);
++      6, 7, 8: return LONG_PERIOD * n;
++      default: return ISSUE_CYCLES * n + 2 * plane;
 +    endcase
 +  endfunction
 +
@@ -621,6 +630,9 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +    int          step;
 +    longint      extra;
 +    bit          extra_sol;
++    bit          extra_eol;
++    int          extra_plane;
++    int          extra_index;
 +    logic [23:0] tags[RECOVERY_ROWS];
 +    counters_t   counters;
 +    power_on();
@@ -631,6 +643,9 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +    step        = 1;
 +    extra       = -1;
 +    extra_sol   = 1'b0;
++    extra_eol   = 1'b0;
++    extra_plane = 1;
++    extra_index = 0;
 +    case (number)
 +
 +      // line 6 96 cycles after line 5, without test
@@ -653,12 +668,11 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +      end
 +
 +      // extra ref beat 64 cycles after number 2, lines 120 cycles apart
-+      // The beat takes number 3 without sol, so the sols of line 3, 56 cycles later, all fail and
-+      // count one error in each plane. Row 2 is whole and line 4 takes number 4.
++      // No other plane tries beside the beat, so it fails and counts one error in ref. Row 2 is
++      // whole, and line 3 takes number 3 on its sols.
 +      2: begin
 +        what    = "extra ref beat 64 cycles after number 2 of lines 120 cycles apart";
-+        lost[3] = 1'b1;
-+        framing = '{1, 1, 1};
++        framing = '{0, 1, 0};
 +        extra   = 2 * 120 + ISSUE_CYCLES;
 +      end
 +
@@ -684,7 +698,7 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +      // a beat every second cycle, diff 2 behind, sol on ref's beat 28 of line 2
 +      // The sol cuts ref's line short 56 cycles after number 2 and fails. Ref drops the rest of the
 +      // line and opens line 3 on its sol.
-+      default: begin
++      5: begin
 +        what      = "sol on ref's beat 28 of line 2, a beat every second cycle";
 +        lost[2]   = 1'b1;
 +        framing   = '{0, 1, 0};
@@ -692,16 +706,72 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +        extra     = 2 * ISSUE_CYCLES + 56;
 +        extra_sol = 1'b1;
 +      end
++
++      // lines 200 cycles apart, no skew, diff's eol on beat 22 of line 3 and the rest of the line sent
++      // Diff's beat 23, 69 cycles after number 3, is the only attempt and fails. Diff counts one
++      // error under number 3 and drops the line up to its eol, and line 4 takes number 4.
++      6: begin
++        what        = "diff's eol on beat 22 of line 3, lines 200 cycles apart";
++        lost[3]     = 1'b1;
++        framing     = '{0, 0, 1};
++        step        = LONG_STEP;
++        extra       = 3 * LONG_PERIOD + 22 * LONG_STEP;
++        extra_plane = 2;
++        extra_index = 22;
++        extra_eol   = 1'b1;
++      end
++
++      // lines 200 cycles apart, no skew, sol on diff's beat 23 of line 3
++      // The sol cuts diff's line short 69 cycles after number 3, no other plane tries, and it fails.
++      7: begin
++        what        = "sol on diff's beat 23 of line 3, lines 200 cycles apart";
++        lost[3]     = 1'b1;
++        framing     = '{0, 0, 1};
++        step        = LONG_STEP;
++        extra       = 3 * LONG_PERIOD + 23 * LONG_STEP;
++        extra_plane = 2;
++        extra_index = 23;
++        extra_sol   = 1'b1;
++      end
++
++      // lines 200 cycles apart, no skew, an extra diff beat 2 cycles after its eol of line 3
++      // The beat fails alone and counts one error in diff. Row 3 is whole.
++      8: begin
++        what        = "extra diff beat after line 3, lines 200 cycles apart";
++        framing     = '{0, 0, 1};
++        step        = LONG_STEP;
++        extra       = 3 * LONG_PERIOD + 31 * LONG_STEP + 2;
++        extra_plane = 2;
++      end
++
++      // ref 2 and diff 4 cycles behind, line 3 without sol in every plane
++      // Test's first beat fails alone, ref's 2 cycles later takes number 3 beside it, and diff joins.
++      // Test counts one error and loses row 3.
++      9: begin
++        what    = "line 3 without sol in every plane";
++        lost[3] = 1'b1;
++        framing = '{1, 0, 0};
++      end
++
++      // ref 2 and diff 4 cycles behind, line 2 of 20 beats without eol in every plane
++      // Test's sol of line 3 cuts its line short and fails alone, ref's takes number 3 beside it,
++      // and diff's joins. Each plane counts the cut, row 2 is lost and test loses row 3.
++      default: begin
++        what    = "line 2 cut short by line 3's sols in every plane";
++        lost[2] = 1'b1;
++        lost[3] = 1'b1;
++        framing = '{1, 1, 1};
++      end
 +    endcase
 +
 +    for (int n = 0; n < lines; n++)
 +      for (int p = 0; p < PLANES; p++) begin
 +        base = fault_line_start(number, p, n);
 +        if (base < 0) continue;
-+        beats = (number == 4 && p == 1 && n == 2) ? 20 : LINE_BEATS;
-+        put_line(p, start + base, beats, beats - 1, step);
++        beats = ((number == 4 && p == 1 && n == 2) || (number == 10 && n == 2)) ? 20 : LINE_BEATS;
++        put_line(p, start + base, beats, (number == 10 && n == 2) ? -1 : beats - 1, step, !(number == 9 && n == 3));
 +      end
-+    if (extra >= 0) put_beat(1, start + extra, extra_sol, 1'b0, 0);
++    if (extra >= 0) put_beat(extra_plane, start + extra, extra_sol, extra_eol, extra_index);
 +
 +    for (int row = 0; row < RECOVERY_ROWS; row++) begin
 +      wait_line(row + OFFER_LINES);
@@ -882,7 +952,7 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
    // MAIN
    // A later seed also starts the pixel data and the line plans afresh, and the segment and the
    // configuration as a power-on leaves them.
-@@ -2157,7 +2595,43 @@
+@@ -2157,7 +2661,43 @@
      end
    endfunction
  
@@ -926,7 +996,7 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
      for (int p = 0; p < PLANES; p++) begin
        pix_valid[p] = 1'b0;
        pix_sol[p]   = 1'b0;
-@@ -2184,21 +2658,16 @@
+@@ -2184,21 +2724,16 @@
        end
      join_none
      $display("TEST %s seed %0d core period %0.3f ns", test_name, seed, core_period);

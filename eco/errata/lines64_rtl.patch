@@ -57,12 +57,11 @@ diff -ruN a/rtl/dpc_line_numbers.sv b/rtl/dpc_line_numbers.sv
    // status
    output logic        rec_line0,
    output logic        line_valid,
-@@ -19,20 +21,44 @@
+@@ -19,20 +21,46 @@
  
    localparam int JOIN_CYCLES = 8;
    localparam int QUIET_CYCLES = 8;
-+  localparam int LINE_SPACING = 64;
-+  localparam int SOL_SPACING = 56;
++  localparam int LINE_SPACING = 56;
  
    // NUMBER ISSUE
  
@@ -70,9 +69,10 @@ diff -ruN a/rtl/dpc_line_numbers.sv b/rtl/dpc_line_numbers.sv
    logic [3:0]  quiet_cycles;       // cycles without sol, saturates at 8
    logic [6:0]  since_issue;        // cycles since the last number, saturates at 64
 -  logic        issue_ok;
-+  logic        issued_on_sol;      // the last number went to a sol
 +  logic        spaced;
-+  logic        sol_spaced;
++  logic [2:0]  candidate;          // an attempt 56 or more cycles after the last number
++  logic [2:0][3:0] tried_age;      // cycles since the plane's last failed candidate, 0 for none
++  logic [2:0]  tried;              // the plane's candidate failed in one of the last 8 cycles
 +  logic [2:0]  issue_ok;
    logic        issue;
    logic [15:0] next_number;
@@ -83,19 +83,21 @@ diff -ruN a/rtl/dpc_line_numbers.sv b/rtl/dpc_line_numbers.sv
 -  assign issue_ok = line_valid ? since_issue[6] : (quiet_cycles[3] & (|open_sol));
 -  assign open_ok = line_window_open | issue_ok;
 -  assign issue = (|open_request) & issue_ok;
-+  // Line 0 needs a sol after a quiet spell, and later numbers need 64 cycles
-+  // of spacing. A plane that leads the plane which took the last number by
-+  // up to 8 cycles, and missed that line or came late to it, sends its next
-+  // sol as early as 56 cycles after the number. Such a sol takes the next
-+  // number when it cuts no line short and the last number went to a sol. An
-+  // extra beat, a stray sol inside a line, and a line after a number that
-+  // went to a beat without sol still need the full 64.
++  // Line 0 needs a sol after a quiet spell. A later number is issued at a
++  // line start, 56 or more cycles after the last number: on a sol that cuts
++  // no line short, or on another attempt (a beat without sol, or a sol that
++  // cuts its line short) when a second plane tries too, in the same cycle or
++  // in one of the 8 cycles before. One plane's attempt without a fresh sol is
++  // an extra beat, the beat after an early eol or a sol in mid-line, and it
++  // fails whatever the line period.
 +  assign spaced = (since_issue >= 7'(LINE_SPACING));
-+  assign sol_spaced = (since_issue >= 7'(SOL_SPACING)) & issued_on_sol;
++  assign candidate = open_request & {3{line_valid & spaced}};
 +
 +  always_comb begin
 +    for (int p = 0; p < 3; p++) begin
-+      issue_ok[p] = line_valid ? (spaced | (open_fresh[p] & sol_spaced)) : (quiet_cycles[3] & (|open_sol));
++      tried[p] = (tried_age[p] != 4'd0);
++      issue_ok[p] = line_valid ? (spaced & (open_fresh[p] | (|((candidate | tried) & ~(3'b001 << p)))))
++                               : (quiet_cycles[3] & (|open_sol));
 +    end
 +  end
 +
@@ -107,23 +109,29 @@ diff -ruN a/rtl/dpc_line_numbers.sv b/rtl/dpc_line_numbers.sv
    assign next_number = line_valid ? line_newest + 16'd1 : 16'd0;
    assign open_slot = issue ? next_number[5:0] : line_newest[5:0];
  
-@@ -41,6 +67,7 @@
-       sampling <= 1'b0;
-       quiet_cycles <= 4'd0;
-       since_issue <= 7'd0;
-+      issued_on_sol <= 1'b0;
-       line_valid <= 1'b0;
-       line_newest <= 16'd0;
-       line_wrapped <= 1'b0;
-@@ -55,6 +82,7 @@
-       end
-       if (issue) begin
-         since_issue <= 7'd1;
-+        issued_on_sol <= |(open_request & open_sol);
-       end else if (!since_issue[6]) begin
-         since_issue <= since_issue + 7'd1;
-       end
-@@ -75,16 +103,26 @@
+@@ -70,21 +98,48 @@
+     end
+   end
+ 
++  // A failed candidate counts towards a second plane's attempt for 8 cycles.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      tried_age <= '0;
++    end else begin
++      for (int p = 0; p < 3; p++) begin
++        if (issue) begin
++          tried_age[p] <= 4'd0;
++        end else if (candidate[p]) begin
++          tried_age[p] <= 4'd1;
++        end else if (tried[p]) begin
++          tried_age[p] <= (tried_age[p] == 4'(JOIN_CYCLES)) ? 4'd0 : tried_age[p] + 4'd1;
++        end
++      end
++    end
++  end
++
+   // PLANE AGE
+ 
    // Age of each plane's row: 0 newest, 1 the line before, 2 older or none.
    logic [2:0][1:0] plane_age;
    logic [2:0]      opened;
@@ -151,18 +159,18 @@ diff -ruN a/rtl/dpc_line_numbers.sv b/rtl/dpc_line_numbers.sv
          end else if (issue & (plane_age[p] != 2'd2)) begin
            plane_age[p] <= plane_age[p] + 2'd1;
          end
-@@ -143,10 +181,12 @@
+@@ -143,10 +198,12 @@
  
    always_ff @(posedge clk) begin
      if (rst_n) begin
 -      assert (!(line_window_open & issue_ok))
-+      assert (!(line_window_open & (since_issue >= 7'(SOL_SPACING))))
++      assert (!(line_window_open & spaced))
          else $error("join window and new line number overlap");
 -      assert (!(issue & line_valid & (since_issue < 7'd64)))
-+      assert (!(issue & line_valid & (since_issue < 7'(SOL_SPACING))))
++      assert (!(issue & line_valid & ~spaced))
          else $error("line number issued %0d cycles after the last one", since_issue);
-+      assert (!(issue & line_valid & ~spaced & ~(|(open_request & open_fresh))))
-+        else $error("line number issued early %0d cycles after the last one without a fresh sol", since_issue);
++      assert (!(issue & line_valid & ~(|(open_request & open_fresh)) & ($countones(candidate | tried) < 2)))
++        else $error("line number issued to one plane's attempt without a fresh sol");
      end
    end
  
