@@ -273,6 +273,28 @@ foreach {name members centre} $through_stages {
   puts "$name: [llength $members] flops at y = [format %.1f $centre] um"
 }
 
+# PLACEMENT REGIONS
+# Each entry of placement_regions keeps the named cells inside a box, other
+# cells free to enter it: {name pattern {x0 y0 x1 y1}} in um.
+foreach {name pattern box} $placement_regions {
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "placement region $name: no cell matches $pattern"
+  }
+  puts "$name: $members cells in $box"
+}
+
 read_sdc $flow_sdc
 
 # PINS

@@ -53,6 +53,7 @@ set fifo_mouth_inside 0.0            ;# how far the FIFO channels' mouth blockag
 set corridor_x 1200.0
 set corridor_width 80.0
 set through_region_height 200.0      ;# each pass-through stage, a quarter of the height from its edge
+set placement_regions {}             ;# {name pattern {x0 y0 x1 y1}}: cells held in a box (floorplan)
 
 set pin_layers_hor {Metal3 Metal5}
 set pin_layers_ver {Metal2 Metal4}

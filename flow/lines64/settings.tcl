@@ -63,3 +63,14 @@ set route_repair_cap_margin 5
 # taps at the edge of the window with six trials (0.605 ns against 0.60), so
 # each pin tries twelve taps.
 set sram_tap_trials 12
+
+# LINE NUMBERS
+# The shared line counter gathers every plane's attempts, and left to the
+# placer it and the test writer's framing registers settled in the ref
+# channel beside it. The channel then overflowed, the ref writer's port
+# registers spread into the strip below the west column, and global routing
+# ran one track over at two gcell edges of the channel. The counter's
+# registers are held east of the channel's mouth, between the channels.
+set placement_regions {
+  line_numbers u_line_buffer.u_line_numbers.* {840.0 770.0 1040.0 910.0}
+}
