@@ -162,6 +162,16 @@ below the west column), 45% in the corridor, 37% east of it, 38% in the FIFO
 channels and 29% in the stream gap. The placement's target density therefore
 stays at release 1.1's 0.55, which none of these regions approaches.
 
+The line counter (``u_line_numbers``) takes the attempts of all three
+planes. Left to the placer, it and the test writer's framing registers
+settle in the ref channel, which then holds 63% of cells after repair; the
+ref writer's port registers spill into the strip below the west column, and
+their wires climb the 10 um between the die edge and the ref odd bank,
+where global routing ran one track over (``runs/23``). The counter's named
+cells are therefore held in a region of 840 to 1,040 x 770 to 910 um, east
+of the ref channel's mouth between the channels (``placement_regions`` in
+``flow/lines64/settings.tcl``).
+
 Read path and SRAM clocks
 -------------------------
 
