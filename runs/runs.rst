@@ -362,5 +362,35 @@ counts cells and macros over the core.
      - pass (main rules)
      - as recorded
      - ``21_lines64``
+   * - ``ed87679``
+     - 3
+     - errata, six configurations recorded (pass; the grade on ``e61def9``)
+     - +1.572 (1.1), +0.786 (grade), +1.598 (compact), +1.628 (revision), +0.737 (64-line)
+     - 0
+     - +0.104 (1.1), +0.044 (grade), +0.091 (compact), +0.076 (revision), +0.069 (64-line)
+     - 0
+     - pass (main rules, extra rules)
+     - as recorded
+     - ``22_errata``
+   * - ``c13ebe6``
+     - 3
+     - 64-line derivative with the line-number mend, global route (stopped)
+     - +0.696 (estimate)
+     - 0
+     - +0.048 (estimate)
+     - 2
+     -
+     - 57%
+     - ``23_line_start``
+   * - ``fcaea16``
+     - 3
+     - line-number mend, six configurations recorded (pass)
+     - +1.605 (1.1), +0.761 (grade), +1.575 (compact), +1.594 (revision), +0.704 (64-line)
+     - 0
+     - +0.101 (1.1), +0.039 (grade), +0.090 (compact), +0.046 (revision), +0.072 (64-line)
+     - 0
+     - pass (main rules; extra rules on 1.1 and the grade)
+     - as recorded
+     - ``23_line_start``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.

@@ -48,18 +48,20 @@ views ([doc/lines64.rst](doc/lines64.rst),
 [doc/lines64_floorplan.rst](doc/lines64_floorplan.rst),
 [runs/21](runs/21_lines64.rst)). Releases 1.1 to 1.4 stay as released.
 
-After release 1.5 three faults of the frozen RTL were found at the ports: a
-plane that missed a line while leading the others by a few cycles never
-opened a later line, framing errors were counted more than once per line
-number, and patches held across a core reset and aborted by a later link
-reset were not counted as lost. The errata (`eco/errata/`,
+After release 1.5 faults of the frozen RTL were found at the ports: a plane
+that missed a line while leading the others by a few cycles never opened a
+later line, a faulty beat in a line longer than 64 cycles took a line number
+and moved every later one, framing errors were counted more than once per
+line number, and patches held across a core reset and aborted by a later
+link reset were not counted as lost. The errata (`eco/errata/`,
 [doc/eco.rst](doc/eco.rst)) mend them in the five shipped configurations,
 which were synthesized and laid out again and signed off on commit
-`ed87679` ([runs/22](runs/22_errata.rst)). The released 1.1 is now laid out
-anew in its slot instead of by the metal-only ECO, whose scripts stay in the
-tree and run at `a3c4c99`. 1.1-base keeps the frozen RTL, which the lock
-holds, and with it the three faults; its layout is release 1.1's. Release
-1.5 as released (`a3c4c99`) does not carry the errata.
+`fcaea16` ([runs/22](runs/22_errata.rst), [runs/23](runs/23_line_start.rst)).
+A line number is now issued only at a line start. The released 1.1 is laid
+out anew in its slot instead of by the metal-only ECO, whose scripts stay in
+the tree and run at `a3c4c99`. 1.1-base keeps the frozen RTL, which the lock
+holds, and with it the faults; its layout is release 1.1's. Release 1.5 as
+released (`a3c4c99`) does not carry the errata.
 
 | 115 MHz, release 1.1 | 130 MHz grade | compact derivative (same scale) | low-power revision | 64-line derivative (own scale) |
 |---|---|---|---|---|
@@ -69,7 +71,8 @@ holds, and with it the three faults; its layout is release 1.1's. Release
 
 The table below gives the figures of release 1.5's layouts, without the
 errata; the layouts with the errata and their sign-off are in the section
-"Errata" after it and in [runs/22](runs/22_errata.rst).
+"Errata" after it and in [runs/22](runs/22_errata.rst) and
+[runs/23](runs/23_line_start.rst).
 
 The 115 MHz column gives release 1.1's recorded sign-off: `make signoff
 SIGNOFF_ARGS=--record` on commit `a1ef2ea` for 1.1-base (`signoff/dpc.toml`),
@@ -126,23 +129,29 @@ the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 
 ## Errata
 
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of `ed87679`, beside
-the lock folder with an empty home folder, six sign-offs three at a time.
-The grade's sign-off was run again on `e61def9`, which keeps its reset
-delay cells (below). Figures are sign-off's, with extracted parasitics.
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of `fcaea16`,
+beside the lock folder with an empty home folder. The memory ran out with
+other runs beside it and killed four of the six sign-offs, and the
+revision's was stopped after its DRC tool ended; those five were run again in the same checkout and build with `make
+-k signoff-NAME SIGNOFF_ARGS=--record`, followed by `make slot-check
+release-compare-base` ([runs/23](runs/23_line_start.rst)). Figures are
+sign-off's, with extracted parasitics; guard-band losses are the project's
+check on the same build.
 
 | configuration | sign-off | setup (ns) | hold, func / shift incl. removal (ns) | power (mW), SRAMs | IR drop | synthesized cells | patches per 1,000 lines | guard-band losses place / tree / groute (ns) |
 |---|---|---|---|---|---|---|---|---|
-| released 1.1 (`signoff/dpc_eco.toml`) | SIGNOFF PASS, 31 passed | +1.572 | +0.104 / +0.104 | 79.25, 42.65 | 0.069% | 28,771 | 1,135 | 1.524 / 0.467 / 0.246 (pass) |
-| 130 MHz grade (`signoff/dpc_130.toml`) | SIGNOFF PASS, 31 passed | +0.786 | +0.044 / +0.044 | 79.00, 40.50 | 0.085% | 29,409 | 1,005 | 0.817 / 0.459 / 0.287 (pass) |
-| compact derivative (`signoff/dpc_compact.toml`) | SIGNOFF PASS, 31 passed | +1.598 | +0.091 / +0.091 | 79.72, 42.65 | 0.075% | 28,811 | 1,135 | 1.893 / 0.596 / 0.349 (pass, own bands) |
-| low-power revision (`signoff/dpc_lp.toml`) | SIGNOFF PASS, 31 passed | +1.628 | +0.076 / +0.076 | 72.91, 42.66 | 0.112% | 28,135 | 1,135 | **2.199** / 0.596 / 0.326 (placement open) |
-| 64-line derivative (`signoff/dpc_lines64.toml`) | SIGNOFF PASS, 30 passed | +0.737 | +0.069 / +0.069 | 74.60, 43.80 | 0.295% | 28,240 | 1,138 | **2.294** / 0.682 / 0.514 (placement open) |
+| 1.1-base (`signoff/dpc.toml`), frozen RTL | SIGNOFF PASS, 30 passed | +1.599 | +0.101 / +0.018 | 79.04, 42.65 | 0.103% | 28,652 | 1,135 | **2.121** / 0.773 / 0.621 (placement open) |
+| released 1.1 (`signoff/dpc_eco.toml`) | SIGNOFF PASS, 31 passed | +1.605 | +0.101 / +0.101 | 79.00, 42.66 | 0.069% | 28,970 | 1,135 | 1.799 / **0.931** / 0.477 (tree open) |
+| 130 MHz grade (`signoff/dpc_130.toml`) | SIGNOFF PASS, 31 passed | +0.761 | +0.039 / +0.039 | 79.15, 40.52 | 0.097% | 29,286 | 1,005 | 1.443 / 0.266 / 0.255 (pass) |
+| compact derivative (`signoff/dpc_compact.toml`) | SIGNOFF PASS, 31 passed | +1.575 | +0.090 / +0.090 | 79.87, 42.64 | 0.092% | 29,017 | 1,135 | 2.312 / 0.513 / 0.068 (pass, own bands) |
+| low-power revision (`signoff/dpc_lp.toml`) | SIGNOFF PASS, 31 passed | +1.594 | +0.046 / +0.046 | 73.01, 42.66 | 0.090% | 28,147 | 1,135 | 0.662 / 0.436 / 0.243 (pass) |
+| 64-line derivative (`signoff/dpc_lines64.toml`) | SIGNOFF PASS, 30 passed | +0.704 | +0.072 / +0.072 | 74.82, 43.79 | 0.148% | 28,837 | 1,138 | **2.562** / **1.211** / 0.470 (placement and tree open) |
 
-Every final DEF of that run equals the one of the development build on
-which the guard bands, the pictures and the kit's extra DRC rules (862
-rules, no marker on any of the five new layouts) were taken. 1.1-base's
-final DEF and netlist equal release 1.1's.
+The pictures are of the recorded layouts. The kit's extra DRC rules (862)
+ran on a development build of the same commit, whose final DEFs equal the
+recorded ones, and found no marker on the released 1.1 and the grade; they
+were not run on the other three layouts with this mend. 1.1-base's final
+DEF, netlist and effective constraints equal release 1.1's (8 of 8 files).
 
 ## Release 1.5
 
@@ -252,58 +261,69 @@ high-water mark.
 
 ## Status
 
-The shipped configurations carry the errata as of commit `ed87679`
-(the grade's reset delay cells as of `e61def9`); their sign-off is in the
-section "Errata" above and in [runs/22](runs/22_errata.rst). Release 1.5
-(`a3c4c99`) is the last release and does not carry them. No release has been
-made with the errata. The block is still not complete, because the
-specification asks both correlation results to hold on the signed-off run,
-and the capacitance part of the RC fit does not, on any layout.
+The shipped configurations carry the errata as of commit `fcaea16`; their
+sign-off is in the section "Errata" above and in
+[runs/23](runs/23_line_start.rst). Release 1.5 (`a3c4c99`) is the last
+release and does not carry them. No release has been made with the errata.
+The block is still not complete, because the specification asks both
+correlation results to hold on the signed-off run, and the capacitance part
+of the RC fit does not, on any layout.
 
 Closed in this round:
 
-- The three faults, mended in the RTL of every shipped configuration by
-  `eco/errata/` and stated as rules in the interface (Line numbers,
-  Framing errors, Register ring, Resets) and the specification (Special
-  cases, Late limit).
-- Three tests that fail on the unmended RTL (`make errata-bench-before`,
-  3 of 3 on both chains), six directed line-numbering cases, framing faults
-  in the random run, and the model's rules.
-- A review of the mend (E-1 to E-4), two of whose findings changed it.
-- The five layouts built again; the released 1.1 laid out anew in its slot
-  (the metal-only ECO's scripts stay in the tree and run at `a3c4c99`).
-- The grade's guard bands, now within 1.1's at every stage (planned clocks
-  and the revision's wire forecast).
-- The interface and integration notes of the snapshot arrival, the ring
-  master's wait, records with capture disabled, the record after an opening
-  sol, a capture cut by a core reset, and the block's IR share (0.5% of the
-  3% per rail).
+- Line numbers at any line period: a number is issued only at a line start,
+  56 or more cycles after the last one, on a sol that cuts no line short or
+  on the attempts of two planes within 8 cycles, so one plane's extra beat,
+  early eol or sol in mid-line fails at any period and costs at most its
+  row (`eco/errata/`, E-5 in [doc/design_review.rst](doc/design_review.rst)).
+  The interface (Line numbers) gives the rule once, and the specification
+  (Line buffers, Special cases) the rule and the costs that remain.
+- Five new line-recovery cases (an early eol, a sol in mid-line and an
+  extra beat in lines 200 cycles apart, a line without sol and a line cut
+  short in every plane), which fail on the earlier errata RTL; all twelve
+  bench runs pass on both chains.
+- The interface's Framing errors: a line cut short leaves its row
+  incomplete unless the plane joins that line again.
+- The five layouts built again and signed off (table above); the 64-line
+  derivative holds its line counter in a placement region east of the ref
+  channel, which cleared a one-track global-route overflow.
+- The revision's placement band (0.662 ns) and its Liberty views (+0.1 ps
+  at the ring inputs) now pass; both rows left
+  [signoff/pending](signoff/pending).
 
-Open:
+Open ([signoff/pending](signoff/pending)):
 
 - RC fit, capacitance, on every layout (below 52% of nets within 10%,
-  against 90%; [signoff/pending](signoff/pending)). A long net's global
-  route differs from its detailed route by a median 16%, which no estimate
-  on global routes can follow net by net ([runs/20](runs/20_low_power.rst)).
+  against 90%). A long net's global route differs from its detailed route by
+  a median 16%, which no estimate on global routes can follow net by net
+  ([runs/20](runs/20_low_power.rst)).
 - The guard-band loss judgment: 1.1-base loses 2.121 ns from placement
-  against 1.80 (its layout stays release 1.1's); the low-power revision
-  2.199 ns at one scan-enable endpoint and the 64-line derivative 2.294 ns
-  at five reset recovery endpoints behind test_mode, both through
-  test-control trees that repairs build after placement and hold repair
-  pads. No attempt to close them has been made, and no band is widened.
-- The revision's slow-corner Liberty view times `ring_shift` 10.2 ps away
-  from the flat block against the view check's 10 ps (`make
-  lp-views-check`, 2 items); the other 64 view checks pass. Not
-  investigated yet.
-- 1.1-base keeps the frozen RTL and so the three faults; it is the locked
-  level's sign-off and the slot's reference, not a shipped layout.
+  against 1.80 (its layout stays release 1.1's); the released 1.1, laid out
+  anew, 0.931 ns from the tree against 0.85 at crop-engine lane registers;
+  the 64-line derivative
+  2.562 ns from placement and 1.211 ns from the tree, against 1.80 and
+  0.85, at scan-enable pins of crop-engine registers, through the test
+  control tree that repairs build after placement. No attempt to close it
+  has been made, and no band is widened.
+- The grade's Liberty views time `ring_capture`'s setup 12.3 to 13.2 ps
+  looser than the flat block against the view check's 10 ps (`make
+  grade-views-check`, 2 items at each corner); not investigated.
+- 1.1-base keeps the frozen RTL and so the faults; it is the locked level's
+  sign-off and the slot's reference, not a shipped layout.
 
 Known weaknesses that pass their checks:
 
-- A line 56 or more cycles late takes the next number, and at long line
-  periods every later line is then numbered one high; an extra beat does so
-  when the next line comes 64 or more cycles after it (as in release 1.1).
-  The specification states both (Special cases).
+- A sol that cuts no line short 56 or more cycles after the newest number
+  takes the next number: a line 56 or more cycles late, or a sol on a beat
+  after the plane's line has ended. If the next line comes 56 or more cycles
+  after it, every later line is numbered one high. A plane that leads the
+  others into a line without sol, or with a sol that cuts its last line
+  short, loses that line's row. The specification states these costs
+  (Special cases).
+- The recorded run's mutant survivors are those of earlier runs under new
+  numbers: the crop engines' reset-hold and preference mutants,
+  `u_ring_config.settle` never reset, and on the revision
+  `u_counters.count_lost[7]` stuck at 0. None is in the line numbering.
 - CI took 1,871 s on a clean clone of `be82f44`, beside other runs, over
   its 20-minute aim; the derivative's mutant lane is the long one.
 
