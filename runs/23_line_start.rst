@@ -140,9 +140,12 @@ strip below the west column, 400 um from their pins; their wires climbed the
 it should, on a pattern naming no unit (``u_line_buffer.u_no_such_unit.*``).
 The four other layouts routed with no overflow and 0 router markers.
 
-The kit's extra DRC rules (862) found no marker on the released 1.1 and
-the grade (2,125 and 2,131 s) in ``make drc-extra-rules`` and ``make
-grade-drc-extra-rules`` on a build of ``fcaea16``.
+The kit's extra DRC rules (862) found no marker on the released 1.1, the
+grade, the compact derivative, the revision and the 64-line derivative
+(2,125, 2,131, 1,440, 1,741 and 2,039 s) in ``make drc-extra-rules`` and
+its derivatives' targets on a build of ``fcaea16``, whose final DEFs equal
+the recorded run's byte for byte. A first attempt on the compact derivative
+and the revision was stopped for memory during the recorded run.
 
 Sign-off
 --------

@@ -149,8 +149,7 @@ check on the same build.
 
 The pictures are of the recorded layouts. The kit's extra DRC rules (862)
 ran on a development build of the same commit, whose final DEFs equal the
-recorded ones, and found no marker on the released 1.1 and the grade; they
-were not run on the other three layouts with this mend. 1.1-base's final
+recorded ones, and found no marker on any of the five layouts. 1.1-base's final
 DEF, netlist and effective constraints equal release 1.1's (8 of 8 files).
 
 ## Release 1.5
