@@ -177,6 +177,11 @@ signoff-130 signoff-compact`` and ``make -k signoff-base``, each with
    SIGNOFF PASS dpc_eco: 31 passed; not applicable: rebuilt, levels, record
    SIGNOFF PASS dpc_compact: 31 passed; not applicable: rebuilt, levels, record
 
+The check summaries are in ``runs/signoff_fcaea16*.txt``: the check lines of
+sign-off's output, and for the 64-line derivative, whose output was
+interleaved with the others', each check's status and item count taken from
+its ``report.json``, with its verdict line.
+
 ``make slot-check`` in the first make run passed on all six layouts, and
 ``make release-compare-base`` found 8 of 8 of 1.1-base's files equal to
 release 1.1. ``runs/signoff.csv`` holds the rows of these runs; 1.1-base's
