@@ -90,6 +90,7 @@ $(STAMPS)/synth.sha: $(KIT_DIR)/kit.tcl FORCE | $(BUILD)
 $(OUT)/synth.v: $(STAMPS)/synth.sha
 	mkdir -p $(LOGS)
 	$(SYNTH_CMD) $(RTL_FILES) 2>&1 | tee $(LOGS)/synth.log
+	$(call synth_log_check,$(LOGS)/synth.log)
 
 synth: $(OUT)/synth.v
 

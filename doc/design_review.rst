@@ -11,8 +11,8 @@ with the released project and release 1.1's extracted sign-off timing, and
 gave SG-1 to SG-4. The compact derivative of release 1.3 was reviewed with the
 released project and its locked limits, and gave C-1 to C-5. The errata's
 rules and RTL patch were reviewed with the released interface, and gave E-1
-to E-4. E-5 was found at the ports on the mended sources afterwards. Each finding is
-covered by a testbench run (named by its
+to E-4. E-5 and E-6 were found at the ports on the mended sources
+afterwards. Each finding is covered by a testbench run (named by its
 plusargs), an assertion in the RTL, a layout run, a sign-off check or a
 check of the project's own.
 
@@ -770,3 +770,29 @@ paper for the late limit.
        framing counts and line count; the RTL assertion that no number goes
        to one plane's attempt without a fresh sol, in every bench run.
      - Landed (``runs/23``).
+   * - E-6
+     - serious
+     - Lines 80 cycles apart: a plane's first beat without sol one cycle
+       after another plane's failed attempt failed too when the first plane
+       was ref or diff and the second test, so test lost its row and
+       counted a framing error; a beat without sol nine cycles after a
+       failed attempt took the number, against the assertion of E-5.
+       ``dpc_line_numbers`` wrote each plane's failed-attempt flag and read
+       all three in one combinational loop, so a plane read the flag of a
+       plane after it in the loop from the block's previous evaluation.
+       Synthesis read the flag as written, so the netlists kept the rule
+       and the RTL did not.
+     - The flags are written in a block of their own
+       (``eco/errata/tried_rtl.patch``). Synthesis of every configuration
+       fails when its log reports a variable that a combinational block
+       reads before writing it. The mended RTL synthesizes to the same
+       netlist in all five configurations that carry the errata, and
+       equivalence proves each signed-off final netlist equal to it, so
+       the layouts stay.
+     - ``+test=framing,framing_once,line_recovery``: line_recovery's fault
+       cases 11 to 14 in lines 80 cycles apart (ref then test one cycle
+       later, diff then test, ref then test nine cycles later, test then
+       ref), each with its rows, framing counts and line count. ``make
+       errata-tried-before`` and ``make errata-tried-before-lines64`` fail
+       on the RTL without the mend; ``make synth-log-cases``.
+     - Landed (``runs/24``).

@@ -55,8 +55,18 @@ The errata mend three faults of the frozen RTL that show at the ports:
 
 ``eco/errata/rtl.patch`` applies after the high-water mark's patch, with or
 without the low-power patch, and ``eco/errata/lines64_rtl.patch`` is the
-same mend in the 64-line derivative's widths. The interface
+same mend in the 64-line derivative's widths. ``eco/errata/tried_rtl.patch``
+applies after either: it writes each plane's flag of a failed attempt in the
+last 8 cycles in a combinational block of its own, ahead of the block that
+reads all three flags for each plane's right to a number, so that
+simulation reads the rule as synthesis does. The interface
 (``doc/interface.rst``) gives the rules as they now are.
+
+``make errata-bench-before`` and ``make errata-bench-before-lines64`` run the
+errata's three tests on copies without the errata's RTL patches, and ``make
+errata-tried-before`` and ``make errata-tried-before-lines64`` the
+line-number test on copies with every errata patch but
+``tried_rtl.patch``. Each target fails unless every test it runs fails.
 
 Make targets
 ------------

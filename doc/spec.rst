@@ -1235,11 +1235,13 @@ locked limits.
        early eol with a second attempt and a second early eol, two sols in
        mid-line), each counted once; lines 64 cycles apart with the test
        plane 2 and 4 cycles ahead of the others, missing its line 6, and
-       then 10 cycles late to it, and eleven framing faults (among them an
+       then 10 cycles late to it, and fifteen framing faults (among them an
        early eol, a sol in mid-line and an extra beat in lines 200 cycles
-       apart, a line without sol and a line cut short in every plane), each
-       from its own power-on with one record on each row, and the records
-       sent, framing counts and line count checked exactly
+       apart, a line without sol and a line cut short in every plane, and
+       in lines 80 cycles apart two planes' first beats without sol one or
+       nine cycles apart before the third plane's sol), each from its own
+       power-on with one record on each row, and the records sent, framing
+       counts and line count checked exactly
    * - ``+test=queue_full``
      - queue held full with ``rec_valid`` high every cycle
    * - ``+test=records``

@@ -6,8 +6,8 @@
 # ERRATA
 # The mends of the line numbering, the framing count and the lost count go
 # last onto every configuration's copy, the derivative's in its own widths.
-ERRATA_PATCHES := eco/errata/rtl.patch eco/errata/bench.patch
-ERRATA_LINES64_PATCHES := eco/errata/lines64_rtl.patch eco/errata/lines64_bench.patch
+ERRATA_PATCHES := eco/errata/rtl.patch eco/errata/tried_rtl.patch eco/errata/bench.patch
+ERRATA_LINES64_PATCHES := eco/errata/lines64_rtl.patch eco/errata/tried_rtl.patch eco/errata/lines64_bench.patch
 
 ECO ?= high_water
 ECO_DIR := $(BUILD)/eco/$(ECO)

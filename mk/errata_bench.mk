@@ -12,12 +12,12 @@ ERRATA_BEFORE_LINES64 := $(BUILD)/errata_before_lines64
 ERRATA_BEFORE_LINES64_PATCHES := $(LP_BASE_PATCHES) eco/lines64/rtl.patch eco/lines64/bench.patch \
   eco/errata/lines64_bench.patch
 
-# Runs each test of ERRATA_TESTS on the sources in folder $(1) with the SRAM
-# models $(2), logs in $(1)/sim.
+# Runs each test of $(3) on the sources in folder $(1) with the SRAM models
+# $(2), logs in $(1)/sim.
 define errata_runs
 mkdir -p $(1)/sim
 failed=0; runs=0; \
-for test in $(ERRATA_TESTS); do \
+for test in $(3); do \
   runs=$$((runs + 1)); \
   log=$(1)/sim/$$test.log; \
   $(SIM_CMD) $(SIM_RTL_FLAGS) $(2) tb/models/sg13g2_slgcp_1.v \
@@ -31,7 +31,7 @@ for test in $(ERRATA_TESTS); do \
   esac; \
   echo "$$verdict +test=$$test: $$last"; \
 done; \
-echo "errata tests on the unmended RTL in $(1): $$failed of $$runs runs fail"; \
+echo "tests on the unmended RTL in $(1): $$failed of $$runs runs fail"; \
 test $$failed -eq $$runs
 endef
 
@@ -39,9 +39,33 @@ endef
 errata-bench-before: | $(BUILD)
 	$(MAKE) eco-sources ECO_PATCHES="$(ERRATA_BEFORE_PATCHES)" ECO_SRC=$(ERRATA_BEFORE)/src \
 	  ECO_STAMPS=$(ERRATA_BEFORE)/stamps
-	$(call errata_runs,$(ERRATA_BEFORE),$(SRAM_MODELS))
+	$(call errata_runs,$(ERRATA_BEFORE),$(SRAM_MODELS),$(ERRATA_TESTS))
 
 errata-bench-before-lines64: | $(BUILD)
 	$(MAKE) lines64-sources LINES64_PATCHES="$(ERRATA_BEFORE_LINES64_PATCHES)" \
 	  LINES64_SRC=$(ERRATA_BEFORE_LINES64)/src LINES64_SRC_STAMP=$(ERRATA_BEFORE_LINES64)/sources.sha
-	$(call errata_runs,$(ERRATA_BEFORE_LINES64),$(LINES64_SRAM_MODELS))
+	$(call errata_runs,$(ERRATA_BEFORE_LINES64),$(LINES64_SRAM_MODELS),$(ERRATA_TESTS))
+
+# LINE NUMBERING BEFORE THE FAILED-ATTEMPT MEND
+# The line-number test on a copy with every errata patch but tried_rtl.patch,
+# where dpc_line_numbers reads tried before the block writes it, on both
+# chains. Cases 11 to 13 of its framing faults fail there, so the target
+# fails unless the test ends in BENCH FAIL.
+TRIED_TESTS := line_recovery
+TRIED_BEFORE := $(BUILD)/tried_before
+TRIED_BEFORE_PATCHES := eco/high_water/rtl.patch eco/high_water/bench.patch \
+  $(filter-out eco/errata/tried_rtl.patch,$(ERRATA_PATCHES))
+TRIED_BEFORE_LINES64 := $(BUILD)/tried_before_lines64
+TRIED_BEFORE_LINES64_PATCHES := $(LP_BASE_PATCHES) eco/lines64/rtl.patch eco/lines64/bench.patch \
+  $(filter-out eco/errata/tried_rtl.patch,$(ERRATA_LINES64_PATCHES))
+
+.PHONY: errata-tried-before errata-tried-before-lines64
+errata-tried-before: | $(BUILD)
+	$(MAKE) eco-sources ECO_PATCHES="$(TRIED_BEFORE_PATCHES)" ECO_SRC=$(TRIED_BEFORE)/src \
+	  ECO_STAMPS=$(TRIED_BEFORE)/stamps
+	$(call errata_runs,$(TRIED_BEFORE),$(SRAM_MODELS),$(TRIED_TESTS))
+
+errata-tried-before-lines64: | $(BUILD)
+	$(MAKE) lines64-sources LINES64_PATCHES="$(TRIED_BEFORE_LINES64_PATCHES)" \
+	  LINES64_SRC=$(TRIED_BEFORE_LINES64)/src LINES64_SRC_STAMP=$(TRIED_BEFORE_LINES64)/sources.sha
+	$(call errata_runs,$(TRIED_BEFORE_LINES64),$(LINES64_SRAM_MODELS),$(TRIED_TESTS))

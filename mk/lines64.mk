@@ -113,7 +113,7 @@ lines64-drc-extra-rules:
 # there, so the bench must fail. Every run of the bench is made, and the
 # target fails unless some run fails. LINES64_TRIAL_PATCHES=$(LINES64_PATCHES)
 # gives the bad input, on which every run passes.
-LINES64_TRIAL_PATCHES ?= $(LP_BASE_PATCHES) eco/lines64/bench.patch eco/errata/rtl.patch eco/errata/lines64_bench.patch
+LINES64_TRIAL_PATCHES ?= $(LP_BASE_PATCHES) eco/lines64/bench.patch eco/errata/rtl.patch eco/errata/tried_rtl.patch eco/errata/lines64_bench.patch
 LINES64_TRIAL := $(BUILD)/lines64_32
 .PHONY: lines64-bench-32
 lines64-bench-32: | $(BUILD)

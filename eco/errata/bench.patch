@@ -12,14 +12,18 @@ committed patches for the lost count and the high-water mark's bounds. The
 random run adds framing faults to a tenth of its lines. The bench keeps to
 twelve runs, so the new tests run after framing and core_reset in those
 runs, each from its own power-on.
-The line-number test also runs eleven directed framing faults, each from its
+The line-number test also runs fifteen directed framing faults, each from its
 own power-on and with its lost rows, framing counts and line count given
 exactly: a longer line period with the leading plane missing, a late sol and
 an extra beat at long periods, an extra beat beside the next line's sols, an
 early eol with a trailing beat in the next join window, a sol 56 cycles into
 a line, an early eol, a sol in mid-line and an extra beat in lines 200
-cycles apart, a line without sol in every plane, and a line cut short in
-every plane.
+cycles apart, a line without sol in every plane, a line cut short in every
+plane, and, in lines 80 cycles apart, a line that two planes open without
+sol before the third's sol: ref then test one cycle later, diff then test
+one cycle later, test then ref one cycle later (the second plane takes the
+number), and ref then test nine cycles later (the third plane's sol takes
+it).
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
@@ -518,7 +522,7 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
          random_traffic = 1'b0;
          random_threads--;
        end
-@@ -2130,6 +2207,433 @@
+@@ -2130,6 +2207,496 @@
      check_counters_at_rest(1'b0);
    endtask
  
@@ -585,10 +589,34 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +  // consecutive or a few cycles apart, and the lost rows, framing counts and line count are worked
 +  // out from the line number rules by hand. Every case ends at number FAULT_LINES - 1, one line
 +  // earlier where the lines are numbered one high.
-+  localparam int FAULT_CASES = 11;
++  localparam int FAULT_CASES = 15;
 +  localparam int LONG_PERIOD = 200;      // lines of a beat every third cycle, 200 cycles apart
 +  localparam int LONG_STEP   = 3;
 +  localparam int FAULT_LINES = RECOVERY_ROWS + OFFER_LINES + 2;
++  localparam int ATTEMPT_PERIOD = 80;    // cases 11 to 14: lines 80 cycles apart, no skew
++  localparam int ATTEMPT_LINE   = 3;
++
++  // First-beat cycle of each plane in line ATTEMPT_LINE of cases 11 to 14, from the line's start.
++  function automatic int attempt_offset(int number, int plane);
++    case (number)
++      11: return (plane == 0) ? 1 : (plane == 1) ? 0 : 2;      // ref, test 1 later, diff 2 later
++      12: return (plane == 0) ? 1 : (plane == 1) ? 2 : 0;      // diff, test 1 later, ref 2 later
++      13: return (plane == 0) ? 9 : (plane == 1) ? 0 : 10;     // ref, test 9 later, diff 10 later
++      default: return (plane == 0) ? 0 : (plane == 1) ? 1 : 2; // test, ref 1 later, diff 2 later
++    endcase
++  endfunction
++
++  // Whether plane p's line n in each case starts with a sol. In line ATTEMPT_LINE of cases 11 to 14
++  // only the plane that comes last sends one.
++  function automatic bit fault_line_sol(int number, int plane, int n);
++    int last;
++    if (number == 9 && n == 3) return 1'b0;
++    if (number < 11 || n != ATTEMPT_LINE) return 1'b1;
++    last = 0;
++    for (int q = 0; q < PLANES; q++)
++      if (attempt_offset(number, q) > last) last = attempt_offset(number, q);
++    return attempt_offset(number, plane) == last;
++  endfunction
 +
 +  function automatic void put_beat(int plane, longint at, bit sol, bit eol, int index);
 +    pixel_beat_t beat;
@@ -615,6 +643,7 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +      4: return ISSUE_CYCLES * n + ((plane == 1) ? 8 : 0);
 +      5: return ISSUE_CYCLES * n + ((plane == 2) ? 2 : 0);
 +      6, 7, 8: return LONG_PERIOD * n;
++      11, 12, 13, 14: return ATTEMPT_PERIOD * n + ((n == ATTEMPT_LINE) ? attempt_offset(number, plane) : 0);
 +      default: return ISSUE_CYCLES * n + 2 * plane;
 +    endcase
 +  endfunction
@@ -753,10 +782,48 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +        framing = '{1, 0, 0};
 +      end
 +
++      // lines 80 cycles apart, no skew, line 3 opened by ref without sol, test 1 cycle later
++      // without sol and diff 2 cycles later with sol
++      // Ref's beat fails alone and counts one error. Test's, 1 cycle after ref's failed attempt,
++      // takes number 3, and diff's sol joins. Ref loses row 3; test writes it.
++      11: begin
++        what    = "line 3 opened by ref, test 1 and diff 2 cycles later, only diff with sol";
++        lost[3] = 1'b1;
++        framing = '{0, 1, 0};
++      end
++
++      // lines 80 cycles apart, no skew, line 3 opened by diff without sol, test 1 cycle later
++      // without sol and ref 2 cycles later with sol
++      // Diff's beat fails alone, test's takes number 3 and ref's sol joins. Diff loses row 3.
++      12: begin
++        what    = "line 3 opened by diff, test 1 and ref 2 cycles later, only ref with sol";
++        lost[3] = 1'b1;
++        framing = '{0, 0, 1};
++      end
++
++      // lines 80 cycles apart, no skew, line 3 opened by ref without sol, test 9 cycles later
++      // without sol and diff 10 cycles later with sol
++      // Ref's failed attempt is 9 cycles back when test tries, so test's fails too. Diff's sol takes
++      // number 3. Ref and test each count one error and lose row 3.
++      13: begin
++        what    = "line 3 opened by ref, test 9 and diff 10 cycles later, only diff with sol";
++        lost[3] = 1'b1;
++        framing = '{1, 1, 0};
++      end
++
++      // lines 80 cycles apart, no skew, line 3 opened by test without sol, ref 1 cycle later
++      // without sol and diff 2 cycles later with sol
++      // Test's beat fails alone, ref's takes number 3 and diff's sol joins. Test loses row 3.
++      14: begin
++        what    = "line 3 opened by test, ref 1 and diff 2 cycles later, only diff with sol";
++        lost[3] = 1'b1;
++        framing = '{1, 0, 0};
++      end
++
 +      // ref 2 and diff 4 cycles behind, line 2 of 20 beats without eol in every plane
 +      // Test's sol of line 3 cuts its line short and fails alone, ref's takes number 3 beside it,
 +      // and diff's joins. Each plane counts the cut, row 2 is lost and test loses row 3.
-+      default: begin
++      10: begin
 +        what    = "line 2 cut short by line 3's sols in every plane";
 +        lost[2] = 1'b1;
 +        lost[3] = 1'b1;
@@ -769,7 +836,7 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
 +        base = fault_line_start(number, p, n);
 +        if (base < 0) continue;
 +        beats = ((number == 4 && p == 1 && n == 2) || (number == 10 && n == 2)) ? 20 : LINE_BEATS;
-+        put_line(p, start + base, beats, (number == 10 && n == 2) ? -1 : beats - 1, step, !(number == 9 && n == 3));
++        put_line(p, start + base, beats, (number == 10 && n == 2) ? -1 : beats - 1, step, fault_line_sol(number, p, n));
 +      end
 +    if (extra >= 0) put_beat(extra_plane, start + extra, extra_sol, extra_eol, extra_index);
 +
@@ -952,7 +1019,7 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
    // MAIN
    // A later seed also starts the pixel data and the line plans afresh, and the segment and the
    // configuration as a power-on leaves them.
-@@ -2157,7 +2661,43 @@
+@@ -2157,7 +2724,43 @@
      end
    endfunction
  
@@ -996,7 +1063,7 @@ diff -ruN a/tb/dpc_tb.sv b/tb/dpc_tb.sv
      for (int p = 0; p < PLANES; p++) begin
        pix_valid[p] = 1'b0;
        pix_sol[p]   = 1'b0;
-@@ -2184,21 +2724,16 @@
+@@ -2184,21 +2787,16 @@
        end
      join_none
      $display("TEST %s seed %0d core period %0.3f ns", test_name, seed, core_period);
