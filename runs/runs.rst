@@ -392,5 +392,15 @@ counts cells and macros over the core.
      - pass (main rules; extra rules on 1.1 and the grade)
      - as recorded
      - ``23_line_start``
+   * - ``ab9a682``
+     - 3
+     - failed-attempt mend on the layouts of ``fcaea16``, six configurations recorded (four passed; the revision and the 64-line derivative still running)
+     - +1.605 (1.1), +0.761 (grade), +1.575 (compact)
+     - 0
+     - +0.101 (1.1), +0.039 (grade), +0.090 (compact)
+     - 0
+     - pass (main rules)
+     - as recorded
+     - ``24_attempt_flags``
 
 Synthesis alone at 1, 2 and 3 engines is in ``01_engine_count``.

@@ -54,14 +54,21 @@ later line, a faulty beat in a line longer than 64 cycles took a line number
 and moved every later one, framing errors were counted more than once per
 line number, and patches held across a core reset and aborted by a later
 link reset were not counted as lost. The errata (`eco/errata/`,
-[doc/eco.rst](doc/eco.rst)) mend them in the five shipped configurations,
-which were synthesized and laid out again and signed off on commit
-`fcaea16` ([runs/22](runs/22_errata.rst), [runs/23](runs/23_line_start.rst)).
-A line number is now issued only at a line start. The released 1.1 is laid
-out anew in its slot instead of by the metal-only ECO, whose scripts stay in
-the tree and run at `a3c4c99`. 1.1-base keeps the frozen RTL, which the lock
-holds, and with it the faults; its layout is release 1.1's. Release 1.5 as
-released (`a3c4c99`) does not carry the errata.
+[doc/eco.rst](doc/eco.rst)) mend them in the five shipped configurations. A
+line number is issued only at a line start. The five layouts are those laid
+out at commit `fcaea16` ([runs/22](runs/22_errata.rst),
+[runs/23](runs/23_line_start.rst)): the sources of `ab9a682` synthesize to
+the same netlists, and equivalence proves each final netlist equal to them.
+1.1-base, the released 1.1, the grade and the compact derivative are signed
+off on `ab9a682` ([runs/24](runs/24_attempt_flags.rst)); the sign-offs of
+the revision and the 64-line derivative on `ab9a682` had not ended at this
+commit, and theirs on `fcaea16` ([runs/23](runs/23_line_start.rst)) is the
+last that has.
+The released 1.1 is laid out anew in its slot instead of by the metal-only
+ECO, whose scripts stay in the tree and run at `a3c4c99`. 1.1-base keeps the
+frozen RTL, which the lock holds, and with it the faults; its layout is
+release 1.1's. Release 1.5 as released (`a3c4c99`) does not carry the
+errata.
 
 | 115 MHz, release 1.1 | 130 MHz grade | compact derivative (same scale) | low-power revision | 64-line derivative (own scale) |
 |---|---|---|---|---|
@@ -71,8 +78,8 @@ released (`a3c4c99`) does not carry the errata.
 
 The table below gives the figures of release 1.5's layouts, without the
 errata; the layouts with the errata and their sign-off are in the section
-"Errata" after it and in [runs/22](runs/22_errata.rst) and
-[runs/23](runs/23_line_start.rst).
+"Errata" after it and in [runs/22](runs/22_errata.rst),
+[runs/23](runs/23_line_start.rst) and [runs/24](runs/24_attempt_flags.rst).
 
 The 115 MHz column gives release 1.1's recorded sign-off: `make signoff
 SIGNOFF_ARGS=--record` on commit `a1ef2ea` for 1.1-base (`signoff/dpc.toml`),
@@ -129,14 +136,16 @@ the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 
 ## Errata
 
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of `fcaea16`,
-beside the lock folder with an empty home folder. The memory ran out with
-other runs beside it and killed four of the six sign-offs, and the
-revision's was stopped after its DRC tool ended; those five were run again in the same checkout and build with `make
--k signoff-NAME SIGNOFF_ARGS=--record`, followed by `make slot-check
-release-compare-base` ([runs/23](runs/23_line_start.rst)). Figures are
-sign-off's, with extracted parasitics; guard-band losses are the project's
-check on the same build.
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of `ab9a682`,
+beside the lock folder with an empty home folder, with CI beside five of its
+sign-offs ([runs/24](runs/24_attempt_flags.rst)). Its layouts, built from
+synthesis, equal those of `fcaea16` byte for byte (synthesized netlists,
+final DEFs and final netlists). The first four rows came out figure for
+figure as in the recorded run of `fcaea16`; the revision's and the 64-line
+derivative's rows are from that run ([runs/23](runs/23_line_start.rst)),
+since their sign-offs on `ab9a682` had not ended at this commit.
+Figures are sign-off's, with extracted parasitics; guard-band losses are the
+project's check on the same build.
 
 | configuration | sign-off | setup (ns) | hold, func / shift incl. removal (ns) | power (mW), SRAMs | IR drop | synthesized cells | patches per 1,000 lines | guard-band losses place / tree / groute (ns) |
 |---|---|---|---|---|---|---|---|---|
@@ -147,10 +156,10 @@ check on the same build.
 | low-power revision (`signoff/dpc_lp.toml`) | SIGNOFF PASS, 31 passed | +1.594 | +0.046 / +0.046 | 73.01, 42.66 | 0.090% | 28,147 | 1,135 | 0.662 / 0.436 / 0.243 (pass) |
 | 64-line derivative (`signoff/dpc_lines64.toml`) | SIGNOFF PASS, 30 passed | +0.704 | +0.072 / +0.072 | 74.82, 43.79 | 0.148% | 28,837 | 1,138 | **2.562** / **1.211** / 0.470 (placement and tree open) |
 
-The pictures are of the recorded layouts. The kit's extra DRC rules (862)
-ran on a development build of the same commit, whose final DEFs equal the
-recorded ones, and found no marker on any of the five layouts. 1.1-base's final
-DEF, netlist and effective constraints equal release 1.1's (8 of 8 files).
+The pictures are of these layouts. The kit's extra DRC rules (862) ran on a
+build of `fcaea16` whose final DEFs equal these, and found no marker on any of
+the five layouts. 1.1-base's final DEF, netlist and effective constraints
+equal release 1.1's (8 of 8 files).
 
 ## Release 1.5
 
@@ -260,35 +269,15 @@ high-water mark.
 
 ## Status
 
-The shipped configurations carry the errata as of commit `fcaea16`; their
-sign-off is in the section "Errata" above and in
-[runs/23](runs/23_line_start.rst). Release 1.5 (`a3c4c99`) is the last
+The shipped configurations carry the errata as of commit `ab9a682`, on the
+layouts of `fcaea16`; their sign-off is in the section "Errata" above and in
+[runs/24](runs/24_attempt_flags.rst) and, for the revision and the 64-line
+derivative, [runs/23](runs/23_line_start.rst). Release 1.5 (`a3c4c99`) is the last
 release and does not carry them. No release has been made with the errata.
-The block is still not complete, because the specification asks both
+Every target in the tables is met on every shipped layout except the items
+below. The block is still not complete, because the specification asks both
 correlation results to hold on the signed-off run, and the capacitance part
 of the RC fit does not, on any layout.
-
-Closed in this round:
-
-- Line numbers at any line period: a number is issued only at a line start,
-  56 or more cycles after the last one, on a sol that cuts no line short or
-  on the attempts of two planes within 8 cycles, so one plane's extra beat,
-  early eol or sol in mid-line fails at any period and costs at most its
-  row (`eco/errata/`, E-5 in [doc/design_review.rst](doc/design_review.rst)).
-  The interface (Line numbers) gives the rule once, and the specification
-  (Line buffers, Special cases) the rule and the costs that remain.
-- Five new line-recovery cases (an early eol, a sol in mid-line and an
-  extra beat in lines 200 cycles apart, a line without sol and a line cut
-  short in every plane), which fail on the earlier errata RTL; all twelve
-  bench runs pass on both chains.
-- The interface's Framing errors: a line cut short leaves its row
-  incomplete unless the plane joins that line again.
-- The five layouts built again and signed off (table above); the 64-line
-  derivative holds its line counter in a placement region east of the ref
-  channel, which cleared a one-track global-route overflow.
-- The revision's placement band (0.662 ns) and its Liberty views (+0.1 ps
-  at the ring inputs) now pass; both rows left
-  [signoff/pending](signoff/pending).
 
 Open ([signoff/pending](signoff/pending)):
 
@@ -323,8 +312,12 @@ Known weaknesses that pass their checks:
   numbers: the crop engines' reset-hold and preference mutants,
   `u_ring_config.settle` never reset, and on the revision
   `u_counters.count_lost[7]` stuck at 0. None is in the line numbering.
-- CI took 1,871 s on a clean clone of `be82f44`, beside other runs, over
-  its 20-minute aim; the derivative's mutant lane is the long one.
+- CI took 4,761 s on a clean clone of `ab9a682`, with an empty home
+  folder, beside five of the recorded sign-offs of `ab9a682`, far over
+  its 20-minute aim; the
+  64-line derivative's bench, coverage and mutant lane took 4,753 s of it,
+  the other lanes at most 1,932 s. Later commits change documents and the
+  sign-off summary script only.
 
 - The grade's throughput rests on a margin of 0.47%: at 7.692 ns the link
   drains at most 1.0047 patches per line, so link_clk must not run more
@@ -340,6 +333,19 @@ Known weaknesses that pass their checks:
 - Three mutants survive the derivative's bench (23, 29, 93): two are argued
   equivalent, and 29 (an engine's parity preference inverted) shows only as
   patch time, which the specification bounds only uncontended.
+- The late-limit proof counts parity holds of 40 cycles, but the join rules
+  let the planes hold a parity for 71 ([doc/spec.rst](doc/spec.rst), Late
+  limit). Probes on the 64-line derivative with 71-cycle holds measured 52
+  cycles of margin between the last read of a window's top row and its
+  rewrite ([runs/21](runs/21_lines64.rst)); the same gap in the proof
+  applies to release 1.1.
+- Equivalence compares each netlist with the synthesis tool's own reading
+  of the RTL, so a place where simulation reads the RTL otherwise is not
+  seen there: the bench and synthesis's warnings must show it. Of those
+  warnings only a variable read before its block writes it stops the build.
+- `flow/lines64/rc.tcl` repeats the wire values of `flow/rc.tcl` and
+  `flow/lp/rc.tcl`, since synthesis reads no file outside the folder of
+  the one it sources.
 - Six mutants survive on the revision, the five of the released RTL and
   `u_counters.count_lost[7]` stuck at 0, which the locked testbench cannot
   kill.
@@ -406,7 +412,7 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test, with its independent steps side by side after the kit set-up and the patched sources, each logged in `build/ci/`: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench checks of the released 1.1, the 130 MHz grade and the low-power revision, the compact derivative's lock and design checks, the errata's tests on the unmended sources (which must fail), the floorplan, view, slot, grade-source, release-comparison, timing-summary, power-plan, RC-forecast and stage-power scripts on their failing cases, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check, the released 1.1 through global placement with the equivalence of its placed netlist with its sources, the derivative through global placement with its floorplan check and its pin order against release 1.1's slot, the revision through global placement with its floorplan check and the equivalence of its placed netlist with its patched RTL, and the 64-line derivative's lock, design, bench, coverage and mutant checks and its flow through global placement with its floorplan check, pin order and equivalence |
+| `bash .ci/run` | the CI test, with its independent steps side by side after the kit set-up and the patched sources, each logged in `build/ci/`: sign-off's lock, design, bench, coverage and mutant checks, the lock, design and bench checks of the released 1.1, the 130 MHz grade and the low-power revision, the compact derivative's lock and design checks, the errata's tests on the unmended sources and the line-number test without the failed-attempt mend (which must fail), the synthesis log check's failing case, the floorplan, view, slot, grade-source, release-comparison, timing-summary, power-plan, RC-forecast and stage-power scripts on their failing cases, the flow through global placement, equivalence of the placed netlist with the RTL, the early sign-off check and the floorplan check, the released 1.1 through global placement with the equivalence of its placed netlist with its sources, the derivative through global placement with its floorplan check and its pin order against release 1.1's slot, the revision through global placement with its floorplan check and the equivalence of its placed netlist with its patched RTL, and the 64-line derivative's lock, design, bench, coverage and mutant checks and its flow through global placement with its floorplan check, pin order and equivalence |
 | `make final` | synthesis, floorplan, grid, placement, clock tree, routing and the GDS (`build/dpc/final.*`) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for three corners, netlist, SPEF for three RC corners and SDC per mode and corner |
 | `make views-check` | each view against the layout or the flat block's timing; `make views-bad-inputs` runs their failing cases |
@@ -416,6 +422,8 @@ OpenROAD and KLayout for pictures and the GDS merge, and the IHP SG13G2 kit in
 | `make eco-sources`, `make eco`, `make eco-stage STAGE=...`, `make eco-equiv` | the released 1.1's sources (the frozen RTL and bench with the patches of `eco/high_water` and `eco/errata`) in `build/eco/high_water/src`, and its layout from synthesis to GDS in `build/dpc_eco` in release 1.1's slot (or one stage, or equivalence of a stage with the sources); the metal-only ECO of releases 1.1 to 1.5 runs with `make eco` at commit `a3c4c99` ([doc/eco.rst](doc/eco.rst)) |
 | `make eco-checks`, `make eco-check CHECK=...` | the project's checks on the released 1.1's layout, or any one check |
 | `make errata-bench-before`, `make errata-bench-before-lines64` | the errata's three tests on the sources without the errata's RTL patch, on release 1.1's chain and the 64-line derivative's; each target fails unless every test fails |
+| `make errata-tried-before`, `make errata-tried-before-lines64` | the line-number test on the sources with every errata patch but `eco/errata/tried_rtl.patch`, on both chains; each target fails unless the test fails |
+| `make synth-log-cases` | the synthesis log check, which stops synthesis when a combinational block reads a variable before writing it, against a log with that message and one without ([tools/README.rst](tools/README.rst)) |
 | `make drc-extra-rules` | the kit's DRC with its extra rules on the released layout |
 | `make lockup-paths`, `make m5-over-macros` | lockup-latch paths in mode `shift`, and the Metal5-over-SRAM bound, on sign-off's extraction |
 | `make sim TEST=workload` | one testbench run in the simulator |
