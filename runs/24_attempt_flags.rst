@@ -151,18 +151,19 @@ netlists of all six configurations equal those of the recorded run of
    SIGNOFF PASS dpc_130: 31 passed; not applicable: rebuilt, levels, record
    SIGNOFF PASS dpc_eco: 31 passed; not applicable: rebuilt, levels, record
    SIGNOFF PASS dpc_compact: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS dpc_lp: 31 passed; not applicable: rebuilt, levels, record
 
-The sign-offs of the revision and the 64-line derivative, started at 06:07,
-were still running when this record was written (at their IR and coverage
-checks at 07:53); their verdicts are not in it. On ``ab9a682`` CI's lanes
-ran sign-off's bench on the revision and the bench, coverage and mutant
-checks on the 64-line derivative, and passed.
+The 64-line derivative's sign-off, started at 06:07, was still running
+when this record was written (at its fault checks at 08:42); its verdict
+is not in it, nor are the project and view checks that follow the
+revision's sign-off and its own. On ``ab9a682`` CI's lane ran sign-off's
+bench, coverage and mutant checks on the 64-line derivative, and passed.
 
 The check summaries are in ``runs/signoff_ab9a682*.txt``, written by
 ``scripts/signoff_summary.py`` from each run's ``report.json`` and the
-verdict line of the make run's log; each of the four runs holds the same
+verdict line of the make run's log; each of the five runs holds the same
 checks and item counts as on ``fcaea16``. ``runs/signoff.csv`` came out
-unchanged: every figure of their four rows is that of ``fcaea16``
+unchanged: every figure of their five rows is that of ``fcaea16``
 (``runs/23``).
 
 The project and view checks that follow each sign-off gave, on the four

@@ -394,10 +394,10 @@ counts cells and macros over the core.
      - ``23_line_start``
    * - ``ab9a682``
      - 3
-     - failed-attempt mend on the layouts of ``fcaea16``, six configurations recorded (four passed; the revision and the 64-line derivative still running)
-     - +1.605 (1.1), +0.761 (grade), +1.575 (compact)
+     - failed-attempt mend on the layouts of ``fcaea16``, six configurations recorded (five passed; the 64-line derivative still running)
+     - +1.605 (1.1), +0.761 (grade), +1.575 (compact), +1.594 (revision)
      - 0
-     - +0.101 (1.1), +0.039 (grade), +0.090 (compact)
+     - +0.101 (1.1), +0.039 (grade), +0.090 (compact), +0.046 (revision)
      - 0
      - pass (main rules)
      - as recorded

@@ -59,11 +59,11 @@ line number is issued only at a line start. The five layouts are those laid
 out at commit `fcaea16` ([runs/22](runs/22_errata.rst),
 [runs/23](runs/23_line_start.rst)): the sources of `ab9a682` synthesize to
 the same netlists, and equivalence proves each final netlist equal to them.
-1.1-base, the released 1.1, the grade and the compact derivative are signed
-off on `ab9a682` ([runs/24](runs/24_attempt_flags.rst)); the sign-offs of
-the revision and the 64-line derivative on `ab9a682` had not ended at this
-commit, and theirs on `fcaea16` ([runs/23](runs/23_line_start.rst)) is the
-last that has.
+1.1-base, the released 1.1, the grade, the compact derivative and the
+revision are signed off on `ab9a682` ([runs/24](runs/24_attempt_flags.rst));
+the 64-line derivative's sign-off on `ab9a682` had not ended at this commit,
+and its sign-off on `fcaea16` ([runs/23](runs/23_line_start.rst)) is the last
+that has.
 The released 1.1 is laid out anew in its slot instead of by the metal-only
 ECO, whose scripts stay in the tree and run at `a3c4c99`. 1.1-base keeps the
 frozen RTL, which the lock holds, and with it the faults; its layout is
@@ -140,10 +140,11 @@ the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V,
 beside the lock folder with an empty home folder, with CI beside five of its
 sign-offs ([runs/24](runs/24_attempt_flags.rst)). Its layouts, built from
 synthesis, equal those of `fcaea16` byte for byte (synthesized netlists,
-final DEFs and final netlists). The first four rows came out figure for
-figure as in the recorded run of `fcaea16`; the revision's and the 64-line
-derivative's rows are from that run ([runs/23](runs/23_line_start.rst)),
-since their sign-offs on `ab9a682` had not ended at this commit.
+final DEFs and final netlists). The first five rows came out figure for
+figure as in the recorded run of `fcaea16`; the 64-line derivative's row and
+the revision's guard-band losses are from that run
+([runs/23](runs/23_line_start.rst)), since its sign-off and the project
+checks that follow them had not ended at this commit.
 Figures are sign-off's, with extracted parasitics; guard-band losses are the
 project's check on the same build.
 
@@ -271,8 +272,8 @@ high-water mark.
 
 The shipped configurations carry the errata as of commit `ab9a682`, on the
 layouts of `fcaea16`; their sign-off is in the section "Errata" above and in
-[runs/24](runs/24_attempt_flags.rst) and, for the revision and the 64-line
-derivative, [runs/23](runs/23_line_start.rst). Release 1.5 (`a3c4c99`) is the last
+[runs/24](runs/24_attempt_flags.rst) and, for the 64-line derivative,
+[runs/23](runs/23_line_start.rst). Release 1.5 (`a3c4c99`) is the last
 release and does not carry them. No release has been made with the errata.
 Every target in the tables is met on every shipped layout except the items
 below. The block is still not complete, because the specification asks both
